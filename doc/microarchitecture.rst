@@ -1,0 +1,372 @@
+Microarchitecture
+=================
+
+This note fixes the unit boundaries, the internal interfaces and the number
+formats of ``bdm_channel``. The plan gives the units and the memories. Here we
+settle what crosses between them, so that the reference model, the RTL units
+and the testbench agree bit for bit.
+
+Notation
+--------
+
+A fixed-point value written Qm.f has m integer bits, the sign included, and f
+fraction bits. Every value is two's complement. "Round" means add half an LSB of
+the result and shift right arithmetically, so ties go up:
+``round(x, s) = (x + (1 << (s - 1))) >>> s`` for ``s > 0``. "Saturate to n bits"
+clips to ``[-2^(n-1), 2^(n-1) - 1]``. A phase wraps and never saturates.
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - symbol
+     - width
+     - format and unit
+   * - sample, I and Q
+     - x
+     - 16
+     - Q16.0
+   * - phase
+     - theta
+     - 24
+     - Q0.24 cycles, wraps
+   * - frequency
+     - omega
+     - 24
+     - Q0.24 cycles per pilot period
+   * - Doppler rate
+     - alpha
+     - 24
+     - Q(-4).28 cycles per pilot period squared
+   * - timing offset
+     - tau
+     - 24
+     - Q3.21 samples
+   * - timing drift
+     - delta
+     - 24
+     - Q(-2).26 samples per pilot period
+   * - period reciprocal
+     - recip_p
+     - 24
+     - round(2^27 / P), P in symbols
+   * - squared period reciprocal
+     - recip_p2
+     - 24
+     - round(2^32 / P^2)
+   * - trajectory phase and its slopes
+     - theta_s, d1_theta, d2_theta
+     - 32
+     - Q0.32 cycles, cycles per symbol, cycles per symbol squared
+   * - trajectory timing and its slope
+     - tau_s, d1_tau
+     - 32
+     - Q3.29 samples, samples per symbol
+   * - Farrow fraction
+     - mu
+     - 12
+     - unsigned Q0.12 samples
+   * - sine and cosine
+     - c, s
+     - 14
+     - Q1.13, round(8191 x cos)
+   * - soft output
+     - I, Q
+     - 10
+     - Q10.0, saturated
+
+The covariance, gain and noise values of the Kalman unit use the 24-bit
+register file described below. Their scaling is set by the microprogram, which
+is the reference model's definition of the forward update.
+
+Bursts, tags and contexts
+-------------------------
+
+Each burst in flight holds one of four tags (0 to 3). Tags are handed out in
+order at ``chn_sob``, so the oldest burst always has the lowest tag modulo 4.
+At most three bursts are in flight: one replaying, one complete and waiting,
+and one being written. A tag holds a descriptor and a configuration context.
+
+.. list-table:: Burst descriptor
+   :header-rows: 1
+
+   * - field
+     - width
+     - meaning
+   * - state
+     - 3
+     - free, writing, filtering, smoothing wait, smoothing, ready, replaying
+   * - side
+     - 1
+     - side of the sample and state stores
+   * - symbols
+     - 11
+     - S, 1 to 1,024, known at close
+   * - blocks
+     - 6
+     - K, pilot periods started in the burst, 1 to 32
+   * - sequence
+     - 4
+     - burst number modulo 16, counted over delivered bursts
+
+The context is a copy of the core's shadow configuration, taken in the cycle
+of ``chn_sob``. It holds the pilot period P, the pilot half length n, the pilot
+pattern, recip_p, recip_p2, the noise settings, the timing-detector gain and the
+output shift. A ring write never reaches a burst in flight, whatever its stage.
+
+Each side has two claims: the replaying burst and a newer burst. A side is
+free when it holds neither. At ``chn_sob`` the burst controller opens a free
+side (side 0 first). If no side is free, it reopens a side whose only claim is
+its replaying burst. Otherwise the burst is dropped whole and counted. A drop
+releases only the dropped burst's claim.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - job
+   * - ``bdm_channel``
+     - top: port registers, units, wrappers, clock gates, reset synchronisers
+   * - ``bdm_burst_ctl``
+     - descriptors, contexts, side claims, scheduling of smoother and replay, status counters
+   * - ``bdm_writer``
+     - input framing, row assembly, sample-store writes, closing rules, pilot runs
+   * - ``bdm_ped``
+     - pilot correlation, CORDIC phase, Gardner sum, signal power, one measurement per block
+   * - ``bdm_mulu``
+     - ``KAL_MULTS`` 24 x 24 signed multipliers, three stages, smoother before forward filter
+   * - ``bdm_recip``
+     - normalised reciprocal, exact to the definition below
+   * - ``bdm_kalman``
+     - microprogrammed forward filter, measurement queue, state-store writes of words 0 to 12
+   * - ``bdm_smoother``
+     - hard-wired backward recursion, words 13 to 15
+   * - ``bdm_traj``
+     - per-symbol phase and timing by running sums, block prefetch
+   * - ``bdm_replay``
+     - sample-store read addressing, zero taps outside the burst, stalls, hand-off to Farrow
+   * - ``bdm_farrow``
+     - Catmull-Rom cubic in Farrow form, one sample a cycle
+   * - ``bdm_derot``
+     - quarter-wave sine table and complex multiply
+   * - ``bdm_outfmt``
+     - rounding to 10 bits, header beat, valid/ready with skid register
+   * - ``bdm_ring``
+     - ring node and ring-side registers (ring clock)
+   * - ``bdm_cfg_sync``
+     - four-phase crossings of configuration and status
+   * - ``bdm_sram_512x32``, ``bdm_sram_512x64``
+     - wrappers of the kit's SRAMs with their interface flops
+   * - ``bdm_clk_gate``, ``bdm_sync``, ``bdm_rst_sync``
+     - clock gate, two-flop synchroniser, reset synchroniser
+
+Input stream and writer
+-----------------------
+
+The writer counts samples of the open burst from 0. Symbol i of a burst is
+made of samples 2i and 2i + 1, and S is half the sample count, rounded down.
+Four samples make a row. Row r is written to word r of the four banks of the
+side in one cycle, bank j holding sample 4r + j. The last, partial row is
+written at close with its missing lanes as zero.
+
+A burst closes at the first of these:
+
+- a sample with ``chn_eob``: delivered if LEN_MIN <= S <= LEN_MAX, else dropped;
+- a new ``chn_sob``: dropped, and the new burst opens in the same cycle;
+- sample 2 x LEN_MAX - 1 without ``chn_eob``: dropped (LEN_MAX is at most 1,024);
+- a row that would reach the replay on a reopened side: dropped.
+
+A dropped burst frees its claim and its tag, and no beat of it reaches ``dec_``.
+``chn_eob`` or ``chn_pilot`` outside a burst is ignored and counted.
+
+Pilot block k starts at symbol kP and holds L = 2n + 1 symbols (3 to 15). A
+pilot run is a sequence of valid samples with ``chn_pilot`` high. It is
+accepted as block k when it starts at sample 2kP and holds exactly 2L samples.
+Any other run is ignored and counted, and that block has no measurement. The
+blocks of a burst are K = ceil(S / P). The ring clamps make a 33rd block
+impossible. The state of block k refers to symbol r_k = kP + n, the centre of
+its pilot.
+
+Pilot error detector
+--------------------
+
+For an accepted run with samples y(0) to y(2L - 1) and pattern bits b_i:
+
+- correlation ``C = sum over i of (1 - 2 b_i) (1 - j) y(2i)``, exact;
+- Gardner sum ``E = sum over i = 1 .. L-1 of Re{ y(2i-1) conj(y(2i-2) - y(2i)) }``, exact;
+- power ``W = sum over i of |y(2i)|^2``, exact;
+- phase ``arg(C)`` by an iterative CORDIC, in Q0.24 cycles.
+
+The widths, the CORDIC and the scaling of E and W into 24 bits are given by the
+reference model. The detector hands one entry a block to the Kalman unit, in
+block order: ``{tag, k, valid, phase, E24, W24}``. An invalid entry is sent when
+the next period starts, or the burst closes, without an accepted run for
+block k. After block K - 1 it sends ``{tag, end, ok}``, with ok low for a
+dropped burst.
+
+Kalman unit
+-----------
+
+The forward filter is a small microprogrammed datapath. A 24-bit register file
+(64 entries, the top ones read-only constants), one adder with wrap and
+saturate modes, the multiplier unit and the reciprocal carry out a program of
+micro-operations held in a ROM. The ROM is generated from the microprogram that
+the reference model runs, so both use one list of operations.
+
+Issue is in order. A scoreboard stalls an operation whose source is still in
+flight. Up to ``KAL_MULTS`` consecutive independent multiplies issue in one
+cycle when the smoother leaves slots free. The result of a program does not
+depend on its timing.
+
+.. list-table:: Micro-operations
+   :header-rows: 1
+
+   * - operation
+     - result
+   * - ``MUL d, a, b, sh, e``
+     - d = saturate24(round(a x b, sh + E[e])), E[0] = 0
+   * - ``ADD d, a, b`` / ``SUB d, a, b``
+     - d = saturate24(a +/- b)
+   * - ``ADDW d, a, b`` / ``SUBW d, a, b``
+     - d = (a +/- b) mod 2^24
+   * - ``SHR d, a, sh``
+     - d = round(a, sh)
+   * - ``SHL d, a, sh``
+     - d = saturate24(a x 2^sh)
+   * - ``RCP d, a, e``
+     - d = r, E[e] = b, for the reciprocal of a (below)
+   * - ``LDC d, field``
+     - d = a field of the burst's context
+   * - ``LDM d, field``
+     - d = phase, E24 or W24 of the current measurement
+   * - ``STS w, a, b``
+     - state word w of the current block = {sext32(b), sext32(a)}
+   * - ``JNV target`` / ``JMP target`` / ``END``
+     - jump if the measurement is invalid, jump, end of update
+
+The reciprocal takes a positive 24-bit x with its leading one at bit b
+(0 to 22) and returns ``r = min(floor(2^45 / (x << (22 - b))), 2^23 - 1)``, so
+that ``1 / x = r x 2^-(23 + b)``. A zero or negative x returns r = 2^23 - 1 and
+b = 0. ``bdm_recip`` computes it iteratively in about 14 cycles.
+
+State store
+-----------
+
+Block k of a burst uses words 16k to 16k + 15 of its side's state store. A
+64-bit word holds two 32-bit fields, {high, low}. The bit mask is tied high,
+so a word is always written whole.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - high field
+     - low field
+     - writer
+   * - 0, 1, 2
+     - omega, alpha, 0
+     - theta, tau, delta
+     - forward filter, estimate x(k|k)
+   * - 3, 4, 5
+     - omega, alpha, 0
+     - theta, tau, delta
+     - forward filter, prediction x(k+1|k)
+   * - 6 to 12
+     - see the reference model
+     - see the reference model
+     - forward filter, gains G (3 x 3, row major) and H (2 x 2)
+   * - 13
+     - d1_theta
+     - theta_s
+     - smoother
+   * - 14
+     - tau_s
+     - d2_theta
+     - smoother
+   * - 15
+     - 0
+     - d1_tau
+     - smoother
+
+Word 0 is read as {omega, theta}, word 1 as {alpha, tau} and word 2 as
+{0, delta}, with each 24-bit value sign-extended to its 32-bit field.
+
+Each side's port has three users. The trajectory generator has priority, then
+the smoother, then the forward filter. The smoother and the forward filter
+never work on one side at the same time, because a new burst's smoother waits
+until the older burst on that side has finished its replay.
+
+Smoother
+--------
+
+The smoother starts at block K - 1 with ``x_s(K-1) = x(K-1|K-1)`` and runs to
+block 0. Step k reads words 0 to 2 and 6 to 12, recomputes
+``x(k+1|k) = F x(k|k)`` by adds, forms ``d = x_s(k+1) - x(k+1|k)`` and
+``x_s(k) = x(k|k) + G d`` with 13 products. Every block's smoothed state is
+written to words 13 to 15 in trajectory form. Block k+1's is written during
+step k from the state in hand, and block 0's after the last step:
+
+- ``theta_s = theta << 8``;
+- ``d1_theta = round(omega x recip_p, 19) + round(alpha x recip_p2, 29)``;
+- ``d2_theta = round(alpha x recip_p2, 28)``;
+- ``tau_s = tau << 8``;
+- ``d1_tau = round(delta x recip_p, 24)``.
+
+The exact order of rounding inside G d is the reference model's. A step takes
+at most 16 cycles at two multipliers, state-store reads included.
+
+Trajectory generator and replay
+-------------------------------
+
+For output symbol m the trajectory gives theta(m) and tau(m) from the smoothed
+state of the block whose reference symbol r_k is the last one at or before m
+(block 0 before r_0, block K - 1 after r_(K-1)). At r_k it loads block k and
+then steps ``theta += d1_theta; d1_theta += d2_theta; tau += d1_tau`` once a
+symbol. Before r_0 it steps backward n times from block 0:
+``d1_theta -= d2_theta; theta -= d1_theta; tau -= d1_tau``.
+
+The sampling instant of symbol m is ``t = 2m + tau(m)`` samples. Its integer
+part is ``base = 2m + (tau_s >>> 29)`` and mu is bits 28 to 17 of tau_s. The
+replay reads samples base - 1 to base + 2 in one cycle, one from each bank, and
+any sample outside 0 to 2S - 1 reads as zero.
+
+Farrow, derotation and output
+-----------------------------
+
+With taps p0 to p3 (samples base - 1 to base + 2), for I and Q alike:
+
+- ``c0 = p1``;
+- ``c1 = (p2 - p0) >>> 1``;
+- ``c2 = p0 - ((5 p1) >>> 1) + 2 p2 - (p3 >>> 1)``;
+- ``c3 = ((p3 - p0) >>> 1) + ((3 (p1 - p2)) >>> 1)``;
+- ``t3 = round(c3 mu, 12) + c2``, ``t2 = round(t3 mu, 12) + c1``, ``y = round(t2 mu, 12) + c0``.
+
+The shifts here are plain arithmetic shifts. The derotator takes the phase
+index ``q = round(theta(m), 22) mod 1024``, a quarter-wave table of 256
+cosine values, and forms ``I' = I c + Q s`` and ``Q' = Q c - I s``. The output
+is ``saturate10(round(v, 13 + OUT_SHIFT))`` for each of I' and Q'.
+
+Output framing
+--------------
+
+A delivered burst leaves as one header beat and then S symbol beats, in burst
+order. ``dec_data`` is {Q, I} on a symbol beat, and on the header beat it is
+{sequence[3:0], K - 1 [4:0], S [10:0]}. ``dec_header`` marks the header beat and
+``dec_last`` the last symbol beat. A beat is transferred in a cycle with
+``dec_valid`` and ``dec_ready`` both high. ``dec_valid`` never falls and
+``dec_data`` never changes before the transfer.
+
+Clocks, resets and gating
+-------------------------
+
+Each unit has its own clock gate, enabled while the unit has work and driven
+on to its flops. The flow clones a gate into local copies near its flops, so
+that no gate drives more than one buffer level. ``scan_en`` is every gate's
+test enable. Resets assert asynchronously and release through
+``bdm_rst_sync``, which ``scan_mode`` bypasses.
