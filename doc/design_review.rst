@@ -1,0 +1,196 @@
+Design review
+=============
+
+The plan of ``bdm_channel`` was reviewed before any design work by working
+concrete cases through it and recomputing its budgets. A second review of the
+plan added six cases. Each row below is a fault that a review showed with a
+failing case, and the fix as the design now stands. The Specification
+describes the fixed design. A later change to the architecture is reviewed the
+same way and adds its rows here.
+
+No covering test or run has been made yet, and every result reads "not run
+yet".
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - R1
+     - With a replay of one sample per cycle, a 1,024-symbol burst ending at
+       cycle 0 keeps its side until about 2,600. The 256-symbol bursts behind
+       it fill the other side by 1,024. The bursts starting at 1,024 and
+       2,048 find no side and are dropped.
+     - high
+     - The replay reads four samples in one cycle and sends one soft symbol per
+       cycle. The writer writes a row of four samples one cycle in eight and may
+       reopen the side in replay, writing only below the lowest row that the
+       replay still needs.
+     - ``+test=workload`` (no drop, sample rate), ``+test=stall`` (exactly one
+       counted drop)
+     - not run yet
+   * - R2
+     - ``dec_ready`` is registered like the other inputs. The decoder lowers it
+       for one cycle while a beat is valid, the block sees this a cycle late,
+       and the beat is lost or sent twice.
+     - high
+     - ``dec_ready`` drives the output and skid register enables directly within
+       its 3.4 ns budget, and the pipeline stalls on the registered copy.
+     - ``+test=ready``
+     - not run yet
+   * - R3
+     - With one shared configuration, a change of pilot period from 32 to 64
+       while one burst replays and the next is written gives the replaying
+       burst the wrong block spacing and slope scale, and smooths the written
+       burst at a period other than that of its pilots.
+     - high
+     - Each burst copies the configuration, with the reciprocal of the period,
+       into its own context at ``chn_sob``, and every unit reads the context of
+       its burst.
+     - ``+test=ringcfg``
+     - not run yet
+   * - R4
+     - With a toggle crossing for the configuration, a ring reset alone clears
+       the toggle and the core copies reset values on the false edge. After an
+       even number of writes, a core reset alone sees no edge and runs on reset
+       values.
+     - high
+     - A four-phase request and acknowledge. The core acts only on a rising
+       request and commits only if the request is still high three cycles after
+       the capture. A ring reset alone leaves the core's copy, and after its own
+       reset the core asks for a full copy and opens no side until it arrives.
+     - ``+test=reset_core``, ``+test=reset_ring``, ``+test=reset_both``,
+       ``+test=reset_sweep``
+     - not run yet
+   * - R5
+     - The first symbol at an instant of 0.4 sample needs sample -1, which wraps
+       to an older burst's sample in bank 3. The last symbol of a 1,024-symbol
+       burst needs sample 2,048, which wraps to word 0.
+     - medium
+     - Farrow taps outside the burst's samples read as zero, in the RTL and in
+       the model.
+     - ``+test=edges``
+     - not run yet
+   * - R6
+     - A ``chn_sob`` followed by 600 samples and another ``chn_sob`` without
+       ``chn_eob`` leaves the side in writing for ever, and after two such
+       bursts every burst is dropped. Samples past 2,048 and a 33rd pilot
+       block wrap onto the start of the burst.
+     - high
+     - The writer closes a burst at ``chn_eob``, at a new ``chn_sob`` or at the
+       length limit, and a burst not closed by ``chn_eob`` within the limits is
+       dropped whole with its claim released. Stray marks and bad pilot runs
+       are ignored and counted. The ring clamps the period and the length
+       limit.
+     - ``+test=errors``
+     - not run yet
+   * - R7
+     - SRAM input hold at slow is 0.85 to 1.04 ns at sharp slews. A flop at the
+       bank launches in about 0.39 ns, which leaves about -0.6 ns on each of the
+       504 inputs. The plan had counted only the fast corner.
+     - medium
+     - Each bank's clock is tapped up to 0.3 ns ahead of its interface flops
+       within the 0.6 ns skew, one delay cell per input covers the rest, and
+       room for them is kept in front of the pins.
+     - routed timing, hold at slow and fast on every SRAM input, with the
+       delay-cell count in the run record
+     - not run yet
+   * - R8
+     - The band between the two state stores is about 0.25 mm2, and the Kalman
+       unit, multipliers, smoother, reciprocal, ring and state-store interface
+       need about 0.26 mm2 of cells.
+     - medium
+     - The Kalman group takes the band from the west edge to about x = 1,300 um
+       at about 65% density.
+     - first placement, density map and layout picture in the run record
+     - not run yet
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - S1
+     - Burst A (period 32) replays from side 0 while the ring changes the period
+       to 64. Burst C then reopens side 0 and writes that side's only context,
+       so the rest of A is replayed with the new period. If ``dec_ready`` holds
+       A back, C's smoother can also overwrite smoothed states that A has yet
+       to read.
+     - high
+     - A configuration context for each burst tag (four tags), so the
+       replaying and the newer burst on a side keep their own. A new burst's
+       smoother is held until the older replay on its side has ended.
+     - ``+test=ringcfg`` (period change before a reopening burst),
+       ``+test=stall`` (replay held while the newer burst on its side
+       completes)
+     - not run yet
+   * - S2
+     - A replays from side 0, B waits on side 1, and C reopens side 0 and
+       closes. Burst D finds no free side and reopens side 0 again, writing
+       over C before it has replayed. A malformed C would also free side 0
+       under A's replay.
+     - high
+     - Two claims per side, the replaying burst and one newer burst. Only a
+       side whose one claim is its replaying burst is reopened, and D is
+       dropped and counted. A drop releases only its own claim.
+     - ``+test=stall`` (bursts of 1,024, 256, 64 and 64 symbols),
+       ``+test=errors`` (a malformed burst on a reopened side)
+     - not run yet
+   * - S3
+     - No final check applies the 4% aging term. An SRAM read path with
+       0.10 ns of slack at the 1.05 late derate fails by about 0.16 ns at 1.09,
+       yet every sign-off check passes.
+     - high
+     - The committed SDC of every mode carries the 1.09 late cell derate, and
+       the sign-off timing reads that SDC. Its setup check thus includes the
+       aging term.
+     - sign-off timing run, setup in ``func`` and ``shift`` at slow
+     - not run yet
+   * - S4
+     - A legal burst of 1,024 symbols at period 32 has 32 pilot blocks. A close
+       at the 32nd block comes at symbol 999 at the latest, before its
+       ``chn_eob`` at 1,023, so the burst is dropped.
+     - high
+     - Without ``chn_eob`` a burst closes only at its 2 x LEN_MAX-th sample or
+       at a new ``chn_sob``. There is no close by pilot block, since the ring
+       clamps make a 33rd block impossible.
+     - ``+test=latency`` (a 1,024-symbol burst at period 32 closed by
+       ``chn_eob``), ``+test=errors`` (an overlong burst)
+     - not run yet
+   * - S5
+     - A ring reset during the copy that follows a core reset makes the core
+       discard the copy and clears the ring's record of the request. Both sides
+       then wait, and every burst is dropped until software writes the
+       configuration.
+     - high
+     - The core holds its copy request until a copy is committed, and the ring
+       serves a request that is pending when its reset ends.
+     - ``+test=reset_sweep``, ``+test=reset_both``
+     - not run yet
+   * - S6
+     - One clock gate drives some 400 flops through two or three buffer levels.
+       Its clock pin counts as a skew sink and leads its flops by the gate and
+       those levels, beyond the 0.6 ns skew limit, and balancing cannot remove
+       the difference.
+     - medium
+     - The flow clones each unit's clock gate near its flops, so that no gate
+       drives more than one buffer level, with room for the clones and their
+       enable buffers kept before the outline is fixed. Not built yet.
+     - clock tree run, insertion and skew over every sink at every corner
+     - not run yet
