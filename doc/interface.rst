@@ -129,7 +129,7 @@ A burst closes at the first of the following:
      - delivered
    * - sample with ``chn_eob``, S outside the limits
      - dropped, counted as malformed
-   * - sample 2 x LEN_MAX without ``chn_eob``
+   * - sample number 2 x LEN_MAX of the burst (index 2 x LEN_MAX - 1) without ``chn_eob``
      - dropped, counted as malformed; later samples are outside a burst
    * - ``chn_sob`` inside a burst
      - dropped, counted as malformed; the new burst opens with this sample
@@ -178,7 +178,9 @@ Register ring
 The ring carries packets of six bytes, sent on consecutive cycles with
 ``ring_in_valid`` high. A cycle with valid low between packets is not
 required. A packet that is cut short by a low valid is forwarded as far as it
-came and has no effect.
+came and has no effect. After a ring reset the node takes no byte until it has
+seen a cycle with ``ring_in_valid`` low, so a packet that was under way when
+the reset ended is passed on unchanged and not served.
 
 .. list-table:: Packet
    :header-rows: 1
@@ -345,7 +347,9 @@ end, whatever the ring writes later. The ring sends the whole configuration to
 the core after any write to 0x02 .. 0x0F, and whenever the core asks for a
 copy. A write during a transfer is sent by the next transfer. The core commits
 a transfer only if the ring still holds it three core cycles after capture,
-so a transfer that a ring reset cuts short has no effect.
+so a transfer that a ring reset cuts short is either committed whole, with
+the values from before the reset, or has no effect. It is never taken in
+part.
 
 Resets
 ------
@@ -367,7 +371,9 @@ Resets
      - core shadow configuration and everything in the core
 
 Both resets assert asynchronously and release through two flops of their own
-clock. While a domain is in reset, its ports accept nothing: samples are not
+clock. A domain leaves reset at the second rising edge of its clock after its
+reset pin rises, and takes its first input at the next edge. While a domain is
+in reset, its ports accept nothing: samples are not
 taken, ``dec_valid`` is low, ring bytes are not taken and ``ring_out_valid`` is
 low. After a core reset the core asks the ring for a copy and keeps asking
 until a copy has been committed. Until then it opens no side, and bursts are

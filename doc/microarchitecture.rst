@@ -179,7 +179,7 @@ A burst closes at the first of these:
 
 - a sample with ``chn_eob``: delivered if LEN_MIN <= S <= LEN_MAX, else dropped;
 - a new ``chn_sob``: dropped, and the new burst opens in the same cycle;
-- sample 2 x LEN_MAX - 1 without ``chn_eob``: dropped (LEN_MAX is at most 1,024);
+- sample index 2 x LEN_MAX - 1 without ``chn_eob``: dropped (LEN_MAX is at most 1,024);
 - a row that would reach the replay on a reopened side: dropped.
 
 A dropped burst frees its claim and its tag, and no beat of it reaches ``dec_``.
