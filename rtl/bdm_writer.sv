@@ -1,0 +1,271 @@
+// Burst framing, row assembly and closing rules of the sample store writer.
+module bdm_writer
+  import bdm_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  output logic         clk_en,
+
+  input  logic         in_valid,
+  input  logic [15:0]  in_i,
+  input  logic [15:0]  in_q,
+  input  logic         in_sob,
+  input  logic         in_eob,
+  input  logic         in_pilot,
+
+  input  cfg_t [3:0]   ctx,
+
+  output logic         open_req,
+  input  logic         open_ack,
+  input  logic         open_ok,
+  input  logic [1:0]   open_tag,
+  input  logic         open_side,
+  input  logic         open_reopened,
+
+  output logic         close_req,
+  output logic [1:0]   close_tag,
+  output logic         close_ok,
+  output logic [1:0]   close_reason,
+  output logic [10:0]  close_symbols,
+  output logic [5:0]   close_blocks,
+
+  output logic         stray_mark,
+
+  input  logic         rep_active,
+  input  logic         rep_side,
+  input  logic [8:0]   rep_low_row,
+
+  output logic         row_wr,
+  output logic         row_side,
+  output logic [8:0]   row_addr,
+  output logic [127:0] row_data,
+
+  output logic         tap_valid,
+  output logic [1:0]   tap_tag,
+  output logic [10:0]  tap_index,
+  output logic [15:0]  tap_i,
+  output logic [15:0]  tap_q,
+  output logic         tap_pilot,
+  output logic         tap_open,
+  output logic         tap_close,
+  output logic         tap_close_ok
+);
+
+  localparam logic [1:0] CLOSE_END_MARK   = 2'd0;
+  localparam logic [1:0] CLOSE_START_MARK = 2'd1;
+  localparam logic [1:0] CLOSE_LENGTH     = 2'd2;
+  localparam logic [1:0] CLOSE_OVERRUN    = 2'd3;
+
+  // The rest of a refused or overrun burst is discarded, so its marks are not
+  // counted as stray.
+  typedef enum logic [1:0] {
+    IDLE,
+    OPENING,
+    WRITING,
+    DISCARD
+  } writer_mode_t;
+
+  writer_mode_t mode_q;
+
+  // A sample is framed in its arrival cycle and stored one cycle later, when
+  // the open acknowledge of a new burst is there.
+  logic        stage_valid_q;
+  logic [15:0] stage_i_q;
+  logic [15:0] stage_q_q;
+  logic        stage_eob_q;
+  logic        stage_pilot_q;
+
+  // BURST IN PROGRESS
+  logic [1:0]  tag_q;
+  logic        side_q;
+  logic        reopened_q;
+  logic [10:0] index_q;                // samples of the burst before the staged one
+  logic [9:0]  phase_q;                // symbol position in its pilot period
+  logic [5:0]  blocks_q;
+
+  // FRAMING
+  logic burst_open;
+  logic start_close;
+
+  assign burst_open  = mode_q == WRITING;
+  assign start_close = in_valid && in_sob && burst_open;
+  assign open_req    = in_valid && in_sob;
+
+  // STORE STAGE
+  logic        open_accepted;
+  logic        sample_taken;
+  logic [1:0]  tag_now;
+  logic        side_now;
+  logic        reopened_now;
+  logic [9:0]  phase_last;             // P - 1, with P = 1,024 wrapping to 1,023
+  logic [10:0] len_min;
+  logic [10:0] len_max;
+  logic [1:0]  lane;
+  logic [8:0]  row;
+  logic [10:0] symbols;
+  logic        period_start;
+  logic [5:0]  blocks_now;
+  logic [11:0] last_index;
+  logic        length_end;
+  logic        length_ok;
+  logic        end_ok;
+  logic        ends;
+  logic        row_due;
+  logic        overrun;
+  logic        store_close;
+
+  assign open_accepted = mode_q == OPENING && open_ok;
+  assign sample_taken  = stage_valid_q && (burst_open || open_accepted);
+  assign tag_now       = mode_q == OPENING ? open_tag : tag_q;
+  assign side_now      = mode_q == OPENING ? open_side : side_q;
+  assign reopened_now  = mode_q == OPENING ? open_reopened : reopened_q;
+  assign phase_last    = ctx[tag_now].period[9:0] - 10'd1;
+  assign len_min       = ctx[tag_now].len_min;
+  assign len_max       = ctx[tag_now].len_max;
+
+  assign lane         = index_q[1:0];
+  assign row          = index_q[10:2];
+  assign symbols      = {1'b0, index_q[10:1]} + {10'd0, stage_valid_q && index_q[0]};
+  assign period_start = stage_valid_q && index_q[0] && phase_q == 10'd0;
+  assign blocks_now   = blocks_q + {5'd0, period_start};
+
+  assign last_index = {len_max, 1'b0} - 12'd1;
+  assign length_end = {1'b0, index_q} == last_index;
+  assign length_ok  = symbols >= len_min && symbols <= len_max;
+  assign end_ok     = stage_eob_q && length_ok;
+  assign ends       = sample_taken && (stage_eob_q || length_end);
+
+  // The last, partial row is written only for a burst that is delivered.
+  assign row_due     = sample_taken && (ends ? end_ok : lane == 2'd3);
+  assign overrun     = row_due && reopened_now && rep_active && rep_side == side_now && row >= rep_low_row;
+  assign store_close = ends || overrun;
+
+  // CLOSE
+  assign close_req     = start_close || store_close;
+  assign close_tag     = tag_now;
+  assign close_ok      = store_close && end_ok && !overrun;
+  assign close_symbols = symbols;
+  assign close_blocks  = blocks_now;
+
+  always_comb begin
+    if (overrun) begin
+      close_reason = CLOSE_OVERRUN;
+    end else if (start_close) begin
+      close_reason = CLOSE_START_MARK;
+    end else if (stage_eob_q) begin
+      close_reason = CLOSE_END_MARK;
+    end else begin
+      close_reason = CLOSE_LENGTH;
+    end
+  end
+
+  // MODE AND COUNTERS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mode_q        <= IDLE;
+      stage_valid_q <= 1'b0;
+      stage_i_q     <= 16'd0;
+      stage_q_q     <= 16'd0;
+      stage_eob_q   <= 1'b0;
+      stage_pilot_q <= 1'b0;
+      tag_q         <= 2'd0;
+      side_q        <= 1'b0;
+      reopened_q    <= 1'b0;
+      index_q       <= 11'd0;
+      phase_q       <= 10'd0;
+      blocks_q      <= 6'd0;
+    end else begin
+      stage_valid_q <= in_valid && (in_sob || burst_open);
+      if (in_valid) begin
+        stage_i_q     <= in_i;
+        stage_q_q     <= in_q;
+        stage_eob_q   <= in_eob;
+        stage_pilot_q <= in_pilot;
+      end
+
+      if (open_req) begin
+        mode_q   <= OPENING;
+        index_q  <= 11'd0;
+        phase_q  <= 10'd0;
+        blocks_q <= 6'd0;
+      end else if (store_close) begin
+        mode_q <= overrun ? DISCARD : IDLE;
+      end else if (sample_taken) begin
+        mode_q   <= WRITING;
+        index_q  <= index_q + 11'd1;
+        blocks_q <= blocks_now;
+        if (index_q[0]) begin
+          phase_q <= phase_q == phase_last ? 10'd0 : phase_q + 10'd1;
+        end
+      end else if (mode_q == OPENING) begin
+        mode_q <= DISCARD;
+      end
+
+      if (open_accepted) begin
+        tag_q      <= open_tag;
+        side_q     <= open_side;
+        reopened_q <= open_reopened;
+      end
+    end
+  end
+
+  // ROW ASSEMBLY
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_data <= '0;
+      row_wr   <= 1'b0;
+      row_side <= 1'b0;
+      row_addr <= 9'd0;
+    end else begin
+      row_wr <= row_due && !overrun;
+      if (sample_taken) begin
+        if (lane == 2'd0) begin
+          row_data[127:32] <= '0;
+        end
+        row_data[32*lane +: 32] <= {stage_q_q, stage_i_q};
+        row_side                <= side_now;
+        row_addr                <= row;
+      end
+    end
+  end
+
+  // DETECTOR TAP
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tap_valid    <= 1'b0;
+      tap_tag      <= 2'd0;
+      tap_index    <= 11'd0;
+      tap_i        <= 16'd0;
+      tap_q        <= 16'd0;
+      tap_pilot    <= 1'b0;
+      tap_open     <= 1'b0;
+      tap_close    <= 1'b0;
+      tap_close_ok <= 1'b0;
+      stray_mark   <= 1'b0;
+    end else begin
+      tap_valid    <= sample_taken;
+      tap_open     <= open_accepted;
+      tap_close    <= close_req;
+      tap_close_ok <= close_ok;
+      stray_mark   <= in_valid && !in_sob && mode_q == IDLE && (in_eob || in_pilot);
+      if (sample_taken || close_req) begin
+        tap_tag <= tag_now;
+      end
+      if (sample_taken) begin
+        tap_index <= index_q;
+        tap_i     <= stage_i_q;
+        tap_q     <= stage_q_q;
+        tap_pilot <= stage_pilot_q;
+      end
+    end
+  end
+
+  // CLOCK ENABLE
+  assign clk_en = in_valid || stage_valid_q || row_wr || tap_valid || tap_open || tap_close || stray_mark;
+
+  // CHECKS
+  assert property (@(posedge clk) !(start_close && store_close));
+  assert property (@(posedge clk) !(stage_valid_q && mode_q == OPENING) || open_ack);
+  assert property (@(posedge clk) !(in_valid && stage_valid_q));
+
+endmodule
