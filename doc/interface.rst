@@ -271,13 +271,13 @@ registers are clamped as shown, and a read returns the clamped value.
      - TED_GAIN
      - 23:0
      - RW
-     - model
+     - 0x0D6400
      - timing-detector gain
    * - 0x09 .. 0x0F
      - P0_THETA, P0_OMEGA, P0_ALPHA, Q_ALPHA, P0_TAU, P0_DELTA, Q_DELTA
      - 23:0
      - RW
-     - model
+     - 0x3E8000, 0x400000, 0x080000, 0x000100, 0x040000, 0x004000, 0x000040
      - initial variances and process noise, relative to the measurement noise
    * - 0x10
      - RECIP_PERIOD

@@ -278,8 +278,8 @@ so a word is always written whole.
      - theta, tau, delta
      - forward filter, prediction x(k+1|k)
    * - 6 to 12
-     - see the reference model
-     - see the reference model
+     - G01, G10, G12, G21, H00, H10, 0
+     - G00, G02, G11, G20, G22, H01, H11
      - forward filter, gains G (3 x 3, row major) and H (2 x 2)
    * - 13
      - d1_theta
