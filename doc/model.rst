@@ -258,11 +258,51 @@ values from block to block of a burst.
      - NEG14
      - -2^14
    * - 63
-     - C22
-     - 2^22
+     - UNIT
+     - 1
+
+A MUL by UNIT is a rounding shift like SHR, and the program uses it for most
+shifts because two of them issue in one cycle while the adder is busy.
 
 Operations take effect in program order. An implementation may issue them out
 of order only where no register, exponent register or state word is shared.
+
+Program length
+~~~~~~~~~~~~~~
+
+``kalman.schedule`` estimates the cycles of one program run with a 14-cycle
+reciprocal, a 3-cycle multiplier and in-order issue of one operation a cycle,
+except that independent MULs issue together up to the multiplier count.
+
+.. list-table:: Cycles per block, two multipliers
+   :header-rows: 1
+
+   * - entry
+     - measurement
+     - last block
+     - other blocks
+   * - NEXT
+     - valid
+     - 39
+     - 186
+   * - NEXT
+     - missing
+     - 19
+     - 150
+   * - FIRST
+     - valid
+     - 156
+     - 303
+
+The program is bound by the adder, which carries about 90 of its operations.
+The last block meets the latency budget with room to spare. Every other block
+takes more than the 128 cycles between pilot blocks at a period of 32 symbols,
+so at that period the forward filter falls behind by about 58 cycles a block
+and cannot catch up. From a period of 64 symbols (256 cycles) it keeps up and
+gains about 70 cycles a block, which absorbs the long first block and a
+496-cycle smoother stall within a few blocks. If the adder, a MUL group and
+one other operation may issue in the same cycle, a block takes 161 cycles,
+which still misses 128.
 
 Smoother
 --------

@@ -97,22 +97,33 @@ def forward(context, measurements):
     return store
 
 
-def schedule(entry, valid, last, multipliers=2):
-    # In-order issue; consecutive independent MULs issue together up to the multiplier count.
+def issue_class(op):
+    if op == "MUL":
+        return "multiply"
+    if op in ("ADD", "SUB", "ADDW", "SUBW", "SHR", "SHL"):
+        return "adder"
+    return "other"
+
+
+def schedule(entry, valid, last, multipliers=2, paired=False):
+    # Issue-timing estimate, in order. Up to the multiplier count of consecutive independent MULs
+    # issue together. With paired issue, an adder operation, a MUL group and one other operation
+    # (RCP, LDC, LDM, STS, jump) may also share a cycle, still in program order.
     program = ucode.build()
     labels = program.labels
     ready = {}
     exponent_ready = [0] * 8
-    rcp_free = 0
+    reciprocal_free = 0
     cycle = 0
+    used = {}
+    group_dests = []
     pc = labels[entry]
-    group = []
     while True:
         op, *args = program.code[pc]
         pc += 1
-        sources, dest, latency, exponent = [], None, 1, None
+        sources, dest, latency, exponent_in, exponent_out = [], None, 1, 0, 0
         if op == "MUL":
-            dest, a, b, _, exponent = args
+            dest, a, b, _, exponent_in = args
             sources, latency = [a, b], MUL_CYCLES
         elif op in ("ADD", "SUB", "ADDW", "SUBW"):
             dest, a, b = args
@@ -127,31 +138,30 @@ def schedule(entry, valid, last, multipliers=2):
             dest = args[0]
         elif op == "STS":
             sources = [args[1], args[2]]
-        start = max([cycle] + [ready.get(s, 0) for s in sources] + ([ready.get(dest, 0)] if dest else []))
-        if exponent:
-            start = max(start, exponent_ready[exponent])
+        kind = issue_class(op)
+        start = max([cycle] + [ready.get(name, 0) for name in sources]
+                    + [ready.get(dest, 0) if dest else 0, exponent_ready[exponent_in]])
         if op == "RCP":
-            start = max(start, rcp_free)
-        if op == "MUL" and group and len(group) < multipliers and start <= group[0] and dest not in group[1:] \
-                and not any(s in [g for g in group[1:]] for s in sources):
-            start = group[0]
-            group.append(dest)
-        elif op == "MUL":
-            group = [start, dest]
-            cycle = start + 1
-        else:
-            group = []
-            cycle = start + 1
+            start = max(start, reciprocal_free)
+        if start == cycle:
+            if kind == "multiply":
+                if used.get(kind, 0) >= multipliers or set(sources) & set(group_dests):
+                    start += 1
+            elif used.get(kind, 0) >= 1:
+                start += 1
+            if not paired and any(count for other, count in used.items() if other != kind):
+                start = max(start, cycle + 1)
+        if start > cycle:
+            cycle, used, group_dests = start, {}, []
+        used[kind] = used.get(kind, 0) + 1
+        if kind == "multiply":
+            group_dests.append(dest)
         if dest:
             ready[dest] = start + latency
         if op == "RCP":
-            rcp_free = start + RCP_CYCLES
+            reciprocal_free = start + RCP_CYCLES
             exponent_ready[exponent_out] = start + RCP_CYCLES
-        if op == "JNV" and not valid:
-            pc = labels[args[0]]
-        elif op == "JMP":
-            pc = labels[args[0]]
-        elif op == "JLAST" and last:
+        if op == "JNV" and not valid or op == "JMP" or op == "JLAST" and last:
             pc = labels[args[0]]
         elif op == "END":
-            return max([cycle] + list(ready.values()))
+            return max([cycle + 1] + list(ready.values()))
