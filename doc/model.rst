@@ -27,6 +27,28 @@ noise registers.
      - interpreter of the microprogram, reciprocal, issue-timing estimate
    * - ``model/smoother.py``
      - backward recursion and trajectory words
+   * - ``model/traj.py``
+     - per-symbol phase and timing by running sums
+   * - ``model/replay.py``
+     - Farrow interpolation with zero taps outside the burst, derotation, output rounding
+   * - ``model/channel.py``
+     - registers and contexts, burst framing and closing, pilot runs, counters, header and beats
+   * - ``model/waveform.py``
+     - test signal: pilots and QPSK data through a raised-cosine pulse with impairments and noise
+   * - ``model/gen_cases.py``
+     - writes every case under ``tests/cases``
+   * - ``model/check.py``
+     - self-checks of the model
+   * - ``model/track.py``
+     - tracking demonstration
+
+The model is run from the project root:
+
+.. code-block:: sh
+
+    python3 model/gen_cases.py      # rewrites tests/cases, a few seconds
+    python3 model/check.py          # self-checks, ends with MODEL CHECK PASS or FAIL
+    python3 model/track.py          # tracking table below, about 70 s
 
 Pilot error detector
 --------------------
@@ -338,8 +360,45 @@ sum is exact, the products may be issued and accumulated in any order.
 All 16 products of a step depend only on x_s(k+1), words 0 to 12 of block k
 and the context, and not on each other, so the order above is one of many.
 
-Reset values
-------------
+Trajectory, replay and output
+-----------------------------
+
+The trajectory generator follows the microarchitecture note with 32-bit
+wrapping sums. Symbols before the centre of block 0 take the values of the
+backward steps from it, symbol r_0 - j after j steps. A burst shorter than n
+symbols uses only the first of them.
+
+The replay takes ``base = 2m + (tau >>> 29)`` and ``mu = tau[28:17]``, reads
+samples base - 1 to base + 2 with zeros outside 0 to 2S - 1 (so the odd last
+sample of a burst with an odd sample count also reads as zero), and runs the
+Farrow in exact integers. Its output fits 18 bits without saturation, since a
+Catmull-Rom interpolant overshoots its taps by at most a quarter.
+
+The derotation index is ``q = round(theta, 22) mod 1024``. With ``o = q mod
+256``, ``near = T[o]`` and ``far = T[256 - o]`` (0 for o = 0), where
+``T[i] = round(8191 cos(2 pi i / 1024))`` for i = 0 to 255, the cosine and sine
+are (near, far), (-far, near), (-near, -far) and (far, -near) in quadrants 0 to
+3 of q.
+
+Burst framing and counters
+--------------------------
+
+The model applies the closing rules of the interface note sample by sample.
+Where the note leaves a choice, the model takes the following:
+
+- a sample outside a burst with ``chn_eob``, ``chn_pilot`` or both counts one
+  stray mark, and the samples after a close by length are outside a burst;
+- a pilot run is a maximal run of samples of one burst with ``chn_pilot``
+  high. It ends at the first sample without the mark or at the burst's last
+  sample, so a run cut by the end of the burst is judged on the samples it has;
+- every run of every burst that was opened is judged, delivered or not;
+- a delivered burst has K = ceil(S / P) blocks, each valid only with an
+  accepted run, and the filter runs ``FIRST`` for block 0 and ``NEXT`` for the
+  rest, with JLAST taken at block K - 1.
+
+The model has no timing, so it predicts no DROP_NO_SIDE or DROP_OVERRUN. The
+cases are built so that, with ``dec_ready`` high, no burst meets either.
+
 
 The noise registers are relative to the measurement noise of their filter per
 pilot period, at the default period of 64 symbols and an Es/N0 of about
@@ -385,3 +444,226 @@ pilot period, at the default period of 64 symbols and an Es/N0 of about
      - 0x000040
      - 2^-12
      - random walk of the drift
+
+Test signal
+-----------
+
+``model/waveform.py`` builds each burst from its symbols: the pilot pattern at
+every block position and random QPSK data elsewhere, each of components +-1.
+The samples are the matched-filter output at two samples a symbol, that is a
+raised-cosine pulse of roll-off 0.35 truncated at 12 symbols, with the symbol
+m pulse centred at sample ``2m + tau(m)``. The carrier phase
+``theta0 + f t + r t^2 / 2`` is applied at each sample time t, then complex
+white noise, then rounding and saturation to 16 bits. The SNR is the symbol
+power over the noise power of one complex sample. Timing is in samples,
+frequency in cycles a symbol and the rate in cycles a symbol squared, so one
+pilot period P carries ``omega = f P`` and ``alpha = r P^2``.
+
+Cases
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - samples
+     - content
+   * - workload
+     - 8,192
+     - a 1,024-symbol burst and 12 bursts of 256 symbols back to back, typical impairments
+   * - latency
+     - 4,282
+     - P = 32, bursts of 2 and 32 blocks (39 and 999 symbols) whose last pilot ends on the last sample, separated by idle samples of 255-cycle gaps
+   * - ready
+     - 6,682
+     - six bursts of 64 to 1,024 symbols, separated by idle samples for random back-pressure
+   * - stall
+     - 6,144
+     - a 1,024-symbol burst and 8 bursts of 256 symbols back to back
+   * - ringcfg
+     - 5,632
+     - 11 bursts of 256 symbols, with writes to PILOT_PERIOD (32 and 64), OUT_SHIFT, Q_ALPHA, P0_OMEGA, Q_DELTA and P0_TAU in the middle of each burst, 256 samples from both starts
+   * - resets
+     - 1,816
+     - six short bursts at P = 48 and OUT_SHIFT 5
+   * - edges
+     - 5,072
+     - smoothed timing near -0.9 and +0.9 sample at the first and last symbols, long bursts before short ones
+   * - errors
+     - 3,797
+     - LEN_MIN 40 and LEN_MAX 400; a missing ``chn_eob``, an overlong and a short burst, a pilot run too long and one moved by a sample, and three stray samples, each followed by a good burst
+
+Idle samples are valid samples outside any burst with no marks, which the
+writer ignores, and each carries the largest gap of 255 cycles. Impairments
+are drawn per burst: phase uniform, frequency within +-0.03 cycles a period,
+rate within +-0.0005 cycles a period squared, timing offset within +-0.25
+sample, drift within +-0.01 sample a period and SNR from 10 to 16 dB.
+
+The detector cannot measure a timing of 0.9 sample (see below). The edges case
+keeps the true timing within +-0.36 sample at the pilots and raises TED_GAIN
+to 2.25 and P0_DELTA to 1, so the smoothed track reaches about +-0.9 at the
+burst edges and the Farrow reads the zero taps there with mu near 0.1 and 0.9.
+A swing from -0.9 to +0.9 across one burst needs at least 15 periods, because
+delta saturates at 1/8 sample a period, so the swinging bursts have 1,000 and
+1,024 symbols and the short ones hold a constant timing.
+
+Self-checks
+-----------
+
+``model/check.py`` runs each check once on the model and once on a corrupted
+copy, and a check passes only if the first finds nothing and the second is
+caught. It checks the CORDIC against ``atan2`` (at most 100 LSB), the
+reciprocal definition, that E24 / W24 keeps the ratio of the exact sums, the
+forward filter and both smoother gains against a floating-point Kalman filter
+and RTS smoother over 32 blocks, the microprogram's labels, ranges and
+read-only registers, the Farrow on linear taps and the derotation table, the
+stream rules on a short stream with known counters, and the format and
+internal consistency of every case folder.
+
+Tracking
+--------
+
+``python3 model/track.py`` printed the table below. Each row is 24 bursts of
+1,024 symbols with default registers, random carrier phase and data. The
+errors are those of the smoothed per-symbol phase and timing against the true
+values at each symbol instant, and the symbol error rate counts data symbols
+after a hard decision on the soft output. The genie column is the error rate
+of the same replay arithmetic given the true phase and timing, so the
+difference between the two columns is the loss of the estimation alone.
+Frequency is in cycles a period, rate in cycles a period squared and drift in
+samples a period. The nominal rows use 0.02 cycles a period, 0.0002 cycles a
+period squared, 0.2 sample and 0.005 sample a period, scaled with the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - condition
+     - phase rms (deg)
+     - timing rms (sample)
+     - timing bias (sample)
+     - SER
+     - genie SER
+   * - P = 64, SNR 6 dB
+     - 3.56
+     - 0.072
+     - -0.036
+     - 3.64e-2
+     - 2.84e-2
+   * - P = 64, SNR 8 dB
+     - 2.82
+     - 0.060
+     - -0.038
+     - 9.41e-3
+     - 7.26e-3
+   * - P = 64, SNR 10 dB
+     - 2.04
+     - 0.051
+     - -0.025
+     - 1.14e-3
+     - 6.40e-4
+   * - P = 32, SNR 6 dB
+     - 2.62
+     - 0.068
+     - -0.050
+     - 3.72e-2
+     - 3.15e-2
+   * - P = 32, SNR 8 dB
+     - 2.06
+     - 0.050
+     - -0.023
+     - 8.07e-3
+     - 6.30e-3
+   * - P = 32, SNR 10 dB
+     - 1.66
+     - 0.037
+     - -0.024
+     - 8.33e-4
+     - 3.13e-4
+   * - P = 64, 10 dB, frequency 0.1, rate 0.002
+     - 2.45
+     - 0.046
+     - -0.019
+     - 1.32e-3
+     - 9.14e-4
+   * - P = 64, 10 dB, offset 0.0
+     - 2.19
+     - 0.040
+     - 0.003
+     - 2.10e-3
+     - 1.92e-3
+   * - P = 64, 10 dB, offset 0.2
+     - 2.25
+     - 0.052
+     - -0.013
+     - 1.32e-3
+     - 1.05e-3
+   * - P = 64, 10 dB, offset 0.3
+     - 1.94
+     - 0.061
+     - -0.038
+     - 5.03e-4
+     - 2.74e-4
+   * - P = 64, 10 dB, offset 0.4
+     - 2.51
+     - 0.094
+     - -0.079
+     - 1.14e-3
+     - 1.37e-4
+   * - P = 64, 10 dB, offset 0.5
+     - 3.23
+     - 0.131
+     - -0.121
+     - 8.68e-4
+     - 9.14e-5
+   * - P = 64, 10 dB, offset 0.6
+     - 3.82
+     - 0.222
+     - -0.217
+     - 2.92e-3
+     - 2.74e-4
+   * - P = 64, 10 dB, offset 0.8
+     - 4.04
+     - 0.504
+     - -0.501
+     - 5.15e-2
+     - 7.31e-4
+   * - P = 64, 10 dB, offset -0.3, drift 0.02
+     - 2.18
+     - 0.043
+     - 0.029
+     - 1.37e-3
+     - 8.22e-4
+   * - P = 64, 10 dB, offset -0.3, drift 0.06
+     - 2.57
+     - 0.101
+     - -0.035
+     - 1.69e-3
+     - 6.85e-4
+   * - P = 64, 10 dB, offset -0.3, drift 0.10
+     - 5.62
+     - 0.540
+     - -0.373
+     - 1.15e-1
+     - 8.22e-4
+
+What the table shows:
+
+- With the default registers the filter tracks phase, frequency, rate, timing
+  offset and drift at every SNR tried. At 10 dB the smoothed phase is within
+  about 2 degrees rms, the timing within about 0.05 sample, and the symbol
+  error rate is within a factor of 2 to 3 of the genie, a few tenths of a dB
+  at these error rates.
+- The timing detector is a Gardner detector on the pilots, measured on the
+  fixed sample grid, and its S-curve is linear only to about +-0.3 sample,
+  flattens at about +-0.5 and falls back beyond. The filter tracks with a bias
+  that grows from 0.04 sample at 0.3 to 0.12 at 0.5, and it loses the timing
+  beyond about 0.6 sample (0.8 gives 0.5 sample of error). The usable range of
+  the timing at the pilot blocks is therefore about +-0.5 sample, and the
+  drift across a burst must keep the timing near it. A drift of 0.06 sample a
+  period from -0.3, which ends near +0.66, still tracks with 0.1 sample rms,
+  and 0.10, which passes 0.5 after 8 blocks, does not.
+- The rate state follows an exaggerated rate of 0.002 cycles a period squared
+  with no loss. A real Doppler rate of 10 kHz/s at 29.4 Msymbol/s is about
+  5 x 10^-8 cycles a period squared at P = 64, 13 LSB of alpha, and moves the
+  phase by less than 10^-5 cycles over a 1,024-symbol burst, so for such rates
+  the third state costs nothing and gains nothing.
