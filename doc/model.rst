@@ -292,39 +292,50 @@ of order only where no register, exponent register or state word is shared.
 Program length
 ~~~~~~~~~~~~~~
 
+The program is written in a readable order, and ``kalman_ucode.build`` then
+reorders the operations inside each block between labels and jumps by
+critical path, keeping every read and write of a register, an exponent
+register and a state word in its written order. ``model/check.py`` confirms
+on random measurement sequences that the issue order gives exactly the results
+of the written order. The ROM holds the issue order.
+
 ``kalman.schedule`` estimates the cycles of one program run with a 14-cycle
-reciprocal, a 3-cycle multiplier and in-order issue of one operation a cycle,
-except that independent MULs issue together up to the multiplier count.
+reciprocal and a 3-cycle multiplier. Single issue is the rule of the
+microarchitecture note: one operation a cycle, except that independent MULs
+issue together up to the multiplier count. Paired issue lets one adder
+operation, one MUL group and one other operation (RCP, LDC, LDM, STS, jump)
+share a cycle, still in program order.
 
 .. list-table:: Cycles per block, two multipliers
    :header-rows: 1
 
    * - entry
      - measurement
-     - last block
-     - other blocks
+     - last block, single / paired
+     - other blocks, single / paired
    * - NEXT
      - valid
-     - 39
-     - 186
+     - 36 / 32
+     - 163 / 113
    * - NEXT
      - missing
-     - 19
-     - 150
+     - 16 / 12
+     - 132 / 87
    * - FIRST
      - valid
-     - 156
-     - 303
+     - 149 / 131
+     - 276 / 212
 
-The program is bound by the adder, which carries about 90 of its operations.
-The last block meets the latency budget with room to spare. Every other block
-takes more than the 128 cycles between pilot blocks at a period of 32 symbols,
-so at that period the forward filter falls behind by about 58 cycles a block
-and cannot catch up. From a period of 64 symbols (256 cycles) it keeps up and
-gains about 70 cycles a block, which absorbs the long first block and a
-496-cycle smoother stall within a few blocks. If the adder, a MUL group and
-one other operation may issue in the same cycle, a block takes 161 cycles,
-which still misses 128.
+A block of ``NEXT`` holds 70 adder operations, 83 MULs (about 30 of them
+rounding shifts and copies) and 26 others, so single issue cannot come below
+about 140 cycles. With single issue every block but the last takes more than
+the 128 cycles between pilot blocks at a period of 32 symbols, and the filter
+falls behind by about 35 cycles a block. With paired issue a block takes 113
+cycles. The long first block then leaves a backlog of about 84 cycles at a
+period of 32, which the following blocks clear at 15 cycles each. With one
+multiplier and paired issue a block takes 132 cycles, and the filter keeps up
+from a period of 34 symbols. The last block is short in every case, so the
+latency budget holds either way.
 
 Smoother
 --------

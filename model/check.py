@@ -156,6 +156,27 @@ def bad_forward(context, entries):
 
 
 # MICROPROGRAM
+def order_errors(program):
+    # The issue order must give exactly the results of the written order
+    errors = []
+    rng = np.random.default_rng(7)
+    context = channel.context_of(channel.reset_registers())
+    written = kalman_ucode.build(reorder=False)
+    for trial in range(20):
+        entries = [(int(rng.random() > 0.15), int(rng.integers(-1 << 23, 1 << 23)), int(rng.integers(-1 << 20, 1 << 20)),
+                    int(rng.integers(1 << 18, 1 << 22))) for _ in range(int(rng.integers(1, 33)))]
+        if kalman.forward(context, entries, program) != kalman.forward(context, entries, written):
+            errors.append("trial %d: issue order changes the result" % trial)
+    return errors
+
+
+def bad_order():
+    program = kalman_ucode.build()
+    first = program.labels["UPDATE_SKIPPED"]
+    program.code[first:first + 40] = list(reversed(program.code[first:first + 40]))
+    return program
+
+
 def program_errors(program):
     errors = []
     if not {"FIRST", "NEXT", "DONE"} <= set(program.labels):
@@ -284,6 +305,7 @@ def main():
         ("detector scaling", detector_errors, (ped.measure,), (bad_measure,)),
         ("forward filter and smoother gain", filter_errors, (kalman.forward,), (bad_forward,)),
         ("microprogram", program_errors, (kalman_ucode.build(),), (bad_program(),)),
+        ("issue order", order_errors, (kalman_ucode.build(),), (bad_order(),)),
         ("farrow and derotation", interpolation_errors, (replay.farrow,), (bad_farrow,)),
         ("stream rules", stream_errors, (lambda s, w: channel.Channel().run(s, w),), (bad_channel,)),
     ]

@@ -15,9 +15,9 @@ def reciprocal(value):
 
 
 class KalmanUnit:
-    def __init__(self, context):
+    def __init__(self, context, program=None):
         self.context = context
-        self.program = ucode.build()
+        self.program = program or ucode.build()
         self.registers = [0] * 64
         self.exponents = [0] * 8
         for number, (_, value) in ucode.CONSTANTS.items():
@@ -85,9 +85,9 @@ class KalmanUnit:
                 raise ValueError(op)
 
 
-def forward(context, measurements):
+def forward(context, measurements, program=None):
     # measurements: one (valid, phase, ted24, power24) for each block 0 .. K-1
-    unit = KalmanUnit(context)
+    unit = KalmanUnit(context, program)
     store = []
     for block, measurement in enumerate(measurements):
         words = {}

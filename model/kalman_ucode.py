@@ -34,7 +34,7 @@ PERSISTENT = [
     ("T00", 12), ("T01", 15), ("T11", 18),
     ("Y00", 12), ("Y01", 9), ("Y02", 6), ("Y11", 6), ("Y12", 3), ("Y22", 0),
     ("V00", 12), ("V01", 9), ("V11", 6),
-    ("QA", 24), ("QD", 18), ("GAIN", 20), ("NEG13", 13),
+    ("QA", 24), ("QD", 18), ("GAIN", 20), ("NEG13", 13), ("NEG1", 0),
 ]
 TEMPORARY = [
     "W", "RW", "PH", "NU", "ED", "EG", "ZT", "NUT",
@@ -103,7 +103,7 @@ class Program:
         self.emit("END")
 
 
-def build():
+def write_program():
     p = Program()
 
     # BLOCK 0: PRIOR AND ZERO STATE
@@ -118,6 +118,7 @@ def build():
     p.ldc("QD", "Q_DELTA")
     p.ldc("GAIN", "TED_GAIN")
     p.sub("NEG13", "ZERO", "HALF14")
+    p.sub("NEG1", "ZERO", "UNIT")
     for name in ("TH", "OM", "AL", "TA", "DE", "P01", "P02", "P12", "T01", "Y01", "Y02", "Y12", "V01",
                  "K1", "K2", "KT1"):
         p.add(name, "ZERO", "ZERO")
@@ -182,26 +183,22 @@ def build():
     p.jump("JLAST", "DONE")
 
     # COVARIANCE AND INFORMATION UPDATE
+    # With unit measurement noise the first row of the updated covariance equals the gains.
     p.jump("JNV", "UPDATE_SKIPPED")
-    p.mul("X0", "K0", "P00", 21)
-    p.mul("X1", "K0", "P01", 21)
-    p.mul("X2", "K0", "P02", 21)
     p.mul("X3", "K1", "P01", 18)
     p.mul("X4", "K1", "P02", 18)
     p.mul("X5", "K2", "P02", 15)
-    p.mul("X6", "KT0", "T00", 21)
-    p.mul("X7", "KT0", "T01", 21)
     p.mul("X8", "KT1", "T01", 18)
+    p.mul("P00", "K0", "UNIT", 9)
+    p.mul("P01", "K1", "UNIT", 6)
+    p.mul("P02", "K2", "UNIT", 3)
+    p.mul("T00", "KT0", "UNIT", 9)
+    p.mul("T01", "KT1", "UNIT", 6)
     p.add("Y00", "Y00", "ONE12")
     p.add("V00", "V00", "ONE12")
-    p.sub("P00", "P00", "X0")
-    p.sub("P01", "P01", "X1")
-    p.sub("P02", "P02", "X2")
     p.sub("P11", "P11", "X3")
     p.sub("P12", "P12", "X4")
     p.sub("P22", "P22", "X5")
-    p.sub("T00", "T00", "X6")
-    p.sub("T01", "T01", "X7")
     p.sub("T11", "T11", "X8")
     p.label("UPDATE_SKIPPED")
 
@@ -260,13 +257,13 @@ def build():
     p.mul("X8", "X5", "UNIT", 3)
     p.mul("X9", "X5", "UNIT", 2)
     p.mul("X0", "X6", "UNIT", 3)
-    p.add("T01", "X4", "ZERO")
+    p.mul("T01", "X4", "UNIT", 0)
     p.add("T00", "T00", "X7")
     p.add("X1", "P02", "X8")
     p.add("P11", "P11", "X9")
     p.add("X2", "P01", "X0")
     p.add("X3", "P02", "X1")
-    p.add("P02", "X1", "ZERO")
+    p.mul("P02", "X1", "UNIT", 0)
     p.mul("X4", "X3", "UNIT", 4)
     p.mul("X5", "X1", "UNIT", 3)
     p.add("X4", "X4", "P01")
@@ -297,7 +294,7 @@ def build():
     p.sub("V11", "V11", "X6")
     p.add("X2", "ONE18", "X2")
     p.add("X3", "NEG13", "X3")
-    p.sub("X0", "ZERO", "X0")
+    p.mul("X0", "X0", "NEG1", 0)
     p.sub("X7", "ONE18", "X7")
     p.sts(11, "X3", "X0")
     p.sts(12, "X7", "ZERO")
@@ -323,8 +320,8 @@ def build():
     p.add("C2", "ONE18", "C2")
     p.add("X4", "NEG14", "X4")
     p.sts(8, "C2", "X4")
-    p.sub("X6", "ZERO", "X0")
-    p.sub("X7", "ZERO", "X1")
+    p.mul("X6", "X0", "NEG1", 0)
+    p.mul("X7", "X1", "NEG1", 0)
     p.sts(9, "X6", "X7")
     p.sub("X5", "ONE18", "X5")
     p.sts(10, "X5", "X2")
@@ -351,6 +348,115 @@ def build():
     p.label("DONE")
     p.end()
     return p
+
+
+# ISSUE ORDER
+# The program is written in a readable order and then reordered inside each block between
+# labels and jumps. Every register, exponent register and state word keeps its order of
+# writes and reads, so the results are those of the written order.
+LATENCY = {"MUL": 3, "RCP": 14}
+BOUNDARIES = ("JNV", "JMP", "JLAST", "END")
+
+
+def accesses(operation):
+    op, *fields = operation
+    if op == "MUL":
+        return [fields[1], fields[2], ("E", fields[4])], [fields[0]]
+    if op in ("ADD", "SUB", "ADDW", "SUBW"):
+        return [fields[1], fields[2]], [fields[0]]
+    if op in ("SHR", "SHL"):
+        return [fields[1]], [fields[0]]
+    if op == "RCP":
+        return [fields[1]], [fields[0], ("E", fields[2])]
+    if op in ("LDC", "LDM"):
+        return [], [fields[0]]
+    if op == "STS":
+        return [fields[1], fields[2]], [("W", fields[0])]
+    return [], []
+
+
+def issue_order(block, multipliers=2):
+    count = len(block)
+    before = [[] for _ in range(count)]
+    last_writer, readers = {}, {}
+    for index, operation in enumerate(block):
+        reads, writes = accesses(operation)
+        for name in reads:
+            if name in last_writer:
+                before[index].append((last_writer[name], "read"))
+        for name in writes:
+            if name in last_writer:
+                before[index].append((last_writer[name], "write"))
+            for reader in readers.get(name, []):
+                before[index].append((reader, "order"))
+        for name in reads:
+            readers.setdefault(name, []).append(index)
+        for name in writes:
+            last_writer[name] = index
+            readers[name] = []
+    latency = [LATENCY.get(operation[0], 1) for operation in block]
+    after = [[] for _ in range(count)]
+    for index in range(count):
+        for earlier, kind in before[index]:
+            after[earlier].append((index, kind))
+    priority = [0] * count
+    for index in reversed(range(count)):
+        paths = [priority[later] + (latency[index] if kind != "order" else 0) for later, kind in after[index]]
+        priority[index] = max(paths + [latency[index]])
+
+    # Cycle by cycle, fill one adder slot, the multipliers and one other slot with the
+    # most critical operations that are ready.
+    issued, order = {}, []
+    cycle, reciprocal_free = 0, 0
+    while len(order) < count:
+        slots = {"adder": 1, "multiply": multipliers, "other": 1}
+        progress = True
+        while progress:
+            progress = False
+            candidates = []
+            for index in range(count):
+                if index in issued:
+                    continue
+                kind = "multiply" if block[index][0] == "MUL" else \
+                    "adder" if block[index][0] in ("ADD", "SUB", "ADDW", "SUBW", "SHR", "SHL") else "other"
+                if slots[kind] == 0:
+                    continue
+                ready = True
+                for earlier, dependence in before[index]:
+                    if earlier not in issued:
+                        ready = False
+                    elif dependence != "order" and issued[earlier] + latency[earlier] > cycle:
+                        ready = False
+                if block[index][0] == "RCP" and reciprocal_free > cycle:
+                    ready = False
+                if ready:
+                    candidates.append((-priority[index], index, kind))
+            if candidates:
+                _, index, kind = min(candidates)
+                issued[index] = cycle
+                order.append(index)
+                slots[kind] -= 1
+                if block[index][0] == "RCP":
+                    reciprocal_free = cycle + LATENCY["RCP"]
+                progress = True
+        cycle += 1
+    return [block[index] for index in order]
+
+
+def build(reorder=True):
+    program = write_program()
+    if not reorder:
+        return program
+    code = program.code
+    start = 0
+    starts = set(program.labels.values())
+    for index in range(len(code) + 1):
+        boundary = index == len(code) or code[index][0] in BOUNDARIES or (index in starts and index > start)
+        if boundary:
+            code[start:index] = issue_order(code[start:index])
+            start = index + 1 if index < len(code) and code[index][0] in BOUNDARIES else index
+    return program
+
 
 
 def assemble(program):
