@@ -214,7 +214,9 @@ Microprogram
 ~~~~~~~~~~~~
 
 ``model/kalman_ucode.py`` holds the program. ``python3 model/kalman_ucode.py``
-prints the ROM, one 32-bit word a line with its address and operation.
+prints the entry addresses and the ROM, one 32-bit word a line with its
+address and operation, and ``python3 model/kalman_ucode.py --sv`` prints the
+same ROM as the module ``bdm_kalman_rom`` (8-bit address, 32-bit data).
 
 .. list-table:: Encoding
    :header-rows: 1
@@ -237,9 +239,17 @@ prints the ROM, one 32-bit word a line with its address and operation.
      - target address of JNV, JMP and JLAST
 
 Unused fields are zero. ``JLAST target`` jumps if the entry after the current
-one in the measurement queue is the end entry of the same burst, and waits
-until that entry is queued. It skips the covariance, information and gain work
-of the last block. The program starts at label ``FIRST`` for block 0, which
+one is already in the measurement queue and is the end entry of the same
+burst. It does not wait for a later entry. A block that is not the last then
+goes on to its tail at once, and the last block skips the covariance,
+information and gain work whenever its end entry is queued by the time its
+head is done, which is the case when the burst ends with its last pilot run.
+If the end entry comes later, the last block runs its tail as well. That
+writes only words 6 to 12 of block K - 1, which nobody reads, and registers
+that the next ``FIRST`` reloads, so the outputs do not depend on which way
+JLAST goes. Waiting would instead hold the tail of block K - 2 until the last
+measurement arrives and put it into the latency. The model takes the jump at
+block K - 1. The program starts at label ``FIRST`` for block 0, which
 loads the prior, zeroes the state and computes the first gains, and at
 ``NEXT`` for every later block. The head of ``NEXT`` does only what the last
 block needs: the phase update, the reciprocal of the power, the timing update
@@ -334,8 +344,14 @@ falls behind by about 35 cycles a block. With paired issue a block takes 113
 cycles. The long first block then leaves a backlog of about 84 cycles at a
 period of 32, which the following blocks clear at 15 cycles each. With one
 multiplier and paired issue a block takes 132 cycles, and the filter keeps up
-from a period of 34 symbols. The last block is short in every case, so the
-latency budget holds either way.
+from a period of 34 symbols.
+
+The last block is short in every case. From its last pilot sample to the
+store of word 5 it needs the detector's 16 CORDIC iterations and the head of
+``NEXT`` (36 cycles at single issue, including the reciprocal of the power),
+about 55 cycles against the 25 that the latency estimate of the plan gives
+these two steps. With the other steps of that estimate the latency is about
+585 of the 640 cycles.
 
 Smoother
 --------

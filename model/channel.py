@@ -110,8 +110,6 @@ def beat(header, last, data):
 
 # STREAM
 class Channel:
-    """Burst framing, closing rules, counters and output order with dec_ready always high."""
-
     def __init__(self):
         self.registers = reset_registers()
         self.counters = dict.fromkeys(COUNTERS, 0)
