@@ -108,7 +108,9 @@ The phase filter has the state (theta, omega, alpha) and the timing filter
 
 The phase measurement is the detector's phase and the innovation is its
 wrapped difference from the predicted theta. The timing measurement is
-``(E24 / W24) x TED_GAIN`` in Q3.21 samples, formed by the reciprocal of W24.
+``round(round(E24 x TED_GAIN, 20) x r, 2 + b)`` in Q3.21 samples, with r and b
+the reciprocal of W24, which is E24 / W24 x TED_GAIN. The product with
+TED_GAIN is taken while the reciprocal is still running.
 Both measurement noises are normalised to 1, so the covariances, the prior
 and the process noise are all relative to the measurement noise of their
 filter, and the gains do not depend on the signal level.
@@ -149,7 +151,7 @@ bits.
      - 12, 18, 18
 
 The prior formats bound the registers: P0_THETA and P0_TAU below 2,048,
-P0_OMEGA and P0_DELTA below 16 and P0_ALPHA below 0.25, which leave a factor
+P0_OMEGA and P0_DELTA at most 16 and P0_ALPHA at most 0.25, which leave a factor
 of two for the growth in prediction.
 
 Smoother gain
@@ -259,8 +261,11 @@ this block.
 
 LDC fields are TED_GAIN 0, P0_THETA 1, P0_OMEGA 2, P0_ALPHA 3, Q_ALPHA 4,
 P0_TAU 5, P0_DELTA 6 and Q_DELTA 7. LDM fields are phase 0, E24 1 and W24 2.
-Exponent register 0 reads as 0. Registers 0 to 55 are general and keep their
-values from block to block of a burst.
+Exponent register 0 reads as 0. RCP writes exponent registers 1 to 6 (power,
+phase gain, timing gain, phase smoother gain, timing smoother gain, prior),
+and a MUL reads the value written by the last RCP before it in program order.
+The shift of a MUL, sh + E[e], is at most 45. Registers 0 to 55 are general
+and keep their values from block to block of a burst.
 
 .. list-table:: Read-only registers
    :header-rows: 1
