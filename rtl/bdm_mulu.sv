@@ -26,10 +26,11 @@ module bdm_mulu #(
 );
 
   // SLOT PLAN
-  // The smoother names in cycle t the slots that it takes in cycle t + 1 and
-  // then drives exactly those. The plan is registered here, so the forward
-  // grant is a flop output with no path from the smoother's request. A product
-  // issued in cycle t comes back on its slot in cycle t + 3 with its id.
+  // smo_next is a flop of the smoother that names in cycle t the slots it
+  // drives in cycle t + 1. Its complement is the forward grant for cycle t + 1,
+  // so the forward filter decides one cycle ahead from registered state only and
+  // never depends on the smoother's request. A product issued in cycle t comes
+  // back on its slot in cycle t + 3 with its id.
   logic [KAL_MULTS-1:0] smo_plan;
   logic [KAL_MULTS-1:0] issue;
   logic [KAL_MULTS-1:0] stage1_valid;
@@ -44,8 +45,8 @@ module bdm_mulu #(
     end
   end
 
-  assign fwd_gnt = ~smo_plan;
-  assign issue = (smo_plan & smo_req) | (~smo_plan & fwd_req);
+  assign fwd_gnt = ~smo_next;
+  assign issue = smo_req | fwd_req;
 
   assign clk_en = (|smo_next) | (|smo_plan) | (|fwd_req) | (|stage1_valid) | (|stage2_valid) | (|stage3_valid);
 
@@ -141,5 +142,6 @@ module bdm_mulu #(
 
   // ASSERTIONS
   smo_uses_plan : assert property (@(posedge clk) smo_req == smo_plan);
+  fwd_uses_grant : assert property (@(posedge clk) (fwd_req & smo_plan) == '0);
 
 endmodule
