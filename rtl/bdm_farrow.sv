@@ -55,21 +55,25 @@ module bdm_farrow (
     coefficients.c3 = 18'(outer_diff >>> 1) + 18'(three_diff >>> 1);
   endfunction
 
+  // The Horner sums are linear in the taps, so their extremes lie at full-scale tap patterns. There
+  // t3 stays within 196,605, t2 within 76,457 and y within 40,960, which 19, 18 and 18 bits hold.
+
   // One Horner step, round(acc x mu, 12) + coef. The coefficient sits above bit 12 and the rounding
   // constant below it, so both join the product's adder tree and the step needs one carry chain.
-  function automatic logic signed [20:0] horner(input logic signed [20:0] acc, input logic [11:0] mu,
+  function automatic logic signed [19:0] horner(input logic signed [19:0] acc, input logic [11:0] mu,
                                                 input logic signed [18:0] coef);
-    logic signed [33:0] sum;
-    sum = 34'(acc) * 34'($signed({1'b0, mu})) + 34'($signed({coef, 12'h800}));
-    horner = 21'(sum >>> 12);
+    logic signed [32:0] sum;
+    sum = 33'(acc) * 33'($signed({1'b0, mu})) + 33'($signed({coef, 12'h800}));
+    horner = 20'(sum >>> 12);
   endfunction
 
   // SIDE BAND
+  // Only theta[31:21] travels with the beat, as the derotator's phase index needs no lower bit.
   logic [STAGES-1:0]       valid;
   logic [STAGES-1:0]       header;
   logic [STAGES-1:0]       last;
   logic [STAGES-1:0][19:0] header_word;
-  logic [STAGES-1:0][31:0] theta;
+  logic [STAGES-1:0][10:0] phase;
   logic [STAGES-1:0][3:0]  shift;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -78,14 +82,14 @@ module bdm_farrow (
       header      <= '0;
       last        <= '0;
       header_word <= '0;
-      theta       <= '0;
+      phase       <= '0;
       shift       <= '0;
     end else if (advance) begin
       valid <= {valid[STAGES-2:0], in_valid};
       if (in_valid) begin
         header[0] <= in_header;
         last[0]   <= in_last;
-        theta[0]  <= in_theta;
+        phase[0]  <= in_theta[31:21];
         shift[0]  <= in_shift;
       end
       if (in_valid && in_header) begin
@@ -95,7 +99,7 @@ module bdm_farrow (
         if (valid[stage-1]) begin
           header[stage] <= header[stage-1];
           last[stage]   <= last[stage-1];
-          theta[stage]  <= theta[stage-1];
+          phase[stage]  <= phase[stage-1];
           shift[stage]  <= shift[stage-1];
         end
         if (valid[stage-1] && header[stage-1]) begin
@@ -123,8 +127,8 @@ module bdm_farrow (
   end
 
   // CUBIC TERM
-  logic signed [20:0] t3_i_1;
-  logic signed [20:0] t3_q_1;
+  logic signed [18:0] t3_i_1;
+  logic signed [18:0] t3_q_1;
   logic signed [15:0] c1_i_1;
   logic signed [15:0] c1_q_1;
   logic signed [15:0] c0_i_1;
@@ -141,8 +145,8 @@ module bdm_farrow (
       c0_q_1 <= '0;
       mu_1   <= '0;
     end else if (advance && valid[0]) begin
-      t3_i_1 <= horner(21'(coef_i_0.c3), mu_0, coef_i_0.c2);
-      t3_q_1 <= horner(21'(coef_q_0.c3), mu_0, coef_q_0.c2);
+      t3_i_1 <= 19'(horner(20'(coef_i_0.c3), mu_0, coef_i_0.c2));
+      t3_q_1 <= 19'(horner(20'(coef_q_0.c3), mu_0, coef_q_0.c2));
       c1_i_1 <= coef_i_0.c1;
       c1_q_1 <= coef_q_0.c1;
       c0_i_1 <= coef_i_0.c0;
@@ -152,8 +156,8 @@ module bdm_farrow (
   end
 
   // QUADRATIC TERM
-  logic signed [20:0] t2_i_2;
-  logic signed [20:0] t2_q_2;
+  logic signed [17:0] t2_i_2;
+  logic signed [17:0] t2_q_2;
   logic signed [15:0] c0_i_2;
   logic signed [15:0] c0_q_2;
   logic [11:0]        mu_2;
@@ -166,8 +170,8 @@ module bdm_farrow (
       c0_q_2 <= '0;
       mu_2   <= '0;
     end else if (advance && valid[1]) begin
-      t2_i_2 <= horner(t3_i_1, mu_1, 19'(c1_i_1));
-      t2_q_2 <= horner(t3_q_1, mu_1, 19'(c1_q_1));
+      t2_i_2 <= 18'(horner(20'(t3_i_1), mu_1, 19'(c1_i_1)));
+      t2_q_2 <= 18'(horner(20'(t3_q_1), mu_1, 19'(c1_q_1)));
       c0_i_2 <= c0_i_1;
       c0_q_2 <= c0_q_1;
       mu_2   <= mu_1;
@@ -175,7 +179,6 @@ module bdm_farrow (
   end
 
   // LINEAR TERM
-  // The interpolated value stays within 1.25 times full scale, so 18 bits hold it exactly.
   logic signed [17:0] y_i_3;
   logic signed [17:0] y_q_3;
 
@@ -184,8 +187,8 @@ module bdm_farrow (
       y_i_3 <= '0;
       y_q_3 <= '0;
     end else if (advance && valid[2]) begin
-      y_i_3 <= 18'(horner(t2_i_2, mu_2, 19'(c0_i_2)));
-      y_q_3 <= 18'(horner(t2_q_2, mu_2, 19'(c0_q_2)));
+      y_i_3 <= 18'(horner(20'(t2_i_2), mu_2, 19'(c0_i_2)));
+      y_q_3 <= 18'(horner(20'(t2_q_2), mu_2, 19'(c0_q_2)));
     end
   end
 
@@ -194,7 +197,7 @@ module bdm_farrow (
   assign out_header      = header[STAGES-1];
   assign out_last        = last[STAGES-1];
   assign out_header_word = header_word[STAGES-1];
-  assign out_theta       = theta[STAGES-1];
+  assign out_theta       = {phase[STAGES-1], 21'd0};
   assign out_shift       = shift[STAGES-1];
   assign out_i           = y_i_3;
   assign out_q           = y_q_3;

@@ -41,6 +41,9 @@ module bdm_replay
   output logic [3:0]   out_shift
 );
 
+  // Only theta[31:21] is kept, because the derotator's phase index round(theta, 22) mod 1024 takes
+  // no carry from the bits below.
+
   // Beats held by the Farrow and derotator stages, which the clock enable must see.
   localparam int DOWNSTREAM_STAGES = 7;
 
@@ -55,7 +58,7 @@ module bdm_replay
     logic [1:0]  rotate;          // bank of tap 0
     logic [3:0]  keep;            // taps inside the burst
     logic [11:0] mu;
-    logic [31:0] theta;
+    logic [10:0] phase;           // theta[31:21]
     logic [19:0] header_word;
   } entry_t;
 
@@ -97,7 +100,7 @@ module bdm_replay
   logic                read_valid;
   logic                read_last;
   logic [9:0]          read_symbol;
-  logic [31:0]         read_theta;
+  logic [10:0]         read_phase;
   logic [11:0]         read_mu;
   logic [1:0]          read_rotate;
   logic [3:0]          read_keep;
@@ -128,7 +131,7 @@ module bdm_replay
       read_valid    <= 1'b0;
       read_last     <= 1'b0;
       read_symbol   <= '0;
-      read_theta    <= '0;
+      read_phase    <= '0;
       read_mu       <= '0;
       read_rotate   <= '0;
       read_keep     <= '0;
@@ -142,7 +145,7 @@ module bdm_replay
       if (traj_valid && traj_ready) begin
         read_last     <= traj_last;
         read_symbol   <= accept_symbol;
-        read_theta    <= traj_theta;
+        read_phase    <= traj_theta[31:21];
         read_mu       <= traj_tau[28:17];
         read_rotate   <= first_sample[1:0];
         read_keep     <= keep;
@@ -251,7 +254,7 @@ module bdm_replay
       push_entry.rotate = read_rotate;
       push_entry.keep   = read_keep;
       push_entry.mu     = read_mu;
-      push_entry.theta  = read_theta;
+      push_entry.phase  = read_phase;
     end
   end
 
@@ -329,7 +332,7 @@ module bdm_replay
         out_header <= head_entry.header;
         out_last   <= head_entry.last;
         out_mu     <= head_entry.mu;
-        out_theta  <= head_entry.theta;
+        out_theta  <= {head_entry.phase, 21'd0};
         out_shift  <= head_entry.shift;
         for (int tap = 0; tap < 4; tap++) begin
           logic [1:0]  lane;
