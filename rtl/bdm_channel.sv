@@ -162,6 +162,7 @@ module bdm_channel #(
   logic       stray_mark;
   logic       bad_pilot_run;
   cfg_t [3:0] ctx;
+  logic [3:0] tag_side;
 
   logic       fwd_done;
   logic [1:0] fwd_done_tag;
@@ -204,6 +205,7 @@ module bdm_channel #(
     .stray_mark     (stray_mark),
     .bad_pilot_run  (bad_pilot_run),
     .ctx            (ctx),
+    .tag_side       (tag_side),
     .fwd_done       (fwd_done),
     .fwd_done_tag   (fwd_done_tag),
     .smo_start      (smo_start),
@@ -406,6 +408,7 @@ module bdm_channel #(
     .rst_n        (core_rst_sync_n),
     .clk_en       (kalman_clk_en),
     .ctx          (ctx),
+    .tag_side     (tag_side),
     .meas_push    (meas_push),
     .meas         (meas),
     .meas_full    (meas_full),
@@ -626,6 +629,7 @@ module bdm_channel #(
   for (genvar bank = 0; bank < 8; bank++) begin : g_sample_bank
     bdm_sram_512x32 u_bank (
       .clk   (core_clk),
+      .rst_n (core_rst_sync_n),
       .men   (sb_men[bank]),
       .wen   (sb_wen[bank]),
       .addr  (sb_addr[bank*9 +: 9]),
@@ -638,6 +642,7 @@ module bdm_channel #(
   for (genvar side = 0; side < 2; side++) begin : g_state_store
     bdm_sram_512x64 u_store (
       .clk   (core_clk),
+      .rst_n (core_rst_sync_n),
       .men   (ss_men[side]),
       .wen   (ss_wen[side]),
       .addr  (ss_addr[side*9 +: 9]),
