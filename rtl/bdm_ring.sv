@@ -85,6 +85,7 @@ module bdm_ring
   logic [7:0] in_data_q;
   logic [2:0] in_byte_q;          // position of the byte in its packet
   logic [2:0] next_byte;
+  logic       framed_q;           // a cycle without a byte seen since reset
 
   assign next_byte = (in_valid_q && in_byte_q != BYTE_DATA_LO) ? in_byte_q + 3'd1 : BYTE_COMMAND;
 
@@ -102,6 +103,16 @@ module bdm_ring
     end
   end
 
+  // A stream that runs through a ring reset cannot be framed, so bytes pass
+  // unchanged and unserved until a cycle with valid low has been seen.
+  always_ff @(posedge free_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      framed_q <= 1'b0;
+    end else if (!ring_in_valid) begin
+      framed_q <= 1'b1;
+    end
+  end
+
   // PACKET DECODE
   logic in_command;
   logic in_hops;
@@ -115,12 +126,12 @@ module bdm_ring
   logic packet_served_q;
   logic packet_read_q;
 
-  assign in_command  = in_valid_q & (in_byte_q == BYTE_COMMAND);
-  assign in_hops     = in_valid_q & (in_byte_q == BYTE_HOPS);
-  assign in_address  = in_valid_q & (in_byte_q == BYTE_ADDRESS);
-  assign in_data_hi  = in_valid_q & (in_byte_q == BYTE_DATA_HI);
-  assign in_data_mid = in_valid_q & (in_byte_q == BYTE_DATA_MID);
-  assign in_data_lo  = in_valid_q & (in_byte_q == BYTE_DATA_LO);
+  assign in_command  = in_valid_q & framed_q & (in_byte_q == BYTE_COMMAND);
+  assign in_hops     = in_valid_q & framed_q & (in_byte_q == BYTE_HOPS);
+  assign in_address  = in_valid_q & framed_q & (in_byte_q == BYTE_ADDRESS);
+  assign in_data_hi  = in_valid_q & framed_q & (in_byte_q == BYTE_DATA_HI);
+  assign in_data_mid = in_valid_q & framed_q & (in_byte_q == BYTE_DATA_MID);
+  assign in_data_lo  = in_valid_q & framed_q & (in_byte_q == BYTE_DATA_LO);
 
   assign is_request = (in_data_q == COMMAND_WRITE) | (in_data_q == COMMAND_READ);
 
