@@ -184,6 +184,57 @@ module bdm_kalman
     assign reads_e[j] = is_mul[j] && word_e[j] != 3'd0;
   end
 
+  // READ STAGE REGISTERS
+  logic        read_alu_valid;
+  logic [3:0]  read_alu_op;
+  logic [5:0]  read_alu_d;
+  logic [5:0]  read_alu_a;
+  logic [5:0]  read_alu_b;
+  logic [5:0]  read_alu_sh;
+  logic [23:0] read_alu_load;
+
+  logic [KAL_MULTS-1:0] read_mul_valid;
+  logic [5:0]  read_mul_d  [KAL_MULTS];
+  logic [5:0]  read_mul_a  [KAL_MULTS];
+  logic [5:0]  read_mul_b  [KAL_MULTS];
+  logic [5:0]  read_mul_sh [KAL_MULTS];
+  logic [2:0]  read_mul_e  [KAL_MULTS];
+
+  logic        read_other_valid;
+  logic        read_other_rcp;
+  logic [3:0]  read_other_word;
+  logic [5:0]  read_other_a;
+  logic [5:0]  read_other_b;
+
+  localparam int PORTS = 4 + 2 * KAL_MULTS;
+
+  logic                 port_alu     [PORTS];
+  logic [KAL_MULTS-1:0] port_product [PORTS];
+
+  // PRODUCTS IN FLIGHT
+  logic [KAL_MULTS-1:0] product_valid [3];
+  logic [5:0]           product_d     [3][KAL_MULTS];
+
+  // BYPASS CHOICE
+  // An operand that the adder or a returning product delivers in the read
+  // cycle is known one cycle ahead, so the read stage takes its bypass selects
+  // from flops and keeps the rounding logic off its select path.
+  logic [WINDOW-1:0]    early_alu_a;
+  logic [WINDOW-1:0]    early_alu_b;
+  logic [KAL_MULTS-1:0] early_product_a [WINDOW];
+  logic [KAL_MULTS-1:0] early_product_b [WINDOW];
+
+  always_comb begin
+    for (int j = 0; j < WINDOW; j++) begin
+      early_alu_a[j] = read_alu_valid && read_alu_d == word_a[j];
+      early_alu_b[j] = read_alu_valid && read_alu_d == word_b[j];
+      for (int s = 0; s < KAL_MULTS; s++) begin
+        early_product_a[j][s] = product_valid[1][s] && product_d[1][s] == word_a[j];
+        early_product_b[j][s] = product_valid[1][s] && product_d[1][s] == word_b[j];
+      end
+    end
+  end
+
   // SCOREBOARD
   // Products and reciprocals mark their destination busy from issue until a
   // consumer issued in the next cycle would find the value on the bypass or in
@@ -455,28 +506,6 @@ module bdm_kalman
   assign done = done_pulse;
   assign done_tag = done_pulse_tag;
 
-  // READ STAGE REGISTERS
-  logic        read_alu_valid;
-  logic [3:0]  read_alu_op;
-  logic [5:0]  read_alu_d;
-  logic [5:0]  read_alu_a;
-  logic [5:0]  read_alu_b;
-  logic [5:0]  read_alu_sh;
-  logic [23:0] read_alu_load;
-
-  logic [KAL_MULTS-1:0] read_mul_valid;
-  logic [5:0]  read_mul_d  [KAL_MULTS];
-  logic [5:0]  read_mul_a  [KAL_MULTS];
-  logic [5:0]  read_mul_b  [KAL_MULTS];
-  logic [5:0]  read_mul_sh [KAL_MULTS];
-  logic [2:0]  read_mul_e  [KAL_MULTS];
-
-  logic        read_other_valid;
-  logic        read_other_rcp;
-  logic [3:0]  read_other_word;
-  logic [5:0]  read_other_a;
-  logic [5:0]  read_other_b;
-
   logic [23:0] load_value;
   logic [2:0]  load_field;
 
@@ -521,6 +550,10 @@ module bdm_kalman
         read_mul_sh[s] <= '0;
         read_mul_e[s] <= '0;
       end
+      for (int p = 0; p < PORTS; p++) begin
+        port_alu[p] <= 1'b0;
+        port_product[p] <= '0;
+      end
       read_other_valid <= 1'b0;
       read_other_rcp <= 1'b0;
       read_other_word <= '0;
@@ -535,6 +568,10 @@ module bdm_kalman
         read_alu_b <= word_b[alu_pick];
         read_alu_sh <= word_sh[alu_pick];
         read_alu_load <= load_value;
+        port_alu[0] <= early_alu_a[alu_pick];
+        port_alu[1] <= early_alu_b[alu_pick];
+        port_product[0] <= early_product_a[alu_pick];
+        port_product[1] <= early_product_b[alu_pick];
       end
 
       for (int s = 0; s < KAL_MULTS; s++) begin
@@ -545,6 +582,10 @@ module bdm_kalman
           read_mul_b[s] <= word_b[mul_pick[slot_rank[s]]];
           read_mul_sh[s] <= word_sh[mul_pick[slot_rank[s]]];
           read_mul_e[s] <= word_e[mul_pick[slot_rank[s]]];
+          port_alu[4 + 2*s] <= early_alu_a[mul_pick[slot_rank[s]]];
+          port_alu[5 + 2*s] <= early_alu_b[mul_pick[slot_rank[s]]];
+          port_product[4 + 2*s] <= early_product_a[mul_pick[slot_rank[s]]];
+          port_product[5 + 2*s] <= early_product_b[mul_pick[slot_rank[s]]];
         end
       end
 
@@ -554,13 +595,15 @@ module bdm_kalman
         read_other_word <= word_d[other_pick][3:0];
         read_other_a <= word_a[other_pick];
         read_other_b <= word_b[other_pick];
+        port_alu[2] <= early_alu_a[other_pick];
+        port_alu[3] <= early_alu_b[other_pick];
+        port_product[2] <= early_product_a[other_pick];
+        port_product[3] <= early_product_b[other_pick];
       end
     end
   end
 
   // SCOREBOARD AND RECIPROCAL TRACKING
-  logic [KAL_MULTS-1:0] product_valid [3];
-  logic [5:0]           product_d     [3][KAL_MULTS];
 
   logic [GENERAL-1:0] busy_next;
   logic [7:0]         exponent_busy_next;
@@ -639,10 +682,8 @@ module bdm_kalman
 
   // OPERAND READS
   // Ports 0 and 1 feed the adder, 2 and 3 the reciprocal and the stores, and
-  // 4 + 2s and 5 + 2s multiplier slot s. A result written in this cycle is taken
+  // 4 + 2s and 5 + 2s multiplier slot s. A result written in this cycle comes
   // from its bypass, since the register file holds it only from the next.
-  localparam int PORTS = 4 + 2 * KAL_MULTS;
-
   logic        alu_write;
   logic [5:0]  alu_write_d;
   logic [23:0] alu_result;
@@ -665,18 +706,15 @@ module bdm_kalman
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      if (port_number[p] >= 6'(GENERAL)) begin
+      if (port_alu[p] || port_product[p] != '0) begin
+        port_value[p] = port_alu[p] ? alu_result : '0;
+        for (int s = 0; s < KAL_MULTS; s++) begin
+          port_value[p] = port_value[p] | (port_product[p][s] ? product_result[s] : '0);
+        end
+      end else if (port_number[p] >= 6'(GENERAL)) begin
         port_value[p] = constant_of(port_number[p][2:0]);
       end else begin
         port_value[p] = registers[port_number[p]];
-      end
-      for (int s = 0; s < KAL_MULTS; s++) begin
-        if (product_write[s] && product_write_d[s] == port_number[p]) begin
-          port_value[p] = product_result[s];
-        end
-      end
-      if (alu_write && alu_write_d == port_number[p]) begin
-        port_value[p] = alu_result;
       end
     end
   end
