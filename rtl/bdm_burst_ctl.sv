@@ -78,11 +78,13 @@ module bdm_burst_ctl
 
   assign tag_side = side_q;
 
-  // CLAIMS AFTER A DROP IN THIS CYCLE
-  // A sob inside a burst drops the old burst and opens the new one in the
-  // same cycle, so the open must already see the dropped burst's claim gone.
+  // CLAIMS SEEN BY AN OPEN
+  // A sob inside a burst drops the burst in writing and opens the new one in
+  // the same cycle, so an open never counts the claim of a burst in writing,
+  // and the new burst takes its tag. Both come from registers alone, because
+  // the tag selects the context load of 284 bits in each of four contexts.
   logic       close_drop;
-  logic [3:0] live;
+  logic [3:0] writing;
   logic [1:0] replay_claim;
   logic [1:0] newer_claim;
   logic [1:0] side_free;
@@ -94,11 +96,11 @@ module bdm_burst_ctl
     replay_claim = 2'b00;
     newer_claim  = 2'b00;
     for (int tag = 0; tag < 4; tag++) begin
-      live[tag] = (state_q[tag] != FREE) && !(close_drop && close_tag == 2'(tag));
-      if (live[tag] && state_q[tag] == REPLAYING) begin
+      writing[tag] = state_q[tag] == WRITING;
+      if (state_q[tag] == REPLAYING) begin
         replay_claim[side_q[tag]] = 1'b1;
       end
-      if (live[tag] && state_q[tag] != REPLAYING) begin
+      if (state_q[tag] != FREE && state_q[tag] != WRITING && state_q[tag] != REPLAYING) begin
         newer_claim[side_q[tag]] = 1'b1;
       end
     end
@@ -114,7 +116,7 @@ module bdm_burst_ctl
   logic       open_reopened_now;
   logic       open_accept;
 
-  assign open_tag_now      = close_drop ? close_tag : next_tag_q;
+  assign open_tag_now      = writing != 4'd0 ? next_tag_q - 2'd1 : next_tag_q;
   assign open_allowed      = shadow_valid && (side_free != 2'b00 || side_reopenable != 2'b00);
   assign open_side_now     = side_free[0] ? 1'b0 : side_free[1] ? 1'b1 : !side_reopenable[0];
   assign open_reopened_now = side_free == 2'b00;
@@ -260,43 +262,49 @@ module bdm_burst_ctl
   end
 
   // STATUS COUNTERS
+  // Count events are registered first, so that the closing rules of the
+  // writer do not reach the counter carry chains in the same cycle.
+  logic count_delivered_q;
+  logic count_no_side_q;
+  logic count_malformed_q;
+  logic count_overrun_q;
+  logic count_stray_q;
+  logic count_bad_run_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      status <= '0;
+      count_delivered_q <= 1'b0;
+      count_no_side_q   <= 1'b0;
+      count_malformed_q <= 1'b0;
+      count_overrun_q   <= 1'b0;
+      count_stray_q     <= 1'b0;
+      count_bad_run_q   <= 1'b0;
+      status            <= '0;
     end else begin
-      if (close_req && close_ok) begin
-        status.delivered <= status.delivered + 16'd1;
-      end
+      count_delivered_q <= close_req && close_ok;
+      count_no_side_q   <= open_req && !open_allowed;
+      count_malformed_q <= close_drop && close_reason != CLOSE_OVERRUN;
+      count_overrun_q   <= close_drop && close_reason == CLOSE_OVERRUN;
+      count_stray_q     <= stray_mark;
+      count_bad_run_q   <= bad_pilot_run;
 
-      if (open_req && !open_allowed) begin
-        status.drop_no_side <= status.drop_no_side + 16'd1;
-      end
-
-      if (close_drop && close_reason != CLOSE_OVERRUN) begin
-        status.drop_malformed <= status.drop_malformed + 16'd1;
-      end
-
-      if (close_drop && close_reason == CLOSE_OVERRUN) begin
-        status.drop_overrun <= status.drop_overrun + 16'd1;
-      end
-
-      if (stray_mark) begin
-        status.stray_marks <= status.stray_marks + 16'd1;
-      end
-
-      if (bad_pilot_run) begin
-        status.bad_pilot_runs <= status.bad_pilot_runs + 16'd1;
-      end
+      status.delivered      <= status.delivered + 16'(count_delivered_q);
+      status.drop_no_side   <= status.drop_no_side + 16'(count_no_side_q);
+      status.drop_malformed <= status.drop_malformed + 16'(count_malformed_q);
+      status.drop_overrun   <= status.drop_overrun + 16'(count_overrun_q);
+      status.stray_marks    <= status.stray_marks + 16'(count_stray_q);
+      status.bad_pilot_runs <= status.bad_pilot_runs + 16'(count_bad_run_q);
     end
   end
 
   // CHECKS
   assert property (@(posedge clk) !close_req || state_q[close_tag] == WRITING);
   assert property (@(posedge clk) !close_req || close_tag == next_tag_q - 2'd1);
-  assert property (@(posedge clk) !open_accept || !live[open_tag_now]);
+  assert property (@(posedge clk) !(open_req && writing != 4'd0) || (close_drop && writing[close_tag]));
+  assert property (@(posedge clk) !open_accept || state_q[open_tag_now] inside {FREE, WRITING});
   assert property (@(posedge clk) !fwd_done || state_q[fwd_done_tag] == FILTERING);
   assert property (@(posedge clk) !smo_done || (smoother_busy_q && state_q[smo_tag] == SMOOTHING));
   assert property (@(posedge clk) !rep_done || (replay_busy_q && state_q[rep_tag] == REPLAYING));
-  assert property (@(posedge clk) live != 4'b1111);
+  assert property (@(posedge clk) !(state_q[0] != FREE && state_q[1] != FREE && state_q[2] != FREE && state_q[3] != FREE));
 
 endmodule

@@ -138,54 +138,38 @@ module bdm_ped
   end
 
   // ACCUMULATION OPERANDS
-  logic        even_sample;
-  logic        negate;
-  logic [15:0] last_even_i_q;
-  logic [15:0] last_even_q_q;
-  logic [15:0] last_odd_i_q;
-  logic [15:0] last_odd_q_q;
+  logic               even_sample;
+  logic               negate;
+  logic signed [15:0] last_even_i_q;
+  logic signed [15:0] last_even_q_q;
+  logic signed [15:0] last_odd_i_q;
+  logic signed [15:0] last_odd_q_q;
+  logic               operand_first_q;
+  logic               operand_negate_q;
+  logic signed [17:0] corr_sum_q;        // I + Q of y(2i)
+  logic signed [17:0] corr_difference_q; // Q - I of y(2i)
 
   assign even_sample = pilot_sample && !run_index[0];
   assign negate      = pattern[run_index[4:1]];
 
-  logic               operand_valid_q;
-  logic               operand_first_q;
-  logic               operand_negate_q;
-  logic signed [15:0] operand_i_q;
-  logic signed [15:0] operand_q_q;
-  logic signed [16:0] operand_diff_i_q;  // y(2i-2) - y(2i)
-  logic signed [16:0] operand_diff_q_q;
-  logic signed [15:0] operand_mid_i_q;   // y(2i-1)
-  logic signed [15:0] operand_mid_q_q;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      last_even_i_q    <= 16'd0;
-      last_even_q_q    <= 16'd0;
-      last_odd_i_q     <= 16'd0;
-      last_odd_q_q     <= 16'd0;
-      operand_valid_q  <= 1'b0;
-      operand_first_q  <= 1'b0;
-      operand_negate_q <= 1'b0;
-      operand_i_q      <= '0;
-      operand_q_q      <= '0;
-      operand_diff_i_q <= '0;
-      operand_diff_q_q <= '0;
-      operand_mid_i_q  <= '0;
-      operand_mid_q_q  <= '0;
+      last_even_i_q     <= '0;
+      last_even_q_q     <= '0;
+      last_odd_i_q      <= '0;
+      last_odd_q_q      <= '0;
+      operand_first_q   <= 1'b0;
+      operand_negate_q  <= 1'b0;
+      corr_sum_q        <= '0;
+      corr_difference_q <= '0;
     end else begin
-      operand_valid_q <= even_sample;
       if (even_sample) begin
-        last_even_i_q    <= tap_i;
-        last_even_q_q    <= tap_q;
-        operand_first_q  <= run_index == 5'd0;
-        operand_negate_q <= negate;
-        operand_i_q      <= tap_i;
-        operand_q_q      <= tap_q;
-        operand_diff_i_q <= $signed({last_even_i_q[15], last_even_i_q}) - $signed({tap_i[15], tap_i});
-        operand_diff_q_q <= $signed({last_even_q_q[15], last_even_q_q}) - $signed({tap_q[15], tap_q});
-        operand_mid_i_q  <= last_odd_i_q;
-        operand_mid_q_q  <= last_odd_q_q;
+        last_even_i_q     <= tap_i;
+        last_even_q_q     <= tap_q;
+        operand_first_q   <= run_index == 5'd0;
+        operand_negate_q  <= negate;
+        corr_sum_q        <= 18'($signed(tap_i)) + 18'($signed(tap_q));
+        corr_difference_q <= 18'($signed(tap_q)) - 18'($signed(tap_i));
       end
       if (pilot_sample && run_index[0]) begin
         last_odd_i_q <= tap_i;
@@ -194,102 +178,225 @@ module bdm_ped
     end
   end
 
-  // PRODUCTS
-  // Each 16 x 17 product is split at bit 8 of its 16-bit operand, and the two
-  // halves are added a cycle later, to keep each stage within the period.
-  logic signed [17:0] corr_sum;
-  logic signed [17:0] corr_difference;
-  logic signed [17:0] corr_term_re;
-  logic signed [17:0] corr_term_im;
+  // PRODUCT SEQUENCE
+  // Even pilot samples of a run are at least four cycles apart, and each
+  // takes four steps on two 17 x 9 multipliers: the Gardner products by the
+  // high and low byte of y(2i-1), then the squares by the high and low byte of
+  // y(2i). y(2i-1) goes first because the next odd sample replaces it after
+  // two cycles. An even sample that comes sooner starts a new run, and since
+  // the old run then has the wrong length, its remaining steps are dropped.
+  function automatic logic signed [8:0] byte_digit(input logic signed [15:0] value, input logic low);
+    return low ? $signed({1'b0, value[7:0]}) : $signed({value[15], value[15:8]});
+  endfunction
 
-  assign corr_sum        = 18'(operand_i_q) + 18'(operand_q_q);
-  assign corr_difference = 18'(operand_q_q) - 18'(operand_i_q);
-  assign corr_term_re    = operand_negate_q ? -corr_sum : corr_sum;
-  assign corr_term_im    = operand_negate_q ? -corr_difference : corr_difference;
+  logic               multiply_valid_q;
+  logic [1:0]         multiply_step_q;
+  logic signed [16:0] factor_i_q;
+  logic signed [16:0] factor_q_q;
+  logic signed [8:0]  digit_i_q;
+  logic signed [8:0]  digit_q_q;
+  logic [1:0]         next_step;
 
-  logic               product_valid_q;
-  logic               product_first_q;
-  logic signed [17:0] product_corr_re_q;
-  logic signed [17:0] product_corr_im_q;
-  logic signed [23:0] square_i_high_q;
-  logic signed [23:0] square_i_low_q;
-  logic signed [23:0] square_q_high_q;
-  logic signed [23:0] square_q_low_q;
-  logic signed [24:0] gardner_i_high_q;
-  logic signed [24:0] gardner_i_low_q;
-  logic signed [24:0] gardner_q_high_q;
-  logic signed [24:0] gardner_q_low_q;
+  assign next_step = multiply_step_q + 2'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_valid_q   <= 1'b0;
-      product_first_q   <= 1'b0;
-      product_corr_re_q <= '0;
-      product_corr_im_q <= '0;
-      square_i_high_q   <= '0;
-      square_i_low_q    <= '0;
-      square_q_high_q   <= '0;
-      square_q_low_q    <= '0;
-      gardner_i_high_q  <= '0;
-      gardner_i_low_q   <= '0;
-      gardner_q_high_q  <= '0;
-      gardner_q_low_q   <= '0;
-    end else begin
-      product_valid_q <= operand_valid_q;
-      if (operand_valid_q) begin
-        product_first_q   <= operand_first_q;
-        product_corr_re_q <= corr_term_re;
-        product_corr_im_q <= corr_term_im;
-        square_i_high_q   <= operand_i_q * $signed(operand_i_q[15:8]);
-        square_i_low_q    <= operand_i_q * $signed({1'b0, operand_i_q[7:0]});
-        square_q_high_q   <= operand_q_q * $signed(operand_q_q[15:8]);
-        square_q_low_q    <= operand_q_q * $signed({1'b0, operand_q_q[7:0]});
-        gardner_i_high_q  <= operand_diff_i_q * $signed(operand_mid_i_q[15:8]);
-        gardner_i_low_q   <= operand_diff_i_q * $signed({1'b0, operand_mid_i_q[7:0]});
-        gardner_q_high_q  <= operand_diff_q_q * $signed(operand_mid_q_q[15:8]);
-        gardner_q_low_q   <= operand_diff_q_q * $signed({1'b0, operand_mid_q_q[7:0]});
+      multiply_valid_q <= 1'b0;
+      multiply_step_q  <= 2'd0;
+      factor_i_q       <= '0;
+      factor_q_q       <= '0;
+      digit_i_q        <= '0;
+      digit_q_q        <= '0;
+    end else if (even_sample) begin
+      multiply_valid_q <= 1'b1;
+      multiply_step_q  <= 2'd0;
+      factor_i_q       <= 17'(last_even_i_q) - 17'($signed(tap_i));
+      factor_q_q       <= 17'(last_even_q_q) - 17'($signed(tap_q));
+      digit_i_q        <= byte_digit(last_odd_i_q, 1'b0);
+      digit_q_q        <= byte_digit(last_odd_q_q, 1'b0);
+    end else if (multiply_valid_q) begin
+      multiply_valid_q <= multiply_step_q != 2'd3;
+      multiply_step_q  <= next_step;
+      digit_i_q        <= byte_digit(next_step[1] ? last_even_i_q : last_odd_i_q, next_step[0]);
+      digit_q_q        <= byte_digit(next_step[1] ? last_even_q_q : last_odd_q_q, next_step[0]);
+      if (next_step == 2'd2) begin
+        factor_i_q <= 17'(last_even_i_q);
+        factor_q_q <= 17'(last_even_q_q);
       end
     end
   end
 
-  // ACCUMULATORS
-  logic signed [32:0] power_term;
-  logic signed [33:0] gardner_term;
+  // The multipliers end in carry-save form, and the sum stage adds the four
+  // vectors of both products with one carry-propagate adder. Products and
+  // their sum fit in 27 bits, so every vector is kept modulo 2^27.
+  function automatic logic [53:0] full_add(input logic [26:0] a, input logic [26:0] b, input logic [26:0] c);
+    return {a ^ b ^ c, ((a & b) | (a & c) | (b & c)) << 1};
+  endfunction
 
-  assign power_term = 33'(square_i_high_q) * 33'sd256 + 33'(square_i_low_q)
-                    + 33'(square_q_high_q) * 33'sd256 + 33'(square_q_low_q);
-  assign gardner_term = 34'(gardner_i_high_q) * 34'sd256 + 34'(gardner_i_low_q)
-                      + 34'(gardner_q_high_q) * 34'sd256 + 34'(gardner_q_low_q);
+  function automatic logic [53:0] carry_save_product(input logic signed [16:0] factor,
+                                                     input logic signed [8:0] digit);
+    logic [26:0] wide;
+    logic [26:0] partial [9];
+    logic [53:0] level_a;
+    logic [53:0] level_b;
+    logic [53:0] level_c;
+    logic [53:0] level_d;
+    logic [53:0] level_e;
+    logic [53:0] level_f;
+    logic [53:0] level_g;
 
-  logic signed [20:0] corr_re_q;
-  logic signed [20:0] corr_im_q;
-  logic signed [36:0] gardner_q;
-  logic signed [35:0] power_q;
+    wide = 27'(factor);
+    for (int k = 0; k < 8; k++) begin
+      partial[k] = digit[k] ? wide << k : 27'd0;
+    end
+
+    // The sign bit of the digit weighs -2^8: its term is the complement, and
+    // the one that completes the negation fills the free low carry bit.
+    partial[8] = digit[8] ? ~(wide << 8) : 27'd0;
+
+    level_a = full_add(partial[0], partial[1], partial[2]);
+    level_b = full_add(partial[3], partial[4], partial[5]);
+    level_c = full_add(partial[6], partial[7], partial[8]);
+    level_d = full_add(level_a[53:27], level_a[26:0] | 27'(digit[8]), level_b[53:27]);
+    level_e = full_add(level_b[26:0], level_c[53:27], level_c[26:0]);
+    level_f = full_add(level_d[53:27], level_d[26:0], level_e[53:27]);
+    level_g = full_add(level_f[53:27], level_f[26:0], level_e[26:0]);
+    return level_g;
+  endfunction
+
+  logic        product_valid_q;
+  logic [1:0]  product_step_q;
+  logic        product_first_q;
+  logic [53:0] product_i_q;              // {sum, carry}
+  logic [53:0] product_q_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      corr_re_q <= '0;
-      corr_im_q <= '0;
-      gardner_q <= '0;
-      power_q   <= '0;
-    end else if (product_valid_q) begin
-      if (product_first_q) begin
-        corr_re_q <= 21'(product_corr_re_q);
-        corr_im_q <= 21'(product_corr_im_q);
-        gardner_q <= '0;
-        power_q   <= 36'(power_term);
-      end else begin
-        corr_re_q <= corr_re_q + 21'(product_corr_re_q);
-        corr_im_q <= corr_im_q + 21'(product_corr_im_q);
-        gardner_q <= gardner_q + 37'(gardner_term);
-        power_q   <= power_q + 36'(power_term);
+      product_valid_q <= 1'b0;
+      product_step_q  <= 2'd0;
+      product_first_q <= 1'b0;
+      product_i_q     <= '0;
+      product_q_q     <= '0;
+    end else begin
+      product_valid_q <= multiply_valid_q;
+      if (multiply_valid_q) begin
+        product_step_q  <= multiply_step_q;
+        product_first_q <= operand_first_q;
+        product_i_q     <= carry_save_product(factor_i_q, digit_i_q);
+        product_q_q     <= carry_save_product(factor_q_q, digit_q_q);
       end
+    end
+  end
+
+  // The sum stage also routes each step to its own sum, with a zero addend
+  // for the other, so that the accumulators add registered values with no
+  // enable in front of their carry chains.
+  logic               add_valid_q;
+  logic               corr_enable_q;
+  logic               restart_q;         // first even sample of a run
+  logic               gardner_restart_q;
+  logic               power_restart_q;
+  logic signed [34:0] gardner_addend_q;
+  logic signed [34:0] power_addend_q;
+  logic signed [34:0] step_addend;
+  logic [53:0]        vectors_a;
+  logic [53:0]        vectors_b;
+  logic signed [26:0] product_sum;
+
+  assign vectors_a   = full_add(product_i_q[53:27], product_i_q[26:0], product_q_q[53:27]);
+  assign vectors_b   = full_add(vectors_a[53:27], vectors_a[26:0], product_q_q[26:0]);
+  assign product_sum = $signed(vectors_b[53:27] + vectors_b[26:0]);
+  assign step_addend = product_step_q[0] ? 35'(product_sum) : 35'(product_sum) <<< 8;
+
+  // The first even sample of a run adds no Gardner products, clears that sum
+  // at its second step and loads the correlation there too, so that nothing
+  // of a new run lands before the last carry of the run before.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      add_valid_q       <= 1'b0;
+      corr_enable_q     <= 1'b0;
+      restart_q         <= 1'b0;
+      gardner_restart_q <= 1'b0;
+      power_restart_q   <= 1'b0;
+      gardner_addend_q  <= '0;
+      power_addend_q    <= '0;
+    end else begin
+      add_valid_q       <= product_valid_q;
+      corr_enable_q     <= product_valid_q && product_step_q == 2'd1;
+      restart_q         <= product_first_q;
+      gardner_restart_q <= product_valid_q && product_step_q == 2'd1 && product_first_q;
+      power_restart_q   <= product_valid_q && product_step_q == 2'd2 && product_first_q;
+      gardner_addend_q  <= product_valid_q && !product_step_q[1] && !product_first_q ? step_addend : '0;
+      power_addend_q    <= product_valid_q && product_step_q[1] ? step_addend : '0;
+    end
+  end
+
+  // SUMS
+  // The Gardner and power sums add in two halves, the upper one a cycle
+  // later with the carry of the lower one.
+  logic               first_load;
+  logic               carry_valid_q;
+  logic signed [20:0] corr_re_q;
+  logic signed [20:0] corr_im_q;
+  logic [17:0]        gardner_low_q;
+  logic               gardner_carry_q;
+  logic               gardner_high_restart_q;
+  logic [18:0]        gardner_high_addend_q;
+  logic [18:0]        gardner_high_q;
+  logic [17:0]        power_low_q;
+  logic               power_carry_q;
+  logic               power_high_restart_q;
+  logic [17:0]        power_high_addend_q;
+  logic [17:0]        power_high_q;
+  logic signed [36:0] gardner_q;
+  logic signed [35:0] power_q;
+
+  assign first_load = corr_enable_q && restart_q;
+  assign gardner_q  = $signed({gardner_high_q, gardner_low_q});
+  assign power_q    = $signed({power_high_q, power_low_q});
+
+  // A negated term is added as its complement with a carry in.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      carry_valid_q          <= 1'b0;
+      corr_re_q              <= '0;
+      corr_im_q              <= '0;
+      gardner_low_q          <= '0;
+      gardner_carry_q        <= 1'b0;
+      gardner_high_restart_q <= 1'b0;
+      gardner_high_addend_q  <= '0;
+      gardner_high_q         <= '0;
+      power_low_q            <= '0;
+      power_carry_q          <= 1'b0;
+      power_high_restart_q   <= 1'b0;
+      power_high_addend_q    <= '0;
+      power_high_q           <= '0;
+    end else begin
+      carry_valid_q <= add_valid_q;
+      if (corr_enable_q) begin
+        corr_re_q <= (restart_q ? 21'sd0 : corr_re_q) + 21'($signed(corr_sum_q ^ {18{operand_negate_q}}))
+                   + 21'(operand_negate_q);
+        corr_im_q <= (restart_q ? 21'sd0 : corr_im_q) + 21'($signed(corr_difference_q ^ {18{operand_negate_q}}))
+                   + 21'(operand_negate_q);
+      end
+
+      {gardner_carry_q, gardner_low_q} <= (gardner_restart_q ? 19'd0 : {1'b0, gardner_low_q})
+                                        + {1'b0, gardner_addend_q[17:0]};
+      gardner_high_restart_q <= gardner_restart_q;
+      gardner_high_addend_q  <= 19'($signed(gardner_addend_q[34:18]));
+      gardner_high_q         <= (gardner_high_restart_q ? 19'd0 : gardner_high_q) + gardner_high_addend_q
+                              + 19'(gardner_carry_q);
+
+      {power_carry_q, power_low_q} <= (power_restart_q ? 19'd0 : {1'b0, power_low_q})
+                                    + {1'b0, power_addend_q[17:0]};
+      power_high_restart_q <= power_restart_q;
+      power_high_addend_q  <= 18'($signed(power_addend_q[34:18]));
+      power_high_q         <= (power_high_restart_q ? 18'd0 : power_high_q) + power_high_addend_q
+                            + 18'(power_carry_q);
     end
   end
 
   // ENTRY RECORDS
-  // A record is kept one cycle before it is queued, so that the sums of a run
-  // that ends at this tap are complete when they are captured with it.
   typedef struct packed {
     logic       valid;
     logic       invalid;
@@ -348,39 +455,26 @@ module bdm_ped
   end
 
   // SUMS HELD FOR THE FINISHER
+  // The sums of an accepted run are taken once its last products are in, or
+  // at the latest just before a new run restarts them. The correlation is
+  // held already turned into the right half plane, which the CORDIC starts
+  // from with half a cycle of phase.
+  logic               capture_pending_q;
+  logic               capture;
   logic               held_q;
-  logic signed [20:0] held_corr_re_q;
-  logic signed [20:0] held_corr_im_q;
+  logic               held_half_turn_q;
+  logic signed [20:0] held_start_x_q;
+  logic signed [20:0] held_start_y_q;
   logic signed [36:0] held_gardner_q;
   logic signed [35:0] held_power_q;
+  logic [3:0]         held_shift_q;
   logic               finish_load;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      held_q         <= 1'b0;
-      held_corr_re_q <= '0;
-      held_corr_im_q <= '0;
-      held_gardner_q <= '0;
-      held_power_q   <= '0;
-    end else begin
-      if (record_q.valid) begin
-        held_q         <= 1'b1;
-        held_corr_re_q <= corr_re_q;
-        held_corr_im_q <= corr_im_q;
-        held_gardner_q <= gardner_q;
-        held_power_q   <= power_q;
-      end else if (finish_load) begin
-        held_q <= 1'b0;
-      end
-    end
-  end
-
-  // BLOCK SCALING
-  // One shift for both sums keeps the ratio of E24 to W24.
+  // One shift s for both sums keeps the ratio of E24 to W24.
   logic [35:0] magnitude;
   logic [3:0]  scale_shift;
 
-  assign magnitude = 36'(held_power_q) | (held_gardner_q[36] ? ~held_gardner_q[35:0] : held_gardner_q[35:0]);
+  assign magnitude = 36'(power_q) | (gardner_q[36] ? ~gardner_q[35:0] : gardner_q[35:0]);
 
   always_comb begin
     scale_shift = 4'd0;
@@ -391,9 +485,51 @@ module bdm_ped
     end
   end
 
+  assign capture = capture_pending_q && (!(multiply_valid_q || product_valid_q || add_valid_q || carry_valid_q) || first_load);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_pending_q <= 1'b0;
+      held_q            <= 1'b0;
+      held_half_turn_q  <= 1'b0;
+      held_start_x_q    <= '0;
+      held_start_y_q    <= '0;
+      held_gardner_q    <= '0;
+      held_power_q      <= '0;
+      held_shift_q      <= 4'd0;
+    end else begin
+      capture_pending_q <= entry_valid || (capture_pending_q && !capture);
+      if (capture) begin
+        held_q           <= 1'b1;
+        held_half_turn_q <= corr_re_q[20];
+        held_start_x_q   <= corr_re_q[20] ? -corr_re_q : corr_re_q;
+        held_start_y_q   <= corr_re_q[20] ? -corr_im_q : corr_im_q;
+        held_gardner_q   <= gardner_q;
+        held_power_q     <= power_q;
+        held_shift_q     <= scale_shift;
+      end else if (finish_load) begin
+        held_q <= 1'b0;
+      end
+    end
+  end
+
+  // BLOCK SCALING
+  // Rounding by s is split as round(x, s) = ((2x >>> s) + 1) >>> 1, which
+  // also holds for s = 0. The shift is taken at the load and the increment at
+  // the push, so no wide adder follows the shifter.
+  logic signed [23:0] halved_gardner;
+  logic signed [23:0] halved_power;
+
+  assign halved_gardner = 24'((38'(held_gardner_q) <<< 1) >>> held_shift_q);
+  assign halved_power   = 24'((37'(held_power_q) <<< 1) >>> held_shift_q);
+
   // CORDIC
+  // Each iteration takes two cycles, because a variable shift and a 26-bit
+  // add do not fit in one. The first cycle shifts and selects the sign of
+  // each addend, so that the second is a plain add with a carry in.
   typedef enum logic [1:0] {
     FINISH_IDLE,
+    FINISH_SHIFT,
     FINISH_ROTATE,
     FINISH_END
   } finish_state_t;
@@ -403,9 +539,12 @@ module bdm_ped
   logic signed [25:0] cordic_x_q;
   logic signed [25:0] cordic_y_q;
   logic [23:0]        cordic_z_q;
-  logic [3:0]         shift_q;
-  logic signed [36:0] scale_gardner_q;
-  logic signed [35:0] scale_power_q;
+  logic [25:0]        addend_x_q;
+  logic [25:0]        addend_y_q;
+  logic [23:0]        addend_z_q;
+  logic               negative_q;        // y < 0, so x and z subtract
+  logic signed [23:0] halved_gardner_q;
+  logic signed [23:0] halved_power_q;
 
   logic [23:0] angle;
 
@@ -438,69 +577,69 @@ module bdm_ped
 
   assign shifted_x = cordic_x_q >>> step_q;
   assign shifted_y = cordic_y_q >>> step_q;
-  assign next_x    = cordic_y_q[25] ? cordic_x_q - shifted_y : cordic_x_q + shifted_y;
-  assign next_y    = cordic_y_q[25] ? cordic_y_q + shifted_x : cordic_y_q - shifted_x;
-  assign next_z    = cordic_y_q[25] ? cordic_z_q - angle : cordic_z_q + angle;
-
-  // Start in the right half plane by a rotation of half a cycle.
-  logic signed [20:0] start_re;
-  logic signed [20:0] start_im;
-
-  assign start_re = held_corr_re_q[20] ? -held_corr_re_q : held_corr_re_q;
-  assign start_im = held_corr_re_q[20] ? -held_corr_im_q : held_corr_im_q;
+  assign next_x    = cordic_x_q + addend_x_q + 26'(negative_q);
+  assign next_y    = cordic_y_q + addend_y_q + 26'(!negative_q);
+  assign next_z    = cordic_z_q + addend_z_q + 24'(negative_q);
 
   // ROUNDING
   logic [23:0] rounded_gardner;
   logic [23:0] rounded_power;
 
-  always_comb begin
-    rounded_gardner = 24'(scale_gardner_q);
-    rounded_power   = 24'(scale_power_q);
-    if (shift_q != 4'd0) begin
-      rounded_gardner = 24'((scale_gardner_q + (37'sd1 <<< (shift_q - 4'd1))) >>> shift_q);
-      rounded_power   = 24'((scale_power_q + (36'sd1 <<< (shift_q - 4'd1))) >>> shift_q);
-    end
-  end
+  assign rounded_gardner = 24'((25'(halved_gardner_q) + 25'sd1) >>> 1);
+  assign rounded_power   = 24'((25'(halved_power_q) + 25'sd1) >>> 1);
 
   // FINISHER
   logic last_step;
 
   assign last_step   = step_q == 4'(CORDIC_STEPS - 1);
-  assign finish_load = finish_q == FINISH_IDLE && head_ready && head.valid;
+  assign finish_load = finish_q == FINISH_IDLE && head_ready && head.valid && held_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      finish_q        <= FINISH_IDLE;
-      step_q          <= 4'd0;
-      cordic_x_q      <= '0;
-      cordic_y_q      <= '0;
-      cordic_z_q      <= 24'd0;
-      shift_q         <= 4'd0;
-      scale_gardner_q <= '0;
-      scale_power_q   <= '0;
+      finish_q         <= FINISH_IDLE;
+      step_q           <= 4'd0;
+      cordic_x_q       <= '0;
+      cordic_y_q       <= '0;
+      cordic_z_q       <= 24'd0;
+      addend_x_q       <= '0;
+      addend_y_q       <= '0;
+      addend_z_q       <= '0;
+      negative_q       <= 1'b0;
+      halved_gardner_q <= '0;
+      halved_power_q   <= '0;
     end else begin
       unique case (finish_q)
         FINISH_IDLE: begin
           if (finish_load) begin
-            finish_q        <= FINISH_ROTATE;
-            step_q          <= 4'd0;
-            cordic_x_q      <= 26'(start_re) <<< CORDIC_GUARD;
-            cordic_y_q      <= 26'(start_im) <<< CORDIC_GUARD;
-            cordic_z_q      <= {held_corr_re_q[20], 23'd0};
-            shift_q         <= scale_shift;
-            scale_gardner_q <= held_gardner_q;
-            scale_power_q   <= held_power_q;
+            finish_q         <= FINISH_SHIFT;
+            step_q           <= 4'd0;
+            cordic_x_q       <= 26'(held_start_x_q) <<< CORDIC_GUARD;
+            cordic_y_q       <= 26'(held_start_y_q) <<< CORDIC_GUARD;
+            cordic_z_q       <= {held_half_turn_q, 23'd0};
+            halved_gardner_q <= halved_gardner;
+            halved_power_q   <= halved_power;
           end else if (head_ready && head.invalid && head.last) begin
             finish_q <= FINISH_END;
           end
+        end
+        FINISH_SHIFT: begin
+          finish_q   <= FINISH_ROTATE;
+          negative_q <= cordic_y_q[25];
+          addend_x_q <= cordic_y_q[25] ? ~shifted_y : shifted_y;
+          addend_y_q <= cordic_y_q[25] ? shifted_x : ~shifted_x;
+          addend_z_q <= cordic_y_q[25] ? ~angle : angle;
         end
         FINISH_ROTATE: begin
           step_q     <= step_q + 4'd1;
           cordic_x_q <= next_x;
           cordic_y_q <= next_y;
           cordic_z_q <= next_z;
-          if (last_step) begin
-            finish_q <= head.last ? FINISH_END : FINISH_IDLE;
+          if (!last_step) begin
+            finish_q <= FINISH_SHIFT;
+          end else if (head.last) begin
+            finish_q <= FINISH_END;
+          end else begin
+            finish_q <= FINISH_IDLE;
           end
         end
         FINISH_END: begin
@@ -545,14 +684,15 @@ module bdm_ped
   end
 
   // CLOCK ENABLE
-  assign clk_en = tap_valid || tap_open || tap_close || operand_valid_q || product_valid_q
-               || record_write || head_ready || finish_q != FINISH_IDLE
+  assign clk_en = tap_valid || tap_open || tap_close || multiply_valid_q || product_valid_q || add_valid_q || carry_valid_q
+               || capture_pending_q || record_write || head_ready || finish_q != FINISH_IDLE
                || meas_push || bad_pilot_run;
 
   // CHECKS
   assert property (@(posedge clk) !(meas_push && meas_full));
   assert property (@(posedge clk) !(record_write && queue_count_q == 3'd4 && !queue_pop));
-  assert property (@(posedge clk) !(record_q.valid && held_q && !finish_load));
+  assert property (@(posedge clk) !(capture && held_q && !finish_load));
+  assert property (@(posedge clk) !(entry_valid && capture_pending_q));
   assert property (@(posedge clk) !(entry_valid && entry_invalid));
 
 endmodule

@@ -74,6 +74,8 @@ module bdm_writer
   logic [15:0] stage_q_q;
   logic        stage_eob_q;
   logic        stage_pilot_q;
+  logic        stage_length_end_q;     // sample reaches 2 x LEN_MAX
+  logic        stage_length_ok_q;      // LEN_MIN <= S <= LEN_MAX with the sample
 
   // BURST IN PROGRESS
   logic [1:0]  tag_q;
@@ -82,6 +84,9 @@ module bdm_writer
   logic [10:0] index_q;                // samples of the burst before the staged one
   logic [9:0]  phase_q;                // symbol position in its pilot period
   logic [5:0]  blocks_q;
+  logic [10:0] len_min_q;              // limits of the burst, copied from its context
+  logic [10:0] len_max_q;
+  logic [9:0]  phase_last_q;           // P - 1, with P = 1,024 wrapping to 1,023
 
   // FRAMING
   logic burst_open;
@@ -91,23 +96,28 @@ module bdm_writer
   assign start_close = in_valid && in_sob && burst_open;
   assign open_req    = in_valid && in_sob;
 
+  // LENGTH CHECKS
+  // A sample is checked against the limits in its arrival cycle, from the
+  // registers of the burst that it joins. The first sample of a burst can
+  // meet neither limit.
+  logic [11:0] last_index;
+  logic [10:0] symbols_next;
+  logic        joins_burst;
+
+  assign last_index   = {len_max_q, 1'b0} - 12'd1;
+  assign symbols_next = {1'b0, index_q[10:1]} + {10'd0, index_q[0]};
+  assign joins_burst  = burst_open && !in_sob;
+
   // STORE STAGE
   logic        open_accepted;
   logic        sample_taken;
   logic [1:0]  tag_now;
   logic        side_now;
-  logic        reopened_now;
-  logic [9:0]  phase_last;             // P - 1, with P = 1,024 wrapping to 1,023
-  logic [10:0] len_min;
-  logic [10:0] len_max;
   logic [1:0]  lane;
   logic [8:0]  row;
   logic [10:0] symbols;
   logic        period_start;
   logic [5:0]  blocks_now;
-  logic [11:0] last_index;
-  logic        length_end;
-  logic        length_ok;
   logic        end_ok;
   logic        ends;
   logic        row_due;
@@ -118,10 +128,6 @@ module bdm_writer
   assign sample_taken  = stage_valid_q && (burst_open || open_accepted);
   assign tag_now       = mode_q == OPENING ? open_tag : tag_q;
   assign side_now      = mode_q == OPENING ? open_side : side_q;
-  assign reopened_now  = mode_q == OPENING ? open_reopened : reopened_q;
-  assign phase_last    = ctx[tag_now].period[9:0] - 10'd1;
-  assign len_min       = ctx[tag_now].len_min;
-  assign len_max       = ctx[tag_now].len_max;
 
   assign lane         = index_q[1:0];
   assign row          = index_q[10:2];
@@ -129,15 +135,12 @@ module bdm_writer
   assign period_start = stage_valid_q && index_q[0] && phase_q == 10'd0;
   assign blocks_now   = blocks_q + {5'd0, period_start};
 
-  assign last_index = {len_max, 1'b0} - 12'd1;
-  assign length_end = {1'b0, index_q} == last_index;
-  assign length_ok  = symbols >= len_min && symbols <= len_max;
-  assign end_ok     = stage_eob_q && length_ok;
-  assign ends       = sample_taken && (stage_eob_q || length_end);
+  assign end_ok = stage_eob_q && stage_length_ok_q;
+  assign ends   = sample_taken && (stage_eob_q || stage_length_end_q);
 
   // The last, partial row is written only for a burst that is delivered.
   assign row_due     = sample_taken && (ends ? end_ok : lane == 2'd3);
-  assign overrun     = row_due && reopened_now && rep_active && rep_side == side_now && row >= rep_low_row;
+  assign overrun     = row_due && reopened_q && rep_active && rep_side == side_q && row >= rep_low_row;
   assign store_close = ends || overrun;
 
   // CLOSE
@@ -162,25 +165,32 @@ module bdm_writer
   // MODE AND COUNTERS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mode_q        <= IDLE;
-      stage_valid_q <= 1'b0;
-      stage_i_q     <= 16'd0;
-      stage_q_q     <= 16'd0;
-      stage_eob_q   <= 1'b0;
-      stage_pilot_q <= 1'b0;
-      tag_q         <= 2'd0;
-      side_q        <= 1'b0;
-      reopened_q    <= 1'b0;
-      index_q       <= 11'd0;
-      phase_q       <= 10'd0;
-      blocks_q      <= 6'd0;
+      mode_q             <= IDLE;
+      stage_valid_q      <= 1'b0;
+      stage_i_q          <= 16'd0;
+      stage_q_q          <= 16'd0;
+      stage_eob_q        <= 1'b0;
+      stage_pilot_q      <= 1'b0;
+      stage_length_end_q <= 1'b0;
+      stage_length_ok_q  <= 1'b0;
+      tag_q              <= 2'd0;
+      side_q             <= 1'b0;
+      reopened_q         <= 1'b0;
+      index_q            <= 11'd0;
+      phase_q            <= 10'd0;
+      blocks_q           <= 6'd0;
+      len_min_q          <= 11'd0;
+      len_max_q          <= 11'd0;
+      phase_last_q       <= 10'd0;
     end else begin
       stage_valid_q <= in_valid && (in_sob || burst_open);
       if (in_valid) begin
-        stage_i_q     <= in_i;
-        stage_q_q     <= in_q;
-        stage_eob_q   <= in_eob;
-        stage_pilot_q <= in_pilot;
+        stage_i_q          <= in_i;
+        stage_q_q          <= in_q;
+        stage_eob_q        <= in_eob;
+        stage_pilot_q      <= in_pilot;
+        stage_length_end_q <= joins_burst && {1'b0, index_q} == last_index;
+        stage_length_ok_q  <= joins_burst && symbols_next >= len_min_q && symbols_next <= len_max_q;
       end
 
       if (open_req) begin
@@ -195,16 +205,19 @@ module bdm_writer
         index_q  <= index_q + 11'd1;
         blocks_q <= blocks_now;
         if (index_q[0]) begin
-          phase_q <= phase_q == phase_last ? 10'd0 : phase_q + 10'd1;
+          phase_q <= phase_q == phase_last_q ? 10'd0 : phase_q + 10'd1;
         end
       end else if (mode_q == OPENING) begin
         mode_q <= DISCARD;
       end
 
       if (open_accepted) begin
-        tag_q      <= open_tag;
-        side_q     <= open_side;
-        reopened_q <= open_reopened;
+        tag_q        <= open_tag;
+        side_q       <= open_side;
+        reopened_q   <= open_reopened;
+        len_min_q    <= ctx[open_tag].len_min;
+        len_max_q    <= ctx[open_tag].len_max;
+        phase_last_q <= ctx[open_tag].period[9:0] - 10'd1;
       end
     end
   end
