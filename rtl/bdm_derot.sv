@@ -336,7 +336,7 @@ module bdm_derot (
   assign phase_index = 10'((theta_top + 11'd1) >> 1);
   assign offset      = phase_index[7:0];
   assign near        = quarter_cosine(offset);
-  assign far         = (offset == 8'd0) ? 13'd0 : quarter_cosine(8'd0 - offset);
+  assign far         = (offset == 8'd0) ? 13'd0 : quarter_cosine(8'd0 - offset);    // cos(90 deg) is not in the table
 
   always_comb begin
     case (phase_index[9:8])

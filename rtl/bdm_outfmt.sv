@@ -108,6 +108,7 @@ module bdm_outfmt (
     end
   end
 
+  // The unit clocks while a beat waits, which keeps dec_ready off the clock-gate enable.
   assign clk_en = beat_in | dec_valid;
 
   // CHECKS
