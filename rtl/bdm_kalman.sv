@@ -191,7 +191,6 @@ module bdm_kalman
   logic [5:0]  read_alu_a;
   logic [5:0]  read_alu_b;
   logic [5:0]  read_alu_sh;
-  logic [23:0] read_alu_load;
 
   logic [KAL_MULTS-1:0] read_mul_valid;
   logic [5:0]  read_mul_d  [KAL_MULTS];
@@ -210,19 +209,24 @@ module bdm_kalman
 
   logic                 port_alu     [PORTS];
   logic [KAL_MULTS-1:0] port_product [PORTS];
+  logic [KAL_MULTS-1:0] port_late    [PORTS];
 
   // PRODUCTS IN FLIGHT
   logic [KAL_MULTS-1:0] product_valid [3];
   logic [5:0]           product_d     [3][KAL_MULTS];
 
   // BYPASS CHOICE
-  // An operand that the adder or a returning product delivers in the read
-  // cycle is known one cycle ahead, so the read stage takes its bypass selects
-  // from flops and keeps the rounding logic off its select path.
+  // An operand that the adder or a product delivers in the read cycle is
+  // known one cycle ahead, so the read stage takes its bypass selects from
+  // flops. A product is live in the cycle it arrives and late in the next,
+  // before the register file has it. A late product loses to an adder result
+  // written in the same cycle, which is the younger of the two.
   logic [WINDOW-1:0]    early_alu_a;
   logic [WINDOW-1:0]    early_alu_b;
   logic [KAL_MULTS-1:0] early_product_a [WINDOW];
   logic [KAL_MULTS-1:0] early_product_b [WINDOW];
+  logic [KAL_MULTS-1:0] early_late_a [WINDOW];
+  logic [KAL_MULTS-1:0] early_late_b [WINDOW];
 
   always_comb begin
     for (int j = 0; j < WINDOW; j++) begin
@@ -231,6 +235,8 @@ module bdm_kalman
       for (int s = 0; s < KAL_MULTS; s++) begin
         early_product_a[j][s] = product_valid[1][s] && product_d[1][s] == word_a[j];
         early_product_b[j][s] = product_valid[1][s] && product_d[1][s] == word_b[j];
+        early_late_a[j][s] = product_valid[2][s] && product_d[2][s] == word_a[j] && !early_alu_a[j];
+        early_late_b[j][s] = product_valid[2][s] && product_d[2][s] == word_b[j] && !early_alu_b[j];
       end
     end
   end
@@ -506,33 +512,6 @@ module bdm_kalman
   assign done = done_pulse;
   assign done_tag = done_pulse_tag;
 
-  logic [23:0] load_value;
-  logic [2:0]  load_field;
-
-  assign load_field = word_a[alu_pick][2:0];
-
-  always_comb begin
-    load_value = '0;
-    if (word_op[alu_pick] == OP_LDM) begin
-      case (load_field[1:0])
-        2'd0: load_value = head_entry.phase;
-        2'd1: load_value = head_entry.ted;
-        default: load_value = head_entry.power;
-      endcase
-    end else begin
-      case (load_field[2:0])
-        3'd0: load_value = ctx[run_tag].ted_gain;
-        3'd1: load_value = ctx[run_tag].p0_theta;
-        3'd2: load_value = ctx[run_tag].p0_omega;
-        3'd3: load_value = ctx[run_tag].p0_alpha;
-        3'd4: load_value = ctx[run_tag].q_alpha;
-        3'd5: load_value = ctx[run_tag].p0_tau;
-        3'd6: load_value = ctx[run_tag].p0_delta;
-        default: load_value = ctx[run_tag].q_delta;
-      endcase
-    end
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_alu_valid <= 1'b0;
@@ -541,7 +520,6 @@ module bdm_kalman
       read_alu_a <= '0;
       read_alu_b <= '0;
       read_alu_sh <= '0;
-      read_alu_load <= '0;
       read_mul_valid <= '0;
       for (int s = 0; s < KAL_MULTS; s++) begin
         read_mul_d[s] <= '0;
@@ -553,6 +531,7 @@ module bdm_kalman
       for (int p = 0; p < PORTS; p++) begin
         port_alu[p] <= 1'b0;
         port_product[p] <= '0;
+        port_late[p] <= '0;
       end
       read_other_valid <= 1'b0;
       read_other_rcp <= 1'b0;
@@ -567,11 +546,12 @@ module bdm_kalman
         read_alu_a <= word_a[alu_pick];
         read_alu_b <= word_b[alu_pick];
         read_alu_sh <= word_sh[alu_pick];
-        read_alu_load <= load_value;
         port_alu[0] <= early_alu_a[alu_pick];
         port_alu[1] <= early_alu_b[alu_pick];
         port_product[0] <= early_product_a[alu_pick];
+        port_late[0] <= early_late_a[alu_pick];
         port_product[1] <= early_product_b[alu_pick];
+        port_late[1] <= early_late_b[alu_pick];
       end
 
       for (int s = 0; s < KAL_MULTS; s++) begin
@@ -586,6 +566,8 @@ module bdm_kalman
           port_alu[5 + 2*s] <= early_alu_b[mul_pick[slot_rank[s]]];
           port_product[4 + 2*s] <= early_product_a[mul_pick[slot_rank[s]]];
           port_product[5 + 2*s] <= early_product_b[mul_pick[slot_rank[s]]];
+          port_late[4 + 2*s] <= early_late_a[mul_pick[slot_rank[s]]];
+          port_late[5 + 2*s] <= early_late_b[mul_pick[slot_rank[s]]];
         end
       end
 
@@ -598,7 +580,9 @@ module bdm_kalman
         port_alu[2] <= early_alu_a[other_pick];
         port_alu[3] <= early_alu_b[other_pick];
         port_product[2] <= early_product_a[other_pick];
+        port_late[2] <= early_late_a[other_pick];
         port_product[3] <= early_product_b[other_pick];
+        port_late[3] <= early_late_b[other_pick];
       end
     end
   end
@@ -687,9 +671,10 @@ module bdm_kalman
   logic        alu_write;
   logic [5:0]  alu_write_d;
   logic [23:0] alu_result;
+  logic [23:0] product_live    [KAL_MULTS];   // rounded in the cycle it arrives
   logic [KAL_MULTS-1:0] product_write;
   logic [5:0]  product_write_d [KAL_MULTS];
-  logic [23:0] product_result  [KAL_MULTS];
+  logic [23:0] product_result  [KAL_MULTS];   // rounded, a cycle later
   logic [5:0]  port_number [PORTS];
   logic [23:0] port_value  [PORTS];
 
@@ -706,10 +691,11 @@ module bdm_kalman
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      if (port_alu[p] || port_product[p] != '0) begin
+      if (port_alu[p] || port_product[p] != '0 || port_late[p] != '0) begin
         port_value[p] = port_alu[p] ? alu_result : '0;
         for (int s = 0; s < KAL_MULTS; s++) begin
-          port_value[p] = port_value[p] | (port_product[p][s] ? product_result[s] : '0);
+          port_value[p] = port_value[p] | (port_product[p][s] ? product_live[s] : '0);
+          port_value[p] = port_value[p] | (port_late[p][s] ? product_result[s] : '0);
         end
       end else if (port_number[p] >= 6'(GENERAL)) begin
         port_value[p] = constant_of(port_number[p][2:0]);
@@ -733,8 +719,7 @@ module bdm_kalman
   // PRODUCT RETURN
   // A product comes back three cycles after its operands leave, so its
   // destination and rounding shift follow it down a matching delay line.
-  logic             product_round [3][KAL_MULTS];   // shift of at least one
-  logic [5:0]       product_amount [3][KAL_MULTS];  // shift less one, at most 63
+  logic [5:0] product_shift_q [3][KAL_MULTS];   // sh + E[e], at most 63
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -742,8 +727,7 @@ module bdm_kalman
         product_valid[stage] <= '0;
         for (int s = 0; s < KAL_MULTS; s++) begin
           product_d[stage][s] <= '0;
-          product_round[stage][s] <= 1'b0;
-          product_amount[stage][s] <= '0;
+          product_shift_q[stage][s] <= '0;
         end
       end
     end else begin
@@ -753,32 +737,121 @@ module bdm_kalman
       for (int s = 0; s < KAL_MULTS; s++) begin
         if (read_mul_valid[s]) begin
           product_d[0][s] <= read_mul_d[s];
-          product_round[0][s] <= product_shift[s] != '0;
-          product_amount[0][s] <= product_shift[s] > 7'd64 ? 6'd63 : 6'(product_shift[s] - 7'd1);
+          product_shift_q[0][s] <= product_shift[s] > 7'd63 ? 6'd63 : 6'(product_shift[s]);
         end
         for (int stage = 1; stage < 3; stage++) begin
           if (product_valid[stage-1][s]) begin
             product_d[stage][s] <= product_d[stage-1][s];
-            product_round[stage][s] <= product_round[stage-1][s];
-            product_amount[stage][s] <= product_amount[stage-1][s];
+            product_shift_q[stage][s] <= product_shift_q[stage-1][s];
           end
         end
       end
     end
   end
 
+  // PRODUCT ROUNDING
+  // round(p, s) is (t + 1) >> 1 with t = 2p >>> s, so a shift of zero needs no
+  // case of its own. Only t[24:0] is formed, and the bits of 2p above s + 24
+  // decide saturation beside the shifter, which keeps this path short enough
+  // to feed the bypass in the cycle the product arrives.
   for (genvar s = 0; s < KAL_MULTS; s++) begin : g_product
-    logic signed [47:0] product;
-    logic signed [47:0] shifted;
-    logic signed [48:0] rounded;
+    logic [48:0] doubled;
+    logic [5:0]  amount;
+    logic [31:0] coarse;                   // doubled >>> 8 amount[5:3], low 32 bits
+    logic [24:0] kept;                     // t[24:0]
+    logic [48:0] above;                    // bits of doubled at s + 25 and up
+    logic        high_zero;
+    logic        high_ones;
+    logic        low_ones;
+    logic        positive;
+    logic        too_high;
+    logic        too_low;
+    logic [23:0] rounded;
 
-    assign product = signed'(res[s*48 +: 48]);
-    assign shifted = product >>> product_amount[2][s];
-    assign rounded = product_round[2][s] ? (49'(shifted) + 49'sd1) >>> 1 : 49'(product);
+    assign doubled = {res[s*48 +: 48], 1'b0};
+    assign amount = product_shift_q[2][s];
 
-    assign product_write[s] = product_valid[2][s];
-    assign product_write_d[s] = product_d[2][s];
-    assign product_result[s] = saturate24(rounded);
+    always_comb begin
+      coarse = '0;
+      for (int step = 0; step < 8; step++) begin
+        if (amount[5:3] == 3'(step)) begin
+          for (int i = 0; i < 32; i++) begin
+            coarse[i] = 8 * step + i <= 48 ? doubled[8 * step + i] : doubled[48];
+          end
+        end
+      end
+
+      kept = '0;
+      for (int step = 0; step < 8; step++) begin
+        if (amount[2:0] == 3'(step)) begin
+          kept = coarse[step +: 25];
+        end
+      end
+
+      for (int i = 0; i < 49; i++) begin
+        above[i] = 32'(i) >= 32'(amount) + 25;
+      end
+    end
+
+    assign high_zero = (doubled & above) == '0;
+    assign high_ones = (doubled | ~above) == '1;
+    assign low_ones = &kept[23:0];
+    assign positive = !doubled[48];
+    assign too_high = positive && (!high_zero || kept[24] || low_ones);
+    assign too_low = !positive && (!high_ones || (!kept[24] && !low_ones));
+    assign rounded = kept[24:1] + 24'(kept[0]);
+
+    assign product_live[s] = too_high ? 24'h7FFFFF : (too_low ? 24'h800000 : rounded);
+  end
+
+  // PRODUCT WRITE
+  // Rounded products reach the register file a cycle after they arrive, and
+  // the late bypass covers that cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_write <= '0;
+      for (int s = 0; s < KAL_MULTS; s++) begin
+        product_write_d[s] <= '0;
+        product_result[s] <= '0;
+      end
+    end else begin
+      product_write <= product_valid[2];
+      for (int s = 0; s < KAL_MULTS; s++) begin
+        if (product_valid[2][s]) begin
+          product_write_d[s] <= product_d[2][s];
+          product_result[s] <= product_live[s];
+        end
+      end
+    end
+  end
+
+  // LOADS
+  // LDC and LDM read the context and the queue head in the read cycle. The
+  // head stays in place until the cycle after END, and the ROM generator
+  // keeps every LDM out of the three words before an END, so an LDM is never
+  // read after its entry has left.
+  logic [23:0] load_value;
+
+  always_comb begin
+    load_value = '0;
+    if (read_alu_op == OP_LDM) begin
+      case (read_alu_a[1:0])
+        2'd0: load_value = head_entry.phase;
+        2'd1: load_value = head_entry.ted;
+        default: load_value = head_entry.power;
+      endcase
+    end else begin
+      case (read_alu_a[2:0])
+        3'd0: load_value = ctx[run_tag].ted_gain;
+        3'd1: load_value = ctx[run_tag].p0_theta;
+        3'd2: load_value = ctx[run_tag].p0_omega;
+        3'd3: load_value = ctx[run_tag].p0_alpha;
+        3'd4: load_value = ctx[run_tag].q_alpha;
+        3'd5: load_value = ctx[run_tag].p0_tau;
+        3'd6: load_value = ctx[run_tag].p0_delta;
+        default: load_value = ctx[run_tag].q_delta;
+      endcase
+    end
   end
 
   // ADDER STAGE
@@ -803,7 +876,7 @@ module bdm_kalman
         execute_op <= read_alu_op;
         execute_d <= read_alu_d;
         execute_sh <= read_alu_sh;
-        execute_a <= (read_alu_op == OP_LDC || read_alu_op == OP_LDM) ? read_alu_load : port_value[0];
+        execute_a <= (read_alu_op == OP_LDC || read_alu_op == OP_LDM) ? load_value : port_value[0];
         execute_b <= port_value[1];
       end
     end
@@ -844,13 +917,14 @@ module bdm_kalman
         exponents[i] <= '0;
       end
     end else begin
-      if (alu_write) begin
-        registers[alu_write_d] <= alu_result;
-      end
+      // An adder result written with a product's delayed write is the younger.
       for (int s = 0; s < KAL_MULTS; s++) begin
         if (product_write[s]) begin
           registers[product_write_d[s]] <= product_result[s];
         end
+      end
+      if (alu_write) begin
+        registers[alu_write_d] <= alu_result;
       end
       if (rcp_done) begin
         registers[rcp_dest] <= rcp_r;
@@ -917,7 +991,7 @@ module bdm_kalman
 
   // CLOCK ENABLE
   assign clk_en = meas_push || queue_count != '0 || running || done_pulse || read_alu_valid || (|read_mul_valid)
-               || read_other_valid || execute_valid || (|product_valid[0]) || (|product_valid[1]) || (|product_valid[2])
+               || read_other_valid || execute_valid || (|product_valid[0]) || (|product_valid[1]) || (|product_valid[2]) || (|product_write)
                || rcp_pending || rcp_start_q || store_count != '0;
 
   // ASSERTIONS

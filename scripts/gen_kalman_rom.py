@@ -24,6 +24,11 @@ def rom_words():
             raise SystemExit("program has no label %s" % name)
     if program.code[-1][0] != "END":
         raise SystemExit("program does not close with END")
+    # LDM reads the queue head a cycle after issue, and an END in the same
+    # issue window would have released the head by then.
+    for address, (op, *_) in enumerate(program.code):
+        if op == "END" and any(earlier[0] == "LDM" for earlier in program.code[max(0, address - 3):address]):
+            raise SystemExit("LDM within three words before the END at %d" % address)
     size = -(-(len(words) + 2 * BANKS) // BANKS) * BANKS
     return program, words + [END_WORD] * (size - len(words))
 
