@@ -301,7 +301,7 @@ module bdm_burst_ctl
   assert property (@(posedge clk) !close_req || state_q[close_tag] == WRITING);
   assert property (@(posedge clk) !close_req || close_tag == next_tag_q - 2'd1);
   assert property (@(posedge clk) !(open_req && writing != 4'd0) || (close_drop && writing[close_tag]));
-  assert property (@(posedge clk) !open_accept || state_q[open_tag_now] inside {FREE, WRITING});
+  assert property (@(posedge clk) !open_accept || (state_q[open_tag_now] == FREE || state_q[open_tag_now] == WRITING));
   assert property (@(posedge clk) !fwd_done || state_q[fwd_done_tag] == FILTERING);
   assert property (@(posedge clk) !smo_done || (smoother_busy_q && state_q[smo_tag] == SMOOTHING));
   assert property (@(posedge clk) !rep_done || (replay_busy_q && state_q[rep_tag] == REPLAYING));

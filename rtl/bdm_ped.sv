@@ -517,11 +517,11 @@ module bdm_ped
   // Rounding by s is split as round(x, s) = ((2x >>> s) + 1) >>> 1, which
   // also holds for s = 0. The shift is taken at the load and the increment at
   // the push, so no wide adder follows the shifter.
-  logic signed [23:0] halved_gardner;
-  logic signed [23:0] halved_power;
+  logic signed [23:0] prescaled_gardner;
+  logic signed [23:0] prescaled_power;
 
-  assign halved_gardner = 24'((38'(held_gardner_q) <<< 1) >>> held_shift_q);
-  assign halved_power   = 24'((37'(held_power_q) <<< 1) >>> held_shift_q);
+  assign prescaled_gardner = 24'((38'(held_gardner_q) <<< 1) >>> held_shift_q);
+  assign prescaled_power   = 24'((37'(held_power_q) <<< 1) >>> held_shift_q);
 
   // CORDIC
   // Each iteration takes two cycles, because a variable shift and a 26-bit
@@ -543,8 +543,8 @@ module bdm_ped
   logic [25:0]        addend_y_q;
   logic [23:0]        addend_z_q;
   logic               negative_q;        // y < 0, so x and z subtract
-  logic signed [23:0] halved_gardner_q;
-  logic signed [23:0] halved_power_q;
+  logic signed [23:0] prescaled_gardner_q;
+  logic signed [23:0] prescaled_power_q;
 
   logic [23:0] angle;
 
@@ -585,8 +585,8 @@ module bdm_ped
   logic [23:0] rounded_gardner;
   logic [23:0] rounded_power;
 
-  assign rounded_gardner = 24'((25'(halved_gardner_q) + 25'sd1) >>> 1);
-  assign rounded_power   = 24'((25'(halved_power_q) + 25'sd1) >>> 1);
+  assign rounded_gardner = 24'((25'(prescaled_gardner_q) + 25'sd1) >>> 1);
+  assign rounded_power   = 24'((25'(prescaled_power_q) + 25'sd1) >>> 1);
 
   // FINISHER
   logic last_step;
@@ -596,28 +596,28 @@ module bdm_ped
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      finish_q         <= FINISH_IDLE;
-      step_q           <= 4'd0;
-      cordic_x_q       <= '0;
-      cordic_y_q       <= '0;
-      cordic_z_q       <= 24'd0;
-      addend_x_q       <= '0;
-      addend_y_q       <= '0;
-      addend_z_q       <= '0;
-      negative_q       <= 1'b0;
-      halved_gardner_q <= '0;
-      halved_power_q   <= '0;
+      finish_q            <= FINISH_IDLE;
+      step_q              <= 4'd0;
+      cordic_x_q          <= '0;
+      cordic_y_q          <= '0;
+      cordic_z_q          <= 24'd0;
+      addend_x_q          <= '0;
+      addend_y_q          <= '0;
+      addend_z_q          <= '0;
+      negative_q          <= 1'b0;
+      prescaled_gardner_q <= '0;
+      prescaled_power_q   <= '0;
     end else begin
-      unique case (finish_q)
+      case (finish_q)
         FINISH_IDLE: begin
           if (finish_load) begin
-            finish_q         <= FINISH_SHIFT;
-            step_q           <= 4'd0;
-            cordic_x_q       <= 26'(held_start_x_q) <<< CORDIC_GUARD;
-            cordic_y_q       <= 26'(held_start_y_q) <<< CORDIC_GUARD;
-            cordic_z_q       <= {held_half_turn_q, 23'd0};
-            halved_gardner_q <= halved_gardner;
-            halved_power_q   <= halved_power;
+            finish_q            <= FINISH_SHIFT;
+            step_q              <= 4'd0;
+            cordic_x_q          <= 26'(held_start_x_q) <<< CORDIC_GUARD;
+            cordic_y_q          <= 26'(held_start_y_q) <<< CORDIC_GUARD;
+            cordic_z_q          <= {held_half_turn_q, 23'd0};
+            prescaled_gardner_q <= prescaled_gardner;
+            prescaled_power_q   <= prescaled_power;
           end else if (head_ready && head.invalid && head.last) begin
             finish_q <= FINISH_END;
           end

@@ -198,8 +198,10 @@ module bdm_writer
         index_q  <= 11'd0;
         phase_q  <= 10'd0;
         blocks_q <= 6'd0;
+      end else if (overrun) begin
+        mode_q <= DISCARD;
       end else if (store_close) begin
-        mode_q <= overrun ? DISCARD : IDLE;
+        mode_q <= IDLE;
       end else if (sample_taken) begin
         mode_q   <= WRITING;
         index_q  <= index_q + 11'd1;
