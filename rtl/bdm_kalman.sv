@@ -125,6 +125,10 @@ module bdm_kalman
   logic        tail_abort;
   logic        tail_commit;
 
+  // JLAST never waits. A block whose next entry is not queued yet goes on to
+  // its tail, and the tail is dropped as soon as the next entry shows up as
+  // this burst's end, because it only writes words 6 to 12 of the last block
+  // and registers that the next FIRST reloads.
   assign following_known = queue_count >= 4'd2;
   assign following_is_end = following_last && (following_tag == head_entry.tag);
   assign tail_abort = running && tail_open && following_known && following_is_end;
