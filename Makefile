@@ -1,0 +1,108 @@
+NUM_CORES ?= 8
+KAL_MULTS ?= 2
+
+BUILD := build/bdm_channel
+KEYS := $(BUILD)/keys
+LOGS := $(BUILD)/logs
+REPORTS := $(BUILD)/reports
+ORFS_WORK := $(CURDIR)/$(BUILD)/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/bdm_channel/base
+OPENROAD := openroad -no_init -threads $(NUM_CORES) -exit
+PYTHON ?= python3
+
+RTL := $(shell jq -r '.files[]' design.json)
+FUNC_SDC := constraints/func/bdm_channel.sdc
+SHIFT_SDC := constraints/shift/bdm_channel.sdc
+
+.PHONY: all synth floorplan place cts route finish check-floorplan test-check-floorplan early clean FORCE
+
+all: place
+
+synth: $(BUILD)/synth/1_synth.v
+floorplan: $(BUILD)/floorplan/2_3_grid.odb
+place: $(BUILD)/place/3_2_placed.odb
+
+# CONTENT KEYS
+# A stage reruns when the content of its inputs or the key of the stage
+# before it changes. File dates are not trusted, because build/ outlives the
+# checkouts that fill it.
+define key
+	@mkdir -p $(KEYS) $(LOGS) $(REPORTS)
+	@sha256sum $(1) > $@.new && echo "$(2)" >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Run a stage into its log, and show the end of the log if it fails.
+define run
+	@echo "$(2)"
+	@$(1) > $(LOGS)/$(2).log 2>&1 || { tail -n 40 $(LOGS)/$(2).log; echo "$(2) failed, see $(LOGS)/$(2).log"; exit 1; }
+endef
+
+$(KEYS)/synth: FORCE
+	$(call key,design.json $(RTL) flow/config.mk $(FUNC_SDC),KAL_MULTS=$(KAL_MULTS) $(shell yosys -V))
+
+$(KEYS)/floorplan: $(KEYS)/synth FORCE
+	$(call key,$< flow/load.tcl flow/floorplan.tcl $(FUNC_SDC),$(shell openroad -version))
+
+$(KEYS)/scan: $(KEYS)/floorplan FORCE
+	$(call key,$< flow/load.tcl flow/scan_replace.tcl)
+
+$(KEYS)/grid: $(KEYS)/scan FORCE
+	$(call key,$< flow/load.tcl flow/power_grid.tcl)
+
+$(KEYS)/global: $(KEYS)/grid FORCE
+	$(call key,$< flow/load.tcl flow/global_place.tcl $(FUNC_SDC),NUM_CORES=$(NUM_CORES))
+
+$(KEYS)/placed: $(KEYS)/global FORCE
+	$(call key,$< flow/load.tcl flow/detail_place.tcl $(FUNC_SDC),NUM_CORES=$(NUM_CORES))
+
+# SYNTHESIS
+$(BUILD)/synth/1_synth.v: $(KEYS)/synth
+	@rm -rf $(ORFS_WORK)
+	@mkdir -p $(dir $@)
+	$(call run,$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	  WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES) KAL_MULTS=$(KAL_MULTS) synth,1_synth)
+	@cp $(ORFS_WORK)/reports/ihp-sg13g2/bdm_channel/base/synth_stat.txt $(REPORTS)/synth_stat.txt
+	@cp $(ORFS_RESULTS)/1_2_yosys.v $@
+
+# FLOORPLAN, SCAN FLOPS AND POWER GRID
+$(BUILD)/floorplan/2_1_floorplan.odb: $(KEYS)/floorplan $(BUILD)/synth/1_synth.v
+	@mkdir -p $(dir $@)
+	$(call run,$(OPENROAD) flow/floorplan.tcl,2_1_floorplan)
+
+$(BUILD)/floorplan/2_2_scan.odb: $(KEYS)/scan $(BUILD)/floorplan/2_1_floorplan.odb
+	$(call run,$(OPENROAD) flow/scan_replace.tcl,2_2_scan)
+
+$(BUILD)/floorplan/2_3_grid.odb: $(KEYS)/grid $(BUILD)/floorplan/2_2_scan.odb
+	$(call run,$(OPENROAD) flow/power_grid.tcl,2_3_grid)
+
+# PLACEMENT
+$(BUILD)/place/3_1_global.odb: $(KEYS)/global $(BUILD)/floorplan/2_3_grid.odb
+	@mkdir -p $(dir $@)
+	$(call run,$(OPENROAD) flow/global_place.tcl,3_1_global)
+
+$(BUILD)/place/3_2_placed.odb: $(KEYS)/placed $(BUILD)/place/3_1_global.odb
+	$(call run,$(OPENROAD) flow/detail_place.tcl,3_2_placed)
+
+# LATER STAGES
+cts route finish:
+	@echo "$@: this stage is not in the flow yet"
+	@exit 1
+
+# CHECKS
+check-floorplan: place
+	$(PYTHON) scripts/check_floorplan.py $(BUILD)/place/3_2_placed.def
+
+# The check must fail on a placed DEF whose dec_valid pin was moved to the
+# south edge, and for that reason.
+test-check-floorplan: place
+	@sed -f tests/cases/check_floorplan/wrong_pin_edge.sed $(BUILD)/place/3_2_placed.def > $(REPORTS)/wrong_pin_edge.def
+	@! $(PYTHON) scripts/check_floorplan.py $(REPORTS)/wrong_pin_edge.def > $(REPORTS)/wrong_pin_edge.txt
+	@grep "FAIL  pins *dec_valid lies on the south edge" $(REPORTS)/wrong_pin_edge.txt
+	@echo "check_floorplan.py fails on a pin moved to the wrong edge, as it must"
+
+early: place
+	signoff run signoff/bdm_channel.toml --early $(BUILD)/place/3_2_placed.odb
+
+clean:
+	rm -rf $(BUILD)
