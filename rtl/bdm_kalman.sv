@@ -259,16 +259,21 @@ module bdm_kalman
   logic [2:0]         rcp_exponent;
   logic               rcp_free;
 
+  // The reciprocal takes exactly 13 cycles from its start, so its finish is
+  // predicted by a flop here and the issue logic never waits on rcp_done.
+  logic [3:0] rcp_countdown;
+  logic       rcp_finishing;
+
   always_comb begin
     busy_now = {8'd0, busy};
     exponent_busy_now = exponent_busy;
-    if (rcp_done) begin
+    if (rcp_finishing) begin
       busy_now[rcp_dest] = 1'b0;
       exponent_busy_now[rcp_exponent] = 1'b0;
     end
   end
 
-  assign rcp_free = !rcp_pending || rcp_done;
+  assign rcp_free = !rcp_pending || rcp_finishing;
 
   // ISSUE
   logic [KAL_MULTS-1:0] slot_free;
@@ -605,7 +610,7 @@ module bdm_kalman
         busy_next[product_d[0][s]] = 1'b0;
       end
     end
-    if (rcp_done) begin
+    if (rcp_finishing) begin
       busy_next[rcp_dest] = 1'b0;
       exponent_busy_next[rcp_exponent] = 1'b0;
     end
@@ -635,7 +640,7 @@ module bdm_kalman
         rcp_pending <= 1'b1;
         rcp_dest <= word_d[other_pick];
         rcp_exponent <= word_e[other_pick];
-      end else if (rcp_done) begin
+      end else if (rcp_finishing) begin
         rcp_pending <= 1'b0;
       end
     end
@@ -859,19 +864,36 @@ module bdm_kalman
   end
 
   // ADDER STAGE
+  // Shift amounts are clamped and the SHL overflow mask is formed in the read
+  // cycle, so the adder cycle holds only the shifters themselves.
   logic        execute_valid;
   logic [3:0]  execute_op;
   logic [5:0]  execute_d;
-  logic [5:0]  execute_sh;
+  logic [4:0]  execute_shift;              // clamped to 25 for SHR and 24 for SHL
+  logic [23:0] execute_lost;               // SHL: bits of a that leave the top
   logic [23:0] execute_a;
   logic [23:0] execute_b;
+  logic [4:0]  shift_clamped;
+  logic [23:0] lost_mask;
+
+  always_comb begin
+    if (read_alu_op == OP_SHL) begin
+      shift_clamped = read_alu_sh > 6'd24 ? 5'd24 : 5'(read_alu_sh);
+    end else begin
+      shift_clamped = read_alu_sh > 6'd25 ? 5'd25 : 5'(read_alu_sh);
+    end
+    for (int i = 0; i < 24; i++) begin
+      lost_mask[i] = 32'(i) + 32'(shift_clamped) >= 23;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       execute_valid <= 1'b0;
       execute_op <= '0;
       execute_d <= '0;
-      execute_sh <= '0;
+      execute_shift <= '0;
+      execute_lost <= '0;
       execute_a <= '0;
       execute_b <= '0;
     end else begin
@@ -879,31 +901,44 @@ module bdm_kalman
       if (read_alu_valid) begin
         execute_op <= read_alu_op;
         execute_d <= read_alu_d;
-        execute_sh <= read_alu_sh;
+        execute_shift <= shift_clamped;
+        execute_lost <= lost_mask;
         execute_a <= (read_alu_op == OP_LDC || read_alu_op == OP_LDM) ? load_value : port_value[0];
         execute_b <= port_value[1];
       end
     end
   end
 
+  // SHR rounds like a product, (t + 1) >> 1 with t = 2a >>> sh, and never
+  // overflows. SHL saturates when a bit that leaves the top, or the new top
+  // bit, differs from the sign, and at 24 places whenever a is not zero.
+  logic [24:0] right_kept;
+  logic [23:0] right_rounded;
+  logic [23:0] left_kept;
+  logic        left_overflow;
+
+  always_comb begin
+    right_kept = 25'(signed'({execute_a, 1'b0}) >>> execute_shift);
+    left_kept = execute_a << execute_shift;
+  end
+
+  assign right_rounded = right_kept[24:1] + 24'(right_kept[0]);
+  assign left_overflow = execute_shift == 5'd24 ? execute_a != '0 : ((execute_a ^ {24{execute_a[23]}}) & execute_lost) != '0;
+
   always_comb begin
     logic signed [24:0] sum;
     logic signed [24:0] difference;
-    logic signed [23:0] right;
-    logic signed [47:0] left;
 
     sum = 25'(signed'(execute_a)) + 25'(signed'(execute_b));
     difference = 25'(signed'(execute_a)) - 25'(signed'(execute_b));
-    right = signed'(execute_a) >>> (execute_sh == '0 ? 6'd0 : execute_sh - 6'd1);
-    left = 48'(signed'(execute_a)) <<< (execute_sh > 6'd24 ? 6'd24 : execute_sh);
 
     case (execute_op)
       OP_ADD: alu_result = saturate24(49'(sum));
       OP_SUB: alu_result = saturate24(49'(difference));
       OP_ADDW: alu_result = sum[23:0];
       OP_SUBW: alu_result = difference[23:0];
-      OP_SHR: alu_result = execute_sh == '0 ? execute_a : 24'((25'(right) + 25'sd1) >>> 1);
-      OP_SHL: alu_result = saturate24(49'(left));
+      OP_SHR: alu_result = right_rounded;
+      OP_SHL: alu_result = left_overflow ? (execute_a[23] ? 24'h800000 : 24'h7FFFFF) : left_kept;
       default: alu_result = execute_a;
     endcase
   end
@@ -947,7 +982,15 @@ module bdm_kalman
     if (!rst_n) begin
       rcp_start_q <= 1'b0;
       rcp_x_q <= '0;
+      rcp_countdown <= '0;
+      rcp_finishing <= 1'b0;
     end else begin
+      rcp_finishing <= rcp_countdown == 4'd1;
+      if (rcp_start_q) begin
+        rcp_countdown <= 4'd12;
+      end else if (rcp_countdown != '0) begin
+        rcp_countdown <= rcp_countdown - 4'd1;
+      end
       rcp_start_q <= read_other_valid && read_other_rcp;
       if (read_other_valid && read_other_rcp) begin
         rcp_x_q <= port_value[2];
@@ -1006,5 +1049,6 @@ module bdm_kalman
     product_id : assert property (@(posedge clk) !product_valid[2][s] || res_id[s*6 +: 6] == product_d[2][s]);
   end
   rcp_expected : assert property (@(posedge clk) !(rcp_done && !rcp_pending));
+  rcp_predicted : assert property (@(posedge clk) rcp_finishing == rcp_done);
 
 endmodule
