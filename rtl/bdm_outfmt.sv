@@ -99,20 +99,26 @@ module bdm_outfmt (
   end
 
   // PIPELINE ADVANCE
-  // A separate flop holding the inverse of skid_next drives the wide enable net of the pipeline.
+  // A separate flop, a copy of skid_valid, drives the wide enable net of the pipeline. It resets to
+  // zero like every other flop here, so the unit also starts cleanly where a simulator leaves the
+  // flops at zero without a reset edge.
+  logic stall;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      advance <= 1'b1;
+      stall <= 1'b0;
     end else begin
-      advance <= ~skid_next;
+      stall <= skid_next;
     end
   end
+
+  assign advance = ~stall;
 
   // The unit clocks while a beat waits, which keeps dec_ready off the clock-gate enable.
   assign clk_en = beat_in | dec_valid;
 
   // CHECKS
-  advance_tracks_skid : assert property (@(posedge clk) advance == ~skid_valid);
+  advance_tracks_skid : assert property (@(posedge clk) stall == skid_valid);
   skid_behind_output  : assert property (@(posedge clk) !skid_valid || dec_valid);
 
 endmodule
