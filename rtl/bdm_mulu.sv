@@ -50,6 +50,65 @@ module bdm_mulu #(
 
   assign clk_en = (|smo_next) | (|smo_plan) | (|fwd_req) | (|stage1_valid) | (|stage2_valid) | (|stage3_valid);
 
+
+  // PARTIAL PRODUCTS
+  // Radix-4 Booth digits of b select 0, +-a or +-2a. Sign extension is folded
+  // into constant ones (row 0 carries ~s s s, the others 1 ~s), and the +1 of
+  // a negated row sits two places up in the next row, so every row stays
+  // 27 bits wide. Rows are reduced to a sum and a carry by 3:2 compressors.
+  function automatic void compress(input logic [47:0] x, input logic [47:0] y, input logic [47:0] z,
+                                   output logic [47:0] sum, output logic [47:0] carry);
+    sum = x ^ y ^ z;
+    carry = ((x & y) | (x & z) | (y & z)) << 1;
+  endfunction
+
+  function automatic void booth_tree(input logic [23:0] a, input logic [23:0] b,
+                                     output logic [47:0] sum, output logic [47:0] carry);
+    logic [47:0] row [13];
+    logic [47:0] level1 [9];
+    logic [47:0] level2 [6];
+    logic [47:0] level3 [4];
+    logic [47:0] level4 [3];
+
+    for (int r = 0; r < 13; r++) begin
+      row[r] = '0;
+    end
+    for (int i = 0; i < 12; i++) begin
+      logic [2:0]  bits;
+      logic        negative;
+      logic        one;
+      logic        two;
+      logic [24:0] picked;
+      logic        sign;
+      bits = {b[2*i+1], b[2*i], i == 0 ? 1'b0 : b[2*i-1]};
+      negative = bits[2] && !(bits[1] && bits[0]);
+      one = bits[1] ^ bits[0];
+      two = bits == 3'b100 || bits == 3'b011;
+      picked = (one ? {a[23], a} : (two ? {a, 1'b0} : 25'd0)) ^ {25{negative}};
+      sign = one || two ? a[23] ^ negative : negative;
+      if (i == 0) begin
+        row[0][27:0] = {~sign, sign, sign, picked};
+      end else begin
+        row[i][2*i +: 27] = {1'b1, ~sign, picked};
+      end
+      row[i + 1][2*i] = negative;
+    end
+
+    for (int k = 0; k < 4; k++) begin
+      compress(row[3*k], row[3*k+1], row[3*k+2], level1[2*k], level1[2*k+1]);
+    end
+    level1[8] = row[12];
+    for (int k = 0; k < 3; k++) begin
+      compress(level1[3*k], level1[3*k+1], level1[3*k+2], level2[2*k], level2[2*k+1]);
+    end
+    for (int k = 0; k < 2; k++) begin
+      compress(level2[3*k], level2[3*k+1], level2[3*k+2], level3[2*k], level3[2*k+1]);
+    end
+    compress(level3[0], level3[1], level3[2], level4[0], level4[1]);
+    level4[2] = level3[3];
+    compress(level4[0], level4[1], level4[2], sum, carry);
+  endfunction
+
   // MULTIPLIER SLOTS
   for (genvar slot = 0; slot < KAL_MULTS; slot++) begin : g_slot
     logic        owner_smo;
@@ -64,8 +123,10 @@ module bdm_mulu #(
 
     logic        stage2_smo;
     logic [5:0]  stage2_id;
-    logic [35:0] product_low;               // a x b[11:0]
-    logic [35:0] product_high;              // a x b[23:12]
+    logic [47:0] partial_sum;
+    logic [47:0] partial_carry;
+    logic [47:0] tree_sum;
+    logic [47:0] tree_carry;
 
     logic        stage3_smo;
     logic [5:0]  stage3_id;
@@ -95,21 +156,25 @@ module bdm_mulu #(
       end
     end
 
-    // stage 2: two 24 x 12 half products
+    always_comb begin
+      booth_tree(stage1_a, stage1_b, tree_sum, tree_carry);
+    end
+
+    // stage 2: partial products in carry-save form
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         stage2_valid[slot] <= 1'b0;
         stage2_smo <= 1'b0;
         stage2_id <= '0;
-        product_low <= '0;
-        product_high <= '0;
+        partial_sum <= '0;
+        partial_carry <= '0;
       end else begin
         stage2_valid[slot] <= stage1_valid[slot];
         if (stage1_valid[slot]) begin
           stage2_smo <= stage1_smo;
           stage2_id <= stage1_id;
-          product_low <= 36'($signed(stage1_a) * $signed({1'b0, stage1_b[11:0]}));
-          product_high <= 36'($signed(stage1_a) * $signed(stage1_b[23:12]));
+          partial_sum <= tree_sum;
+          partial_carry <= tree_carry;
         end
       end
     end
@@ -126,7 +191,7 @@ module bdm_mulu #(
         if (stage2_valid[slot]) begin
           stage3_smo <= stage2_smo;
           stage3_id <= stage2_id;
-          product <= {{12{product_low[35]}}, product_low} + {product_high, 12'd0};
+          product <= partial_sum + partial_carry;
         end
       end
     end
