@@ -402,17 +402,22 @@ module bdm_smoother
     end
   end
 
-  // ROW ACCUMULATION
-  // Each row starts from x(k|k) placed at the products' binary point, 18 bits
-  // up, with the rounding half added, so the row needs only a shift at the end.
-  logic               row_start;
-  logic               row_more;
-  logic               row_finish;
-  logic [2:0]         row;
-  logic signed [49:0] row_sum;
-  logic signed [49:0] accumulator;
-  logic               finish_pending;
-  logic [2:0]         finish_row;
+  // RETURN SCHEDULE
+  // What each slot brings back three cycles after issue is known from the
+  // plan, so the accumulator's controls and a row's starting value come from
+  // flops rather than from a decode of res_id.
+  logic [KAL_MULTS-1:0] flight_valid [2];
+  logic [3:0]           flight_product [2][KAL_MULTS];
+  logic [KAL_MULTS-1:0] back_valid;
+  logic [3:0]           back_product [KAL_MULTS];
+  logic [KAL_MULTS-1:0] back_gain;
+  logic [KAL_MULTS-1:0] back_omega;
+  logic [KAL_MULTS-1:0] back_alpha;
+  logic [KAL_MULTS-1:0] back_delta;
+  logic                 back_start;
+  logic                 back_finish;
+  logic [2:0]           back_row;
+  logic [23:0]          back_estimate;
 
   function automatic logic [2:0] row_of(input logic [3:0] product);
     if (product < 4'd3) begin
@@ -428,25 +433,78 @@ module bdm_smoother
     end
   endfunction
 
+  function automatic logic row_first(input logic [3:0] product);
+    return product == 4'd0 || product == 4'd3 || product == 4'd6 || product == 4'd9 || product == 4'd11;
+  endfunction
+
+  function automatic logic row_last(input logic [3:0] product);
+    return product == 4'd2 || product == 4'd5 || product == 4'd8 || product == 4'd10 || product == 4'd12;
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int stage = 0; stage < 2; stage++) begin
+        flight_valid[stage] <= '0;
+        for (int s = 0; s < KAL_MULTS; s++) begin
+          flight_product[stage][s] <= '0;
+        end
+      end
+      back_valid <= '0;
+      for (int s = 0; s < KAL_MULTS; s++) begin
+        back_product[s] <= '0;
+      end
+      back_gain <= '0;
+      back_omega <= '0;
+      back_alpha <= '0;
+      back_delta <= '0;
+      back_start <= 1'b0;
+      back_finish <= 1'b0;
+      back_row <= '0;
+      back_estimate <= '0;
+    end else begin
+      flight_valid[0] <= issue_valid;
+      flight_valid[1] <= flight_valid[0];
+      for (int s = 0; s < KAL_MULTS; s++) begin
+        flight_product[0][s] <= issue_product[s];
+        flight_product[1][s] <= flight_product[0][s];
+      end
+
+      back_valid <= flight_valid[1];
+      back_start <= 1'b0;
+      back_finish <= 1'b0;
+      for (int s = 0; s < KAL_MULTS; s++) begin
+        back_product[s] <= flight_product[1][s];
+        back_gain[s] <= flight_valid[1][s] && flight_product[1][s] <= 4'd12;
+        back_omega[s] <= flight_valid[1][s] && flight_product[1][s] == 4'd13;
+        back_alpha[s] <= flight_valid[1][s] && flight_product[1][s] == 4'd14;
+        back_delta[s] <= flight_valid[1][s] && flight_product[1][s] == 4'd15;
+        if (flight_valid[1][s] && flight_product[1][s] <= 4'd12) begin
+          back_row <= row_of(flight_product[1][s]);
+          back_estimate <= estimate[row_of(flight_product[1][s])];
+          if (row_first(flight_product[1][s])) begin
+            back_start <= 1'b1;
+          end
+          if (row_last(flight_product[1][s])) begin
+            back_finish <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // ROW ACCUMULATION
+  // Each row starts from x(k|k) placed at the products' binary point, 18 bits
+  // up, with the rounding half added, so the row needs only a shift at the end.
+  logic signed [49:0] row_sum;
+  logic signed [49:0] accumulator;
+  logic               finish_pending;
+  logic [2:0]         finish_row;
+
   always_comb begin
-    logic [3:0] product;
-    row_start = 1'b0;
-    row_more = 1'b0;
-    row_finish = 1'b0;
-    row = '0;
     row_sum = '0;
     for (int s = 0; s < KAL_MULTS; s++) begin
-      product = res_id[s*6 +: 4];
-      if (res_valid[s] && product <= 4'd12) begin
-        row_more = 1'b1;
-        row = row_of(product);
+      if (back_gain[s]) begin
         row_sum = row_sum + 50'(signed'(res[s*48 +: 48]));
-        if (product == 4'd0 || product == 4'd3 || product == 4'd6 || product == 4'd9 || product == 4'd11) begin
-          row_start = 1'b1;
-        end
-        if (product == 4'd2 || product == 4'd5 || product == 4'd8 || product == 4'd10 || product == 4'd12) begin
-          row_finish = 1'b1;
-        end
       end
     end
   end
@@ -457,14 +515,14 @@ module bdm_smoother
       finish_pending <= 1'b0;
       finish_row <= '0;
     end else begin
-      if (row_start) begin
-        accumulator <= {{8{estimate[row][23]}}, estimate[row], 18'h20000} + row_sum;
-      end else if (row_more) begin
+      if (back_start) begin
+        accumulator <= {{8{back_estimate[23]}}, back_estimate, 18'h20000} + row_sum;
+      end else if (back_gain != '0) begin
         accumulator <= accumulator + row_sum;
       end
-      finish_pending <= row_finish;
-      if (row_finish) begin
-        finish_row <= row;
+      finish_pending <= back_finish;
+      if (back_finish) begin
+        finish_row <= back_row;
       end
     end
   end
@@ -527,16 +585,15 @@ module bdm_smoother
       end
     end else begin
       for (int s = 0; s < KAL_MULTS; s++) begin
-        if (res_valid[s]) begin
-          case (res_id[s*6 +: 4])
-            4'd13: slope_partial <= round_product(signed'(res[s*48 +: 48]), 19);
-            4'd14: begin
-              trajectory_word[0] <= {slope_partial + round_product(signed'(res[s*48 +: 48]), 29), hand[0], 8'd0};
-              trajectory_word[1] <= {hand[3], 8'd0, round_product(signed'(res[s*48 +: 48]), 28)};
-            end
-            4'd15: trajectory_word[2] <= {32'd0, round_product(signed'(res[s*48 +: 48]), 24)};
-            default: ;
-          endcase
+        if (back_omega[s]) begin
+          slope_partial <= round_product(signed'(res[s*48 +: 48]), 19);
+        end
+        if (back_alpha[s]) begin
+          trajectory_word[0] <= {slope_partial + round_product(signed'(res[s*48 +: 48]), 29), hand[0], 8'd0};
+          trajectory_word[1] <= {hand[3], 8'd0, round_product(signed'(res[s*48 +: 48]), 28)};
+        end
+        if (back_delta[s]) begin
+          trajectory_word[2] <= {32'd0, round_product(signed'(res[s*48 +: 48]), 24)};
         end
       end
     end
@@ -548,5 +605,9 @@ module bdm_smoother
   // ASSERTIONS
   port_served : assert property (@(posedge clk) !ss_req || ss_gnt);
   no_restart : assert property (@(posedge clk) !(start && running));
+  returns_planned : assert property (@(posedge clk) res_valid == back_valid);
+  for (genvar s = 0; s < KAL_MULTS; s++) begin : g_check
+    return_id : assert property (@(posedge clk) !res_valid[s] || res_id[s*6 +: 6] == {2'b00, back_product[s]});
+  end
 
 endmodule
