@@ -196,7 +196,9 @@ the reset ended is passed on unchanged and not served.
    * - 3, 4, 5
      - data[23:16], data[15:8], data[7:0]
 
-Every node forwards every byte two ring cycles after it arrives. A request
+Every node forwards every byte with a latency of two ring cycles: a byte
+presented on ``ring_in_valid`` and ``ring_in_data`` in ring cycle n is
+presented on ``ring_out_valid`` and ``ring_out_data`` in cycle n + 2. A request
 whose hop count is zero on arrival is served by this node, which sets bit 7 of
 the command. A request with a non-zero hop count is forwarded with the count
 less one. A served packet, or a byte with any other command, passes unchanged.
