@@ -113,63 +113,42 @@ module bdm_ring
     end
   end
 
-  // DECODE STAGE
-  // Each byte waits here for one cycle, so that the byte behind it is already
-  // registered when it leaves. The served flag of a command byte depends on the
-  // hop count that follows it.
-  logic       byte_valid_q;
-  logic [7:0] byte_data_q;
-  logic [2:0] byte_position_q;
-  logic       byte_framed_q;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      byte_valid_q    <= 1'b0;
-      byte_data_q     <= '0;
-      byte_position_q <= BYTE_COMMAND;
-      byte_framed_q   <= 1'b0;
-    end else begin
-      byte_valid_q <= in_valid_q;
-      if (in_valid_q) begin
-        byte_data_q     <= in_data_q;
-        byte_position_q <= in_byte_q;
-        byte_framed_q   <= framed_q;
-      end
-    end
-  end
-
   // PACKET DECODE
-  logic at_command;
-  logic at_hops;
-  logic at_address;
-  logic at_data_hi;
-  logic at_data_mid;
-  logic at_data_lo;
+  logic in_command;
+  logic in_hops;
+  logic in_address;
+  logic in_data_hi;
+  logic in_data_mid;
+  logic in_data_lo;
   logic is_request;
   logic hops_zero_next;
   logic packet_request_q;
   logic packet_served_q;
   logic packet_read_q;
 
-  assign at_command  = byte_valid_q & byte_framed_q & (byte_position_q == BYTE_COMMAND);
-  assign at_hops     = byte_valid_q & byte_framed_q & (byte_position_q == BYTE_HOPS);
-  assign at_address  = byte_valid_q & byte_framed_q & (byte_position_q == BYTE_ADDRESS);
-  assign at_data_hi  = byte_valid_q & byte_framed_q & (byte_position_q == BYTE_DATA_HI);
-  assign at_data_mid = byte_valid_q & byte_framed_q & (byte_position_q == BYTE_DATA_MID);
-  assign at_data_lo  = byte_valid_q & byte_framed_q & (byte_position_q == BYTE_DATA_LO);
+  assign in_command  = in_valid_q & framed_q & (in_byte_q == BYTE_COMMAND);
+  assign in_hops     = in_valid_q & framed_q & (in_byte_q == BYTE_HOPS);
+  assign in_address  = in_valid_q & framed_q & (in_byte_q == BYTE_ADDRESS);
+  assign in_data_hi  = in_valid_q & framed_q & (in_byte_q == BYTE_DATA_HI);
+  assign in_data_mid = in_valid_q & framed_q & (in_byte_q == BYTE_DATA_MID);
+  assign in_data_lo  = in_valid_q & framed_q & (in_byte_q == BYTE_DATA_LO);
 
-  assign is_request     = (byte_data_q == COMMAND_WRITE) | (byte_data_q == COMMAND_READ);
-  assign hops_zero_next = in_valid_q & (in_data_q == 8'h00);
+  assign is_request = (in_data_q == COMMAND_WRITE) | (in_data_q == COMMAND_READ);
+
+  // The served flag rides on the command byte, which leaves before its hop
+  // count is registered. The hop count is therefore tested at the port, where
+  // it arrives in the cycle in which the command byte moves to the output.
+  assign hops_zero_next = ring_in_valid & (ring_in_data == 8'h00);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       packet_request_q <= 1'b0;
       packet_served_q  <= 1'b0;
       packet_read_q    <= 1'b0;
-    end else if (at_command) begin
+    end else if (in_command) begin
       packet_request_q <= is_request;
       packet_served_q  <= is_request & hops_zero_next;
-      packet_read_q    <= byte_data_q == COMMAND_READ;
+      packet_read_q    <= in_data_q == COMMAND_READ;
     end
   end
 
@@ -188,21 +167,21 @@ module bdm_ring
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       address_q <= '0;
-    end else if (at_address & served_write) begin
-      address_q <= byte_data_q;
+    end else if (in_address & served_write) begin
+      address_q <= in_data_q;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_high_q <= '0;
-    end else if ((at_data_hi | at_data_mid) & served_write) begin
-      write_high_q <= {write_high_q[7:0], byte_data_q};
+    end else if ((in_data_hi | in_data_mid) & served_write) begin
+      write_high_q <= {write_high_q[7:0], in_data_q};
     end
   end
 
-  assign write_data   = {write_high_q, byte_data_q};
-  assign write_commit = at_data_lo & served_write;
+  assign write_data   = {write_high_q, in_data_q};
+  assign write_commit = in_data_lo & served_write;
 
   // CONFIGURATION REGISTERS
   logic [10:0] period_q;
@@ -464,7 +443,7 @@ module bdm_ring
   logic [23:0] read_data_q;
 
   always_comb begin
-    unique case (byte_data_q)
+    unique case (in_data_q)
       ADDR_ID:              read_value = BLOCK_ID;
       ADDR_VERSION:         read_value = BLOCK_VERSION;
       ADDR_PILOT_PERIOD:    read_value = {13'd0, period_q};
@@ -497,7 +476,7 @@ module bdm_ring
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_data_q <= '0;
-    end else if (at_address & served_read) begin
+    end else if (in_address & served_read) begin
       read_data_q <= read_value;
     end
   end
@@ -506,20 +485,20 @@ module bdm_ring
   logic [7:0] out_byte;
 
   always_comb begin
-    out_byte = byte_data_q;
-    if (at_command & is_request & hops_zero_next) begin
-      out_byte = byte_data_q | SERVED;
+    out_byte = in_data_q;
+    if (in_command & is_request & hops_zero_next) begin
+      out_byte = in_data_q | SERVED;
     end
-    if (at_hops & packet_request_q & ~packet_served_q) begin
-      out_byte = byte_data_q - 8'd1;
+    if (in_hops & packet_request_q & ~packet_served_q) begin
+      out_byte = in_data_q - 8'd1;
     end
-    if (at_data_hi & served_read) begin
+    if (in_data_hi & served_read) begin
       out_byte = read_data_q[23:16];
     end
-    if (at_data_mid & served_read) begin
+    if (in_data_mid & served_read) begin
       out_byte = read_data_q[15:8];
     end
-    if (at_data_lo & served_read) begin
+    if (in_data_lo & served_read) begin
       out_byte = read_data_q[7:0];
     end
   end
@@ -532,8 +511,8 @@ module bdm_ring
       out_valid_q <= 1'b0;
       out_data_q  <= '0;
     end else begin
-      out_valid_q <= byte_valid_q;
-      if (byte_valid_q) begin
+      out_valid_q <= in_valid_q;
+      if (in_valid_q) begin
         out_data_q <= out_byte;
       end
     end
@@ -545,7 +524,7 @@ module bdm_ring
   // CLOCK ENABLE
   // The clock also runs while the reset is asserted, so that a simulation whose
   // synchronised reset starts low still resets the gated flops.
-  assign clk_en = ~rst_n | in_valid_q | byte_valid_q | out_valid_q | recip_busy | send_start | cfg_send_q;
+  assign clk_en = ~rst_n | in_valid_q | out_valid_q | recip_busy | send_start | cfg_send_q;
 
   // INVARIANTS
   byte_position_legal: assert property (
