@@ -14,7 +14,7 @@ RTL := $(shell jq -r '.files[]' design.json)
 FUNC_SDC := constraints/func/bdm_channel.sdc
 SHIFT_SDC := constraints/shift/bdm_channel.sdc
 
-.PHONY: all synth floorplan place cts route finish check-floorplan test-check-floorplan early clean FORCE
+.PHONY: all synth floorplan place cts route finish check-floorplan test-check-floorplan test-flow-checks congestion early clean FORCE
 
 all: place
 
@@ -54,7 +54,7 @@ $(KEYS)/global: $(KEYS)/grid FORCE
 	$(call key,$< flow/load.tcl flow/global_place.tcl $(FUNC_SDC),NUM_CORES=$(NUM_CORES))
 
 $(KEYS)/placed: $(KEYS)/global FORCE
-	$(call key,$< flow/load.tcl flow/detail_place.tcl $(FUNC_SDC),NUM_CORES=$(NUM_CORES))
+	$(call key,$< flow/load.tcl flow/checks.tcl flow/detail_place.tcl $(FUNC_SDC),NUM_CORES=$(NUM_CORES))
 
 # SYNTHESIS
 $(BUILD)/synth/1_synth.v: $(KEYS)/synth
@@ -100,6 +100,15 @@ test-check-floorplan: place
 	@! $(PYTHON) scripts/check_floorplan.py $(REPORTS)/wrong_pin_edge.def > $(REPORTS)/wrong_pin_edge.txt
 	@grep "FAIL  pins *dec_valid lies on the south edge" $(REPORTS)/wrong_pin_edge.txt
 	@echo "check_floorplan.py fails on a pin moved to the wrong edge, as it must"
+
+# Each check of the flow must stop it on a damaged copy of the placed design.
+test-flow-checks: place
+	$(OPENROAD) flow/test_checks.tcl
+
+# Global route of the placed design, for its congestion and its slack.
+congestion: place
+	$(call run,$(OPENROAD) flow/congestion.tcl,congestion)
+	@grep -E "Total|Metal[1-5]|worst|tns" $(LOGS)/congestion.log | tail -n 12
 
 early: place
 	signoff run signoff/bdm_channel.toml --early $(BUILD)/place/3_2_placed.odb

@@ -14,6 +14,10 @@ source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Synthesis buffers are removed before the core is sized, and the placer
+# rebuffers what needs it.
+remove_buffers
+
 # CORE SIZE
 # Utilization counts standard cells and macros over the core. Flops are
 # counted at the size of the mux-D scan flop that replaces them.
@@ -116,12 +120,11 @@ if {[llength $macros] != 10} {
   utl::error FLW 103 "expected 10 SRAM macros, found [llength $macros]"
 }
 
-# NETLIST CLEAN-UP
+# TIE CELLS
 # Ties go after the macros, so that those on the SRAM test and mask inputs sit
-# by their pins. Synthesis buffers are removed for the placer to rebuild.
-repair_tie_fanout -separation 5 -max_fanout 8 [get_lib_pins */sg13g2_tielo/L_LO]
-repair_tie_fanout -separation 5 -max_fanout 8 [get_lib_pins */sg13g2_tiehi/L_HI]
-remove_buffers
+# by their pins.
+repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tielo/L_LO]
+repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tiehi/L_HI]
 
 # HALOS
 # Cells keep 40 um from the pin edge, where 100 or more pins escape on
