@@ -9,12 +9,13 @@ ORFS_WORK := $(CURDIR)/$(BUILD)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/bdm_channel/base
 OPENROAD := openroad -no_init -threads $(NUM_CORES) -exit
 PYTHON ?= python3
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
 RTL := $(shell jq -r '.files[]' design.json)
 FUNC_SDC := constraints/func/bdm_channel.sdc
 SHIFT_SDC := constraints/shift/bdm_channel.sdc
 
-.PHONY: all synth floorplan place cts route finish check-floorplan test-check-floorplan test-flow-checks congestion early clean FORCE
+.PHONY: all synth floorplan place cts route finish check-floorplan test-check-floorplan test-flow-checks congestion picture early clean FORCE
 
 all: place
 
@@ -109,6 +110,12 @@ test-flow-checks: place
 congestion: place
 	$(call run,$(OPENROAD) flow/congestion.tcl,congestion)
 	@grep -E "Total|Metal[1-5]|worst|tns" $(LOGS)/congestion.log | tail -n 12
+
+# Placed layout: macros grey, halos and hold-cell reserve tan, Kalman group
+# red, other flops green, other cells blue.
+picture: place
+	$(call run,$(OPENROAD) flow/picture.tcl,picture)
+	$(KLAYOUT_PYTHON) flow/picture.py $(REPORTS)/placed_boxes.txt $(REPORTS)/placed.png 2400
 
 early: place
 	signoff run signoff/bdm_channel.toml --early $(BUILD)/place/3_2_placed.odb
