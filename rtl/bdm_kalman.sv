@@ -259,21 +259,16 @@ module bdm_kalman
   logic [2:0]         rcp_exponent;
   logic               rcp_free;
 
-  // The reciprocal takes exactly 13 cycles from its start, so its finish is
-  // predicted by a flop here and the issue logic never waits on rcp_done.
+  // The reciprocal takes exactly 13 cycles from its start, so a local
+  // countdown clears its marks at the end of the cycle before rcp_done and the
+  // issue logic reads the scoreboard straight from flops.
   logic [3:0] rcp_countdown;
   logic       rcp_finishing;
 
-  always_comb begin
-    busy_now = {8'd0, busy};
-    exponent_busy_now = exponent_busy;
-    if (rcp_finishing) begin
-      busy_now[rcp_dest] = 1'b0;
-      exponent_busy_now[rcp_exponent] = 1'b0;
-    end
-  end
+  assign busy_now = {8'd0, busy};
+  assign exponent_busy_now = exponent_busy;
 
-  assign rcp_free = !rcp_pending || rcp_finishing;
+  assign rcp_free = !rcp_pending;
 
   // ISSUE
   logic [KAL_MULTS-1:0] slot_free;
@@ -610,7 +605,7 @@ module bdm_kalman
         busy_next[product_d[0][s]] = 1'b0;
       end
     end
-    if (rcp_finishing) begin
+    if (rcp_countdown == 4'd1) begin
       busy_next[rcp_dest] = 1'b0;
       exponent_busy_next[rcp_exponent] = 1'b0;
     end
@@ -640,7 +635,7 @@ module bdm_kalman
         rcp_pending <= 1'b1;
         rcp_dest <= word_d[other_pick];
         rcp_exponent <= word_e[other_pick];
-      end else if (rcp_finishing) begin
+      end else if (rcp_countdown == 4'd1) begin
         rcp_pending <= 1'b0;
       end
     end
@@ -1039,7 +1034,7 @@ module bdm_kalman
   // CLOCK ENABLE
   assign clk_en = meas_push || queue_count != '0 || running || done_pulse || read_alu_valid || (|read_mul_valid)
                || read_other_valid || execute_valid || (|product_valid[0]) || (|product_valid[1]) || (|product_valid[2]) || (|product_write)
-               || rcp_pending || rcp_start_q || store_count != '0;
+               || rcp_pending || rcp_start_q || rcp_countdown != '0 || rcp_finishing || store_count != '0;
 
   // ASSERTIONS
   queue_overflow : assert property (@(posedge clk) !(meas_push && meas_full));
@@ -1048,7 +1043,6 @@ module bdm_kalman
   for (genvar s = 0; s < KAL_MULTS; s++) begin : g_check
     product_id : assert property (@(posedge clk) !product_valid[2][s] || res_id[s*6 +: 6] == product_d[2][s]);
   end
-  rcp_expected : assert property (@(posedge clk) !(rcp_done && !rcp_pending));
   rcp_predicted : assert property (@(posedge clk) rcp_finishing == rcp_done);
 
 endmodule

@@ -495,18 +495,33 @@ module bdm_smoother
   // ROW ACCUMULATION
   // Each row starts from x(k|k) placed at the products' binary point, 18 bits
   // up, with the rounding half added, so the row needs only a shift at the end.
-  logic signed [49:0] row_sum;
+  // The row base and up to three products are reduced by 3:2 compressors so
+  // that only one carry-propagate add follows.
+  logic [49:0] row_terms [KAL_MULTS + 1];
+  logic [49:0] row_total;
   logic signed [49:0] accumulator;
   logic               finish_pending;
   logic [2:0]         finish_row;
 
+  function automatic void compress(input logic [49:0] x, input logic [49:0] y, input logic [49:0] z,
+                                   output logic [49:0] sum, output logic [49:0] carry);
+    sum = x ^ y ^ z;
+    carry = ((x & y) | (x & z) | (y & z)) << 1;
+  endfunction
+
   always_comb begin
-    row_sum = '0;
+    logic [49:0] sum;
+    logic [49:0] carry;
+    row_terms[0] = back_start ? {{8{back_estimate[23]}}, back_estimate, 18'h20000} : accumulator;
     for (int s = 0; s < KAL_MULTS; s++) begin
-      if (back_gain[s]) begin
-        row_sum = row_sum + 50'(signed'(res[s*48 +: 48]));
-      end
+      row_terms[s + 1] = back_gain[s] ? 50'(signed'(res[s*48 +: 48])) : '0;
     end
+    sum = row_terms[0];
+    carry = row_terms[1];
+    for (int t = 2; t <= KAL_MULTS; t++) begin
+      compress(sum, carry, row_terms[t], sum, carry);
+    end
+    row_total = sum + carry;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -515,10 +530,8 @@ module bdm_smoother
       finish_pending <= 1'b0;
       finish_row <= '0;
     end else begin
-      if (back_start) begin
-        accumulator <= {{8{back_estimate[23]}}, back_estimate, 18'h20000} + row_sum;
-      end else if (back_gain != '0) begin
-        accumulator <= accumulator + row_sum;
+      if (back_start || back_gain != '0) begin
+        accumulator <= row_total;
       end
       finish_pending <= back_finish;
       if (back_finish) begin
