@@ -178,9 +178,11 @@ Register ring
 The ring carries packets of six bytes, sent on consecutive cycles with
 ``ring_in_valid`` high. A cycle with valid low between packets is not
 required. A packet that is cut short by a low valid is forwarded as far as it
-came and has no effect. After a ring reset the node takes no byte until it has
-seen a cycle with ``ring_in_valid`` low, so a packet that was under way when
-the reset ended is passed on unchanged and not served.
+came and has no effect. After a ring reset the node serves no packet until it has
+seen a cycle with ``ring_in_valid`` low, the cycles of the reset included. A
+packet that starts in the first cycle after the reset ends is therefore
+served, while a packet that was under way when the reset ended is passed on
+unchanged and not served.
 
 .. list-table:: Packet
    :header-rows: 1

@@ -104,11 +104,19 @@ module bdm_ring
   end
 
   // A stream that runs through a ring reset cannot be framed, so bytes pass
-  // unchanged and unserved until a cycle with valid low has been seen.
+  // unchanged and unserved until a cycle with valid low has been seen. The
+  // idle flop has no reset on purpose: it watches the port during the reset,
+  // so that a packet starting in the first cycle after it is served.
+  logic idle_q;
+
+  always_ff @(posedge free_clk) begin
+    idle_q <= ~ring_in_valid;
+  end
+
   always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
       framed_q <= 1'b0;
-    end else if (!ring_in_valid) begin
+    end else if (!ring_in_valid || idle_q) begin
       framed_q <= 1'b1;
     end
   end
