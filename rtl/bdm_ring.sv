@@ -116,7 +116,7 @@ module bdm_ring
   always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
       framed_q <= 1'b0;
-    end else if (!ring_in_valid || idle_q) begin
+    end else if (idle_q) begin
       framed_q <= 1'b1;
     end
   end
