@@ -15,7 +15,6 @@
   logic [21:0] held_header;
   int          sequence_count = 0;        // bursts delivered since the core reset
   bit          burst_received [int];       // every beat of the burst came out right
-  int          beats_received [int];
   longint      first_symbol_edge [int];   // edge at which the first symbol beat was valid
   longint      last_transfer_edge = 0;
   longint      transfers = 0;
@@ -25,7 +24,6 @@
   int          core_release = 0;
   bit          beat_pending = 1'b0;       // a beat was valid and not transferred at the last edge
   logic [21:0] pending_beat;
-  longint      pending_since;
 
   function automatic logic [21:0] expected_beat(int b, int position);
     logic [21:0] beat;
@@ -44,7 +42,6 @@
                               expected));
     end
     beat_position++;
-    beats_received[current_burst] = beat_position;
     if (beat_position == burst_beats[current_burst]) begin
       burst_received[current_burst] = current_whole;
       sequence_count++;
@@ -142,11 +139,9 @@
       end
       if (dec_valid && dec_header && dec_last)
         fail("handshake", "dec_header and dec_last together");
-      if (dec_valid && !beat_pending) begin
-        pending_since = core_count;
-        if (current_burst >= 0 && beat_position == 1 && !first_symbol_edge.exists(current_burst))
-          first_symbol_edge[current_burst] = core_count;
-      end
+      if (dec_valid && !beat_pending && current_burst >= 0 && beat_position == 1
+          && !first_symbol_edge.exists(current_burst))
+        first_symbol_edge[current_burst] = core_count;
       beat_pending = dec_valid && !dec_ready;
       pending_beat = beat;
       if (dec_valid && dec_ready)

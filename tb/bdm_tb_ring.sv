@@ -40,7 +40,6 @@
   int         history_position [RING_HISTORY];
   logic [23:0] response_value;
   int         responses [$];            // values of served reads in the order they left
-  int         response_addresses [$];
 
   function automatic int slot(longint edge_number);
     return int'(edge_number % RING_HISTORY);
@@ -207,10 +206,8 @@
                                         expected));
         else if (read_byte)
           response_value[(5 - position) * 8 +: 8] = ring_out_data;
-        if (read_byte && position == 5) begin
+        if (read_byte && position == 5)
           responses.push_back(int'(response_value));
-          response_addresses.push_back(address);
-        end
       end
     end
   end

@@ -151,7 +151,7 @@
         ready_mode = READY_LOW;
         $display("stall: dec_ready low from edge %0d", core_count);
         while (stim_position < burst_first[victim] + burst_samples(victim) * 3 / 4)
-          @(negedge core_clk);
+          @(posedge core_clk);
         ready_mode = READY_HIGH;
         $display("stall: dec_ready high from edge %0d", core_count);
       end
@@ -258,7 +258,7 @@
     load_case("resets");
     list_reset_bursts();
     compare_sequence = 1'b0;
-    arm_watchdog(6000.0);
+    arm_watchdog(1000.0);
     power_up();
     send_checked_burst(next_reset_burst(), "first burst");
 
@@ -308,7 +308,7 @@
     load_case("resets");
     list_reset_bursts();
     compare_sequence = 1'b0;
-    arm_watchdog(6000.0);
+    arm_watchdog(1000.0);
     power_up();
     send_checked_burst(next_reset_burst(), "first burst");
 
@@ -368,7 +368,7 @@
     load_case("resets");
     list_reset_bursts();
     compare_sequence = 1'b0;
-    arm_watchdog(6000.0);
+    arm_watchdog(1000.0);
     power_up();
     send_checked_burst(next_reset_burst(), "first burst");
 
@@ -494,7 +494,7 @@
     load_case("resets");
     list_reset_bursts();
     compare_sequence = 1'b0;
-    arm_watchdog(40000.0);
+    arm_watchdog(25000.0);
     power_up();
     send_checked_burst(shortest_burst, "first burst");
     trigger_address = REG_OUT_SHIFT;

@@ -264,14 +264,25 @@
   endtask
 
   // EACH RESET WITH ITS ACCESS
+  // A read served while the core is in reset shows that the ring node and its registers run on.
   task core_reset_with_access(int access, string label, longint at_edge = 0);
     logic [7:0] none [$];
     int         seen;
+    int         value;
     seen = core_releases;
     request_resets(1'b1, 1'b0, CORE_RESET_CYCLES * core_period, 0.0, access, ACCESS_NONE, none, at_edge);
-    while (core_releases == seen)
-      @(posedge core_clk);
-    core_access_done();
+    fork
+      begin
+        while (core_rst_n)
+          @(posedge core_clk);
+        ring_read(REG_PILOT_PERIOD, value);
+      end
+      begin
+        while (core_releases == seen)
+          @(posedge core_clk);
+        core_access_done();
+      end
+    join
   endtask
 
   // Requests from the sequences are held back from before the reset until the access has been
@@ -441,6 +452,13 @@
   endtask
 
   task wait_beats_of(int b, int count);
-    while (!(current_burst == b && beat_position >= count))
+    longint deadline;
+    deadline = core_count + 8000;
+    while (!(current_burst == b && beat_position >= count)) begin
       @(posedge core_clk);
+      if (core_count > deadline) begin
+        fail("beats", $sformatf("burst %0d did not reach beat %0d", b, count));
+        finish_run();
+      end
+    end
   endtask
