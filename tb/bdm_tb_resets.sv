@@ -6,6 +6,7 @@
   int     reset_turn = 0;
   int     shortest_burst = 0;
   int     traffic_live = 0;
+  int     recoveries = 0;               // resets followed by their access and a delivered burst
   bit     traffic_stop = 1'b0;
 
   function automatic int next_reset_burst();

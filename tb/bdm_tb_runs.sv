@@ -297,6 +297,7 @@
       drain_traffic();
       core_reset_recovery(next_reset_burst(), "core reset in random traffic");
     end
+    $display("reset_core: %0d resets, each followed by its access and a checked burst", recoveries);
   endtask
 
   // RING RESET
@@ -358,6 +359,7 @@
       drain_traffic();
       ring_reset_recovery(next_reset_burst(), "ring reset in random traffic");
     end
+    $display("reset_ring: %0d resets, each followed by its access and a checked burst", recoveries);
   endtask
 
   // BOTH RESETS
@@ -408,6 +410,7 @@
       drain_traffic();
       both_resets_recovery(next_reset_burst(), "both resets in random traffic");
     end
+    $display("reset_both: %0d resets, each followed by its access and a checked burst", recoveries);
   endtask
 
   // RESET SWEEP
@@ -517,4 +520,5 @@
       for (int offset = 0; offset < status_window; offset++)
         sweep_point(kind, 1'b1, offset);
     end
+    $display("reset_sweep: %0d resets, each followed by its access and a checked burst", recoveries);
   endtask

@@ -353,6 +353,7 @@
     check_counters({label, ", after the dropped access"});
     send_checked_burst(check, label);
     check_counters({label, ", after the first burst"});
+    recoveries++;
   endtask
 
   // After a ring reset the core keeps its copy and its counters. The case configuration is written
@@ -375,6 +376,7 @@
     join
     wait_config_idle(label);
     check_counters({label, ", after the check burst"});
+    recoveries++;
   endtask
 
   task both_resets_recovery(int check, string label);
@@ -385,6 +387,7 @@
     check_counters({label, ", after the dropped access"});
     send_checked_burst(check, label);
     check_counters({label, ", after the first burst"});
+    recoveries++;
   endtask
 
   // RANDOM TRAFFIC
