@@ -68,6 +68,8 @@ module bdm_channel_tb;
   bit run_done = 1'b0;
 
   function automatic void fail(string check, string message);
+    if (run_done)
+      return;
     failures++;
     if (!failures_by_check.exists(check))
       failures_by_check[check] = 0;

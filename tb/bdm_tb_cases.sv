@@ -1,4 +1,6 @@
   // CASE DATA
+  localparam string HEX_DIGITS = "0123456789abcdef";
+
   string      case_dir;
   logic [43:0] stim [$];                // gap, marks and sample of each input sample
   logic [21:0] beats_expected [$];      // header, last and data of each beat
@@ -21,13 +23,28 @@
     return -1;
   endfunction
 
-  // Every non-blank line must parse, so that a truncated or reformatted file fails the run.
   function automatic int open_case_file(string file);
     int fd;
     fd = $fopen({case_dir, "/", file}, "r");
     if (fd == 0)
       fail("case", $sformatf("cannot open %s/%s", case_dir, file));
     return fd;
+  endfunction
+
+  // Only the given characters and blanks may appear, since a 2-state %h reads x and z as zero.
+  function automatic bit made_of(string line, string allowed);
+    bit found;
+    for (int n = 0; n < line.len(); n++) begin
+      if (line[n] == " " || line[n] == "\t" || line[n] == "\n" || line[n] == "\r")
+        continue;
+      found = 1'b0;
+      for (int k = 0; k < allowed.len(); k++)
+        if (line[n] == allowed[k])
+          found = 1'b1;
+      if (!found)
+        return 1'b0;
+    end
+    return 1'b1;
   endfunction
 
   function automatic bit blank(string line);
@@ -78,14 +95,16 @@
                              next_beat));
   endfunction
 
+  // Every non-blank line must parse, so that a truncated or reformatted file fails the run.
   function automatic void load_case(string name);
     int         fd;
     int         line_number;
     string      line;
     logic [63:0] word;
     int         fields [7];
-    int         index;
-    int         address;
+    logic [31:0] index_word;
+    logic [31:0] address_word;
+    logic [31:0] value_word;
     int         value;
     string      counter;
     bit         counter_seen [COUNTERS];
@@ -111,7 +130,7 @@
       line_number++;
       if (blank(line))
         continue;
-      if ($sscanf(line, "%h", word) != 1 || word[63:44] != 0 || word[35])
+      if (!made_of(line, HEX_DIGITS) || $sscanf(line, "%h", word) != 1 || word[63:44] != 0 || word[35])
         fail("case", $sformatf("stim.hex line %0d unreadable: %s", line_number, line));
       stim.push_back(word[43:0]);
     end
@@ -125,7 +144,7 @@
       line_number++;
       if (blank(line))
         continue;
-      if ($sscanf(line, "%h", word) != 1 || word[63:22] != 0)
+      if (!made_of(line, HEX_DIGITS) || $sscanf(line, "%h", word) != 1 || word[63:22] != 0)
         fail("case", $sformatf("expect.hex line %0d unreadable: %s", line_number, line));
       beats_expected.push_back(word[21:0]);
     end
@@ -139,8 +158,9 @@
       line_number++;
       if (blank(line))
         continue;
-      if ($sscanf(line, "%d %d %d %d %d %d %d", fields[0], fields[1], fields[2], fields[3],
-                  fields[4], fields[5], fields[6]) != 7) begin
+      if (!made_of(line, "-0123456789")
+          || $sscanf(line, "%d %d %d %d %d %d %d", fields[0], fields[1], fields[2], fields[3], fields[4],
+                     fields[5], fields[6]) != 7) begin
         fail("case", $sformatf("bursts.txt line %0d unreadable: %s", line_number, line));
         continue;
       end
@@ -162,14 +182,15 @@
       line_number++;
       if (blank(line))
         continue;
-      if ($sscanf(line, "%h %h %h", index, address, value) != 3 || address > 255 || value > 24'hFFFFFF
-          || index < 0) begin
+      if (!made_of(line, HEX_DIGITS) || $sscanf(line, "%h %h %h", index_word, address_word, value_word) != 3
+          || index_word[31] || address_word > 255
+          || value_word > 24'hFFFFFF) begin
         fail("case", $sformatf("ring.hex line %0d unreadable: %s", line_number, line));
         continue;
       end
-      write_index.push_back(index);
-      write_address.push_back(address);
-      write_value.push_back(value);
+      write_index.push_back(int'(index_word));
+      write_address.push_back(int'(address_word));
+      write_value.push_back(int'(value_word));
     end
     if (fd != 0)
       $fclose(fd);
@@ -197,8 +218,10 @@
         fail("case", $sformatf("status.txt has no %s", counter_name(n)));
 
     check_case();
-    if (failures != 0)
+    if (failures != 0) begin
       finish_run();
+      return;
+    end
     $display("case %s: %0d samples, %0d bursts, %0d beats, %0d ring writes", name, stim.size(),
              burst_first.size(), beats_expected.size(), write_index.size());
   endfunction

@@ -45,6 +45,8 @@
 
   task run_plain(string name, bit check_status);
     load_case(name);
+    if (run_done)
+      return;
     arm_watchdog(case_watchdog_us());
     power_up();
     stream_case(name);
@@ -60,6 +62,8 @@
 
     idle_noise = 1'b0;
     run_plain("workload", 1'b0);
+    if (run_done)
+      return;
     whole_samples = 0;
     foreach (burst_delivered[b])
       if (burst_delivered[b] != 0 && burst_received.exists(b) && burst_received[b])
@@ -81,6 +85,8 @@
     longint largest_long;
 
     run_plain("latency", 1'b1);
+    if (run_done)
+      return;
     largest = -1;
     largest_short = -1;
     largest_long = -1;
@@ -108,6 +114,8 @@
   // READY
   task run_ready();
     load_case("ready");
+    if (run_done)
+      return;
     arm_watchdog(2.0 * case_watchdog_us());
     power_up();
     ready_mode = READY_RANDOM;
@@ -128,6 +136,8 @@
     int  drops;
 
     load_case("stall");
+    if (run_done)
+      return;
     arm_watchdog(2.0 * case_watchdog_us());
     long_burst = -1;
     foreach (burst_symbols[b])
@@ -202,7 +212,8 @@
     ring_write(REG_ID, 24'h123456);
     expect_register(REG_ID, 24'h42444D, "write to ID");
     ring_write(REG_RECIP_PERIOD, 24'h000001);
-    expect_register(REG_RECIP_PERIOD, int'(recip_period(register_value[REG_PILOT_PERIOD])), "write to RECIP_PERIOD");
+    expect_register(REG_RECIP_PERIOD, int'(recip_period(register_value[REG_PILOT_PERIOD])),
+                    "write to RECIP_PERIOD");
     ring_write(8'h13, 24'h000055);
     expect_register(8'h13, 0, "write to an unused address");
     expect_register(8'h30, 0, "unused address");
@@ -256,6 +267,8 @@
     longint base;
 
     load_case("resets");
+    if (run_done)
+      return;
     list_reset_bursts();
     compare_sequence = 1'b0;
     arm_watchdog(1000.0);
@@ -307,13 +320,15 @@
     logic [7:0] bytes [$];
 
     load_case("resets");
+    if (run_done)
+      return;
     list_reset_bursts();
     compare_sequence = 1'b0;
     arm_watchdog(1000.0);
     power_up();
     send_checked_burst(next_reset_burst(), "first burst");
 
-    // mid-burst: the burst must still come out right
+    // mid-burst, where the burst must still come out right
     b = next_reset_burst();
     base = samples_sent;
     fork
@@ -368,6 +383,8 @@
     longint base;
 
     load_case("resets");
+    if (run_done)
+      return;
     list_reset_bursts();
     compare_sequence = 1'b0;
     arm_watchdog(1000.0);
@@ -495,6 +512,8 @@
     int status_window;
 
     load_case("resets");
+    if (run_done)
+      return;
     list_reset_bursts();
     compare_sequence = 1'b0;
     arm_watchdog(25000.0);
