@@ -19,7 +19,7 @@
 
   logic       ring_in_valid = 1'b0;
   logic [7:0] ring_in_data = 8'h00;
-  logic [9:0] ring_queue [$];           // valid, last byte of a request, data; one entry a ring cycle
+  logic [9:0] ring_queue [$];           // valid, last byte of a request and data, for each ring cycle
   bit         ring_last_pending = 1'b0;
   bit         ring_hold = 1'b0;         // sequences queue nothing while a ring reset and its access run
   semaphore   ring_lock = new(1);
@@ -212,7 +212,7 @@
     end
   end
 
-  // Asserting the ring reset clears the node at once: nothing in flight may come out afterwards.
+  // Asserting the ring reset clears the node at once, so nothing in flight may come out afterwards.
   always @(negedge ring_rst_n) begin
     ring_epoch++;
     ring_in_reset = 1'b1;

@@ -104,8 +104,8 @@
     ring_lock.put(1);
   endtask
 
-  // Waits for the responses of served reads that follow the first-th one. A value is -1 when a
-  // ring reset cut its request short.
+  // Waits for the responses of served reads from number first on. A value is -1 when a ring reset
+  // cut its request short.
   task collect_responses(int first, int reads, int epoch, output int values [$]);
     longint deadline;
     deadline = ring_count + 6 * reads + 2 * RING_LATENCY + 8;
