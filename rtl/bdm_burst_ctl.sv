@@ -298,13 +298,13 @@ module bdm_burst_ctl
   end
 
   // CHECKS
-  assert property (@(posedge clk) !close_req || state_q[close_tag] == WRITING);
-  assert property (@(posedge clk) !close_req || close_tag == next_tag_q - 2'd1);
-  assert property (@(posedge clk) !(open_req && writing != 4'd0) || (close_drop && writing[close_tag]));
-  assert property (@(posedge clk) !open_accept || (state_q[open_tag_now] == FREE || state_q[open_tag_now] == WRITING));
-  assert property (@(posedge clk) !fwd_done || state_q[fwd_done_tag] == FILTERING);
-  assert property (@(posedge clk) !smo_done || (smoother_busy_q && state_q[smo_tag] == SMOOTHING));
-  assert property (@(posedge clk) !rep_done || (replay_busy_q && state_q[rep_tag] == REPLAYING));
-  assert property (@(posedge clk) !(state_q[0] != FREE && state_q[1] != FREE && state_q[2] != FREE && state_q[3] != FREE));
+  assert property (@(posedge clk) disable iff (!rst_n) !close_req || state_q[close_tag] == WRITING);
+  assert property (@(posedge clk) disable iff (!rst_n) !close_req || close_tag == next_tag_q - 2'd1);
+  assert property (@(posedge clk) disable iff (!rst_n) !(open_req && writing != 4'd0) || (close_drop && writing[close_tag]));
+  assert property (@(posedge clk) disable iff (!rst_n) !open_accept || (state_q[open_tag_now] == FREE || state_q[open_tag_now] == WRITING));
+  assert property (@(posedge clk) disable iff (!rst_n) !fwd_done || state_q[fwd_done_tag] == FILTERING);
+  assert property (@(posedge clk) disable iff (!rst_n) !smo_done || (smoother_busy_q && state_q[smo_tag] == SMOOTHING));
+  assert property (@(posedge clk) disable iff (!rst_n) !rep_done || (replay_busy_q && state_q[rep_tag] == REPLAYING));
+  assert property (@(posedge clk) disable iff (!rst_n) !(state_q[0] != FREE && state_q[1] != FREE && state_q[2] != FREE && state_q[3] != FREE));
 
 endmodule

@@ -1037,12 +1037,12 @@ module bdm_kalman
                || rcp_pending || rcp_start_q || rcp_countdown != '0 || rcp_finishing || store_count != '0;
 
   // ASSERTIONS
-  queue_overflow : assert property (@(posedge clk) !(meas_push && meas_full));
-  store_overflow : assert property (@(posedge clk) !(store_push && store_count == 3'(STORE_DEPTH)));
-  product_in_step : assert property (@(posedge clk) res_valid == product_valid[2]);
+  queue_overflow : assert property (@(posedge clk) disable iff (!rst_n) !(meas_push && meas_full));
+  store_overflow : assert property (@(posedge clk) disable iff (!rst_n) !(store_push && store_count == 3'(STORE_DEPTH)));
+  product_in_step : assert property (@(posedge clk) disable iff (!rst_n) res_valid == product_valid[2]);
   for (genvar s = 0; s < KAL_MULTS; s++) begin : g_check
-    product_id : assert property (@(posedge clk) !product_valid[2][s] || res_id[s*6 +: 6] == product_d[2][s]);
+    product_id : assert property (@(posedge clk) disable iff (!rst_n) !product_valid[2][s] || res_id[s*6 +: 6] == product_d[2][s]);
   end
-  rcp_predicted : assert property (@(posedge clk) rcp_finishing == rcp_done);
+  rcp_predicted : assert property (@(posedge clk) disable iff (!rst_n) rcp_finishing == rcp_done);
 
 endmodule

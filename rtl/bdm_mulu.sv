@@ -206,7 +206,7 @@ module bdm_mulu #(
   end
 
   // ASSERTIONS
-  smo_uses_plan : assert property (@(posedge clk) smo_req == smo_plan);
-  fwd_uses_grant : assert property (@(posedge clk) (fwd_req & smo_plan) == '0);
+  smo_uses_plan : assert property (@(posedge clk) disable iff (!rst_n) smo_req == smo_plan);
+  fwd_uses_grant : assert property (@(posedge clk) disable iff (!rst_n) (fwd_req & smo_plan) == '0);
 
 endmodule

@@ -118,7 +118,7 @@ module bdm_outfmt (
   assign clk_en = beat_in | dec_valid;
 
   // CHECKS
-  advance_tracks_skid : assert property (@(posedge clk) stall == skid_valid);
-  skid_behind_output  : assert property (@(posedge clk) !skid_valid || dec_valid);
+  advance_tracks_skid : assert property (@(posedge clk) disable iff (!rst_n) stall == skid_valid);
+  skid_behind_output  : assert property (@(posedge clk) disable iff (!rst_n) !skid_valid || dec_valid);
 
 endmodule

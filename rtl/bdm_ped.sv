@@ -689,10 +689,10 @@ module bdm_ped
                || meas_push || bad_pilot_run;
 
   // CHECKS
-  assert property (@(posedge clk) !(meas_push && meas_full));
-  assert property (@(posedge clk) !(record_write && queue_count_q == 3'd4 && !queue_pop));
-  assert property (@(posedge clk) !(capture && held_q && !finish_load));
-  assert property (@(posedge clk) !(entry_valid && capture_pending_q));
-  assert property (@(posedge clk) !(entry_valid && entry_invalid));
+  assert property (@(posedge clk) disable iff (!rst_n) !(meas_push && meas_full));
+  assert property (@(posedge clk) disable iff (!rst_n) !(record_write && queue_count_q == 3'd4 && !queue_pop));
+  assert property (@(posedge clk) disable iff (!rst_n) !(capture && held_q && !finish_load));
+  assert property (@(posedge clk) disable iff (!rst_n) !(entry_valid && capture_pending_q));
+  assert property (@(posedge clk) disable iff (!rst_n) !(entry_valid && entry_invalid));
 
 endmodule

@@ -106,6 +106,6 @@ module bdm_recip (
   assign clk_en = start | busy | done;
 
   // ASSERTIONS
-  no_restart : assert property (@(posedge clk) !(start && busy));
+  no_restart : assert property (@(posedge clk) disable iff (!rst_n) !(start && busy));
 
 endmodule

@@ -364,10 +364,10 @@ module bdm_replay
                 | (advance & ((entry_count != 3'd0) | out_valid | (downstream_valid != '0)));
 
   // CHECKS
-  start_when_idle      : assert property (@(posedge clk) !start || !active);
-  entry_queue_bounded  : assert property (@(posedge clk) entry_count <= 3'(QUEUE_DEPTH));
-  words_behind_entries : assert property (@(posedge clk) word_count <= entry_count);
-  word_queue_room      : assert property (@(posedge clk) !word_push || word_count != 3'(QUEUE_DEPTH) || word_pop);
+  start_when_idle      : assert property (@(posedge clk) disable iff (!rst_n) !start || !active);
+  entry_queue_bounded  : assert property (@(posedge clk) disable iff (!rst_n) entry_count <= 3'(QUEUE_DEPTH));
+  words_behind_entries : assert property (@(posedge clk) disable iff (!rst_n) word_count <= entry_count);
+  word_queue_room      : assert property (@(posedge clk) disable iff (!rst_n) !word_push || word_count != 3'(QUEUE_DEPTH) || word_pop);
   trajectory_length    : assert property (@(posedge clk)
                            !(traj_valid && traj_ready && traj_last) || accept_symbol == 10'(sample_count[11:1] - 11'd1));
 

@@ -616,11 +616,11 @@ module bdm_smoother
   assign clk_en = start || running || done_pulse;
 
   // ASSERTIONS
-  port_served : assert property (@(posedge clk) !ss_req || ss_gnt);
-  no_restart : assert property (@(posedge clk) !(start && running));
-  returns_planned : assert property (@(posedge clk) res_valid == back_valid);
+  port_served : assert property (@(posedge clk) disable iff (!rst_n) !ss_req || ss_gnt);
+  no_restart : assert property (@(posedge clk) disable iff (!rst_n) !(start && running));
+  returns_planned : assert property (@(posedge clk) disable iff (!rst_n) res_valid == back_valid);
   for (genvar s = 0; s < KAL_MULTS; s++) begin : g_check
-    return_id : assert property (@(posedge clk) !res_valid[s] || res_id[s*6 +: 6] == {2'b00, back_product[s]});
+    return_id : assert property (@(posedge clk) disable iff (!rst_n) !res_valid[s] || res_id[s*6 +: 6] == {2'b00, back_product[s]});
   end
 
 endmodule

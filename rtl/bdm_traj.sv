@@ -212,8 +212,8 @@ module bdm_traj
   assign clk_en = start | (phase == FETCH) | (phase == BACK) | handshake | ss_req | (|arrive_valid);
 
   // CHECKS
-  start_when_idle   : assert property (@(posedge clk) !start || (phase == IDLE && !ss_req && arrive_valid == 4'd0));
-  pilot_half_set    : assert property (@(posedge clk) !start || ctx[tag].half != 3'd0);
-  block_ready_early : assert property (@(posedge clk) !load_next || next_full);
+  start_when_idle   : assert property (@(posedge clk) disable iff (!rst_n) !start || (phase == IDLE && !ss_req && arrive_valid == 4'd0));
+  pilot_half_set    : assert property (@(posedge clk) disable iff (!rst_n) !start || ctx[tag].half != 3'd0);
+  block_ready_early : assert property (@(posedge clk) disable iff (!rst_n) !load_next || next_full);
 
 endmodule

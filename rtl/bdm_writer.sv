@@ -279,8 +279,8 @@ module bdm_writer
   assign clk_en = in_valid || stage_valid_q || row_wr || tap_valid || tap_open || tap_close || stray_mark;
 
   // CHECKS
-  assert property (@(posedge clk) !(start_close && store_close));
-  assert property (@(posedge clk) !(stage_valid_q && mode_q == OPENING) || open_ack);
-  assert property (@(posedge clk) !(in_valid && stage_valid_q));
+  assert property (@(posedge clk) disable iff (!rst_n) !(start_close && store_close));
+  assert property (@(posedge clk) disable iff (!rst_n) !(stage_valid_q && mode_q == OPENING) || open_ack);
+  assert property (@(posedge clk) disable iff (!rst_n) !(in_valid && stage_valid_q));
 
 endmodule
