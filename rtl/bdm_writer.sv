@@ -234,12 +234,17 @@ module bdm_writer
     end else begin
       row_wr <= row_due && !overrun;
       if (sample_taken) begin
-        if (lane == 2'd0) begin
-          row_data[127:32] <= '0;
+        // Words take constant slices, because a lane-indexed slice becomes a shift with a negative
+        // offset in the Yosys netlist, which Verilator reads as zero for every lane but the first.
+        for (int word = 0; word < 4; word++) begin
+          if (lane == 2'(word)) begin
+            row_data[32*word +: 32] <= {stage_q_q, stage_i_q};
+          end else if (lane == 2'd0) begin
+            row_data[32*word +: 32] <= '0;
+          end
         end
-        row_data[32*lane +: 32] <= {stage_q_q, stage_i_q};
-        row_side                <= side_now;
-        row_addr                <= row;
+        row_side <= side_now;
+        row_addr <= row;
       end
     end
   end
