@@ -1,5 +1,7 @@
 NUM_CORES ?= 8
 KAL_MULTS ?= 2
+GPL_FAST ?= 0
+export GPL_FAST
 
 BUILD := build/bdm_channel
 KEYS := $(BUILD)/keys
@@ -52,7 +54,7 @@ $(KEYS)/grid: $(KEYS)/scan FORCE
 	$(call key,$< flow/load.tcl flow/power_grid.tcl)
 
 $(KEYS)/global: $(KEYS)/grid FORCE
-	$(call key,$< flow/load.tcl flow/global_place.tcl $(FUNC_SDC),NUM_CORES=$(NUM_CORES))
+	$(call key,$< flow/load.tcl flow/global_place.tcl $(FUNC_SDC),NUM_CORES=$(NUM_CORES) GPL_FAST=$(GPL_FAST))
 
 $(KEYS)/placed: $(KEYS)/global FORCE
 	$(call key,$< flow/load.tcl flow/checks.tcl flow/detail_place.tcl $(FUNC_SDC),NUM_CORES=$(NUM_CORES))

@@ -13,7 +13,14 @@ set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_
 set block [ord::get_db_block]
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -routability_driven -density 0.65 -pad_left 1 -pad_right 1
+# A landing check places only to judge constraints, macros and supplies, so
+# GPL_FAST leaves out the timing-driven and routability passes, which take
+# most of the half hour that this stage needs at full size.
+if {[info exists ::env(GPL_FAST)] && $::env(GPL_FAST) eq "1"} {
+  global_placement -density 0.65 -pad_left 1 -pad_right 1
+} else {
+  global_placement -timing_driven -routability_driven -density 0.65 -pad_left 1 -pad_right 1
+}
 estimate_parasitics -placement
 
 # SCAN CHAINS
