@@ -5,6 +5,7 @@ import sys
 import numpy as np
 
 import channel
+import gen_cases
 import cordic
 import kalman
 import kalman_ucode
@@ -298,7 +299,7 @@ def run_check(name, function, good, bad):
 
 def main():
     cases = os.path.join(ROOT, "tests", "cases")
-    folders = sorted(os.path.join(cases, name) for name in os.listdir(cases) if os.path.isdir(os.path.join(cases, name)))
+    folders = [os.path.join(cases, build.__name__) for build in gen_cases.CASES]
     checks = [
         ("cordic", cordic_errors, (cordic.phase,), (bad_cordic,)),
         ("reciprocal", reciprocal_errors, (kalman.reciprocal,), (bad_reciprocal,)),
