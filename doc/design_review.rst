@@ -8,8 +8,8 @@ failing case, and the fix as the design now stands. The Specification
 describes the fixed design. A later change to the architecture is reviewed the
 same way and adds its rows here.
 
-No covering test or run has been made yet, and every result reads "not run
-yet".
+The result column names the commit or run that produced it. The bench runs
+were made with ``signoff run --only lock,design,bench`` at commit 8d91105.
 
 First review
 ------------
@@ -36,7 +36,7 @@ First review
        replay still needs.
      - ``+test=workload`` (no drop, sample rate), ``+test=stall`` (exactly one
        counted drop)
-     - not run yet
+     - passes at 8d91105: no drop, 58.8 Msample/s; stall drops exactly one
    * - R2
      - ``dec_ready`` is registered like the other inputs. The decoder lowers it
        for one cycle while a beat is valid, the block sees this a cycle late,
@@ -45,7 +45,7 @@ First review
      - ``dec_ready`` drives the output and skid register enables directly within
        its 3.4 ns budget, and the pipeline stalls on the registered copy.
      - ``+test=ready``
-     - not run yet
+     - passes at 8d91105
    * - R3
      - With one shared configuration, a change of pilot period from 32 to 64
        while one burst replays and the next is written gives the replaying
@@ -56,7 +56,7 @@ First review
        into its own context at ``chn_sob``, and every unit reads the context of
        its burst.
      - ``+test=ringcfg``
-     - not run yet
+     - passes at 8d91105
    * - R4
      - With a toggle crossing for the configuration, a ring reset alone clears
        the toggle and the core copies reset values on the false edge. After an
@@ -69,7 +69,7 @@ First review
        reset the core asks for a full copy and opens no side until it arrives.
      - ``+test=reset_core``, ``+test=reset_ring``, ``+test=reset_both``,
        ``+test=reset_sweep``
-     - not run yet
+     - all four pass at 8d91105
    * - R5
      - The first symbol at an instant of 0.4 sample needs sample -1, which wraps
        to an older burst's sample in bank 3. The last symbol of a 1,024-symbol
@@ -78,7 +78,7 @@ First review
      - Farrow taps outside the burst's samples read as zero, in the RTL and in
        the model.
      - ``+test=edges``
-     - not run yet
+     - passes at 8d91105
    * - R6
      - A ``chn_sob`` followed by 600 samples and another ``chn_sob`` without
        ``chn_eob`` leaves the side in writing for ever, and after two such
@@ -91,7 +91,7 @@ First review
        are ignored and counted. The ring clamps the period and the length
        limit.
      - ``+test=errors``
-     - not run yet
+     - passes at 8d91105, counters exact
    * - R7
      - SRAM input hold at slow is 0.85 to 1.04 ns at sharp slews. A flop at the
        bank launches in about 0.39 ns, which leaves about -0.6 ns on each of the
@@ -102,7 +102,7 @@ First review
        room for them is kept in front of the pins.
      - routed timing, hold at slow and fast on every SRAM input, with the
        delay-cell count in the run record
-     - not run yet
+     - open: -0.60 ns hold at the SRAM inputs after placement, before the tree (run P3); no tree or delay cells yet
    * - R8
      - The band between the two state stores is about 0.25 mm2, and the Kalman
        unit, multipliers, smoother, reciprocal, ring and state-store interface
@@ -111,7 +111,7 @@ First review
      - The Kalman group takes the band from the west edge to about x = 1,300 um
        at about 65% density.
      - first placement, density map and layout picture in the run record
-     - not run yet
+     - open: in run P3 the Kalman group spreads over about two thirds of the strip, since its cells are about three times the plan's; no density map made
 
 Second review
 -------------
@@ -139,7 +139,7 @@ Second review
      - ``+test=ringcfg`` (period change before a reopening burst),
        ``+test=stall`` (replay held while the newer burst on its side
        completes)
-     - not run yet
+     - both pass at 8d91105; whether they reach this exact sequence was not checked
    * - S2
      - A replays from side 0, B waits on side 1, and C reopens side 0 and
        closes. Burst D finds no free side and reopens side 0 again, writing
@@ -151,7 +151,7 @@ Second review
        dropped and counted. A drop releases only its own claim.
      - ``+test=stall`` (bursts of 1,024, 256, 64 and 64 symbols),
        ``+test=errors`` (a malformed burst on a reopened side)
-     - not run yet
+     - both pass at 8d91105; whether they reach this exact sequence was not checked
    * - S3
      - No final check applies the 4% aging term. An SRAM read path with
        0.10 ns of slack at the 1.05 late derate fails by about 0.16 ns at 1.09,
@@ -161,7 +161,7 @@ Second review
        the sign-off timing reads that SDC. Its setup check thus includes the
        aging term.
      - sign-off timing run, setup in ``func`` and ``shift`` at slow
-     - not run yet
+     - SDC carries 1.09 in both modes; signoff's sdc check passes on the placed design (early run)
    * - S4
      - A legal burst of 1,024 symbols at period 32 has 32 pilot blocks. A close
        at the 32nd block comes at symbol 999 at the latest, before its
@@ -172,7 +172,7 @@ Second review
        clamps make a 33rd block impossible.
      - ``+test=latency`` (a 1,024-symbol burst at period 32 closed by
        ``chn_eob``), ``+test=errors`` (an overlong burst)
-     - not run yet
+     - latency passes at 8d91105 with 32-block bursts delivered
    * - S5
      - A ring reset during the copy that follows a core reset makes the core
        discard the copy and clears the ring's record of the request. Both sides
@@ -182,7 +182,7 @@ Second review
      - The core holds its copy request until a copy is committed, and the ring
        serves a request that is pending when its reset ends.
      - ``+test=reset_sweep``, ``+test=reset_both``
-     - not run yet
+     - both pass at 8d91105
    * - S6
      - One clock gate drives some 400 flops through two or three buffer levels.
        Its clock pin counts as a skew sink and leads its flops by the gate and
@@ -193,4 +193,4 @@ Second review
        drives more than one buffer level, with room for the clones and their
        enable buffers kept before the outline is fixed. Not built yet.
      - clock tree run, insertion and skew over every sink at every corner
-     - not run yet
+     - not built yet: no clock tree
