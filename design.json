@@ -52,7 +52,8 @@
       "+test=reset_both +seed=7",
       "+test=reset_sweep",
       "+test=edges",
-      "+test=errors"
+      "+test=errors",
+      "+test=contention"
     ]
   },
   "spec": "doc/specification.rst",

@@ -94,6 +94,7 @@ module bdm_channel_tb;
   // BLOCK UNDER TEST
   logic        core_rst_n = 1'b1;
   logic        ring_rst_n = 1'b1;
+  logic        scan_mode = 1'b0;
   logic        chn_valid = 1'b0;
   logic [15:0] chn_i = 16'h0000;
   logic [15:0] chn_q = 16'h0000;
@@ -135,7 +136,7 @@ module bdm_channel_tb;
     .ring_out_valid (ring_out_valid),
     .ring_out_data  (ring_out_data),
     .scan_en        (1'b0),
-    .scan_mode      (1'b0),
+    .scan_mode      (scan_mode),
     .scan_in        (8'h00),
     .scan_out       (scan_out)
   );
@@ -258,6 +259,7 @@ module bdm_channel_tb;
       "reset_ring": sequences.run_reset_ring();
       "reset_both": sequences.run_reset_both();
       "reset_sweep": sequences.run_reset_sweep();
+      "contention": sequences.run_contention();
       "edges": sequences.run_plain("edges", 1'b1);
       "errors": sequences.run_plain("errors", 1'b1);
       default: fail("setup", $sformatf("unknown test %s", test));

@@ -121,6 +121,9 @@
     if (!core_rst_n) begin
       core_in_reset = 1'b1;
       core_release = 0;
+    end else if (scan_mode) begin
+      core_in_reset = 1'b0;
+      core_release = 2;
     end else if (core_release < 2) begin
       core_in_reset = 1'b1;
       core_release++;

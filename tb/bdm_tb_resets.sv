@@ -46,6 +46,7 @@
   int         ring_access_mode = ACCESS_NONE;
   logic [7:0] ring_access_bytes [$];
   int         core_releases = 0;
+  bit         core_reset_scan = 1'b0;   // the next core reset is taken in scan mode
   int         ring_releases = 0;
 
   // power-up, from just after time zero so that the falling edges reach every flop
@@ -65,6 +66,7 @@
     if (core_count == core_reset_edge || core_count == ring_reset_edge) begin
       #(core_period / 4.0);
       if (core_count == core_reset_edge) begin
+        scan_mode = core_reset_scan;
         core_rst_n = 1'b0;
         sample_queue.delete();
         idle_inputs();
@@ -74,8 +76,14 @@
             core_rst_n = 1'b1;
             if (core_access_burst >= 0) begin
               queue_slot(1'b1, TAG_JUNK, {8'h00, 4'b0001, 16'($urandom), 16'($urandom)});
-              queue_slot(1'b0, 0, '0);
+              queue_slot(1'b1, TAG_JUNK, {8'h00, 4'b0010, 16'($urandom), 16'($urandom)});
               queue_samples(burst_first[core_access_burst], burst_last[core_access_burst]);
+            end
+
+            // scan mode ends once the synchronisers have let go as well
+            if (scan_mode) begin
+              repeat (3) @(posedge core_clk);
+              scan_mode = 1'b0;
             end
             core_releases++;
           end

@@ -155,6 +155,9 @@
     if (!ring_rst_n) begin
       ring_in_reset = 1'b1;
       ring_release = 0;
+    end else if (scan_mode) begin
+      ring_in_reset = 1'b0;
+      ring_release = 2;
     end else if (ring_release < 2) begin
       ring_in_reset = 1'b1;
       ring_release++;

@@ -310,6 +310,21 @@
       drain_traffic();
       core_reset_recovery(next_reset_burst(), "core reset in random traffic");
     end
+
+    // as a replay ends while the next burst waits for it
+    for (int offset = 0; offset < 3; offset++) begin
+      send_burst(next_reset_burst(), 1'b1);
+      b = next_reset_burst();
+      send_burst(b, 1'b1);
+      while (!(dec_valid && dec_ready && dec_last))
+        @(posedge core_clk);
+      core_reset_with_access(next_reset_burst(), "core reset as a replay ends", core_count + offset);
+      core_reset_recovery(next_reset_burst(), "core reset as a replay ends");
+    end
+
+    // in scan mode, mid-replay
+    core_reset_in_scan_mode(next_reset_burst(), "core reset in scan mode");
+    core_reset_recovery(next_reset_burst(), "core reset in scan mode");
     $display("reset_core: %0d resets, each followed by its access and a checked burst", recoveries);
   endtask
 
@@ -540,4 +555,106 @@
         sweep_point(kind, 1'b1, offset);
     end
     $display("reset_sweep: %0d resets, each followed by its access and a checked burst", recoveries);
+  endtask
+
+  // CONTENTION
+  // Bursts at a pilot period of 32 symbols, and then those of the ready and resets cases. A burst
+  // waits only until the burst two ahead of it has started to leave, so that it reopens that
+  // burst's side while it is replayed and its filter meets the trajectory generator on that side's
+  // state store. A burst sent right after a longer one is filtered while the longer one is smoothed.
+  int contention_sent = 0;
+
+  function automatic int bursts_started();
+    return sequence_count + (current_burst >= 0 || header_held ? 1 : 0);
+  endfunction
+
+  task send_contending(int b, int gap);
+    if (contention_sent >= 2)
+      while (bursts_started() < contention_sent - 1)
+        @(posedge core_clk);
+    wait_core(gap);
+    send_burst(b, 1'b1);
+    contention_sent++;
+  endtask
+
+  function automatic int longest_burst();
+    int longest;
+    longest = -1;
+    foreach (burst_delivered[b])
+      if (burst_delivered[b] != 0 && (longest < 0 || burst_symbols[b] > burst_symbols[longest]))
+        longest = b;
+    return longest;
+  endfunction
+
+  // every other delivered burst after the longest one, at each gap
+  task contend_with_longest(string name, int gaps [$]);
+    int longest;
+    longest = longest_burst();
+    foreach (gaps[g])
+      foreach (burst_delivered[b])
+        if (burst_delivered[b] != 0 && b != longest) begin
+          send_contending(longest, 0);
+          send_contending(b, gaps[g]);
+        end
+    wait_output_done(6000, name);
+  endtask
+
+  task run_contention();
+    bit order [$];
+    int delay [$];
+    int short_burst;
+    int long_burst;
+    int delivered;
+
+    load_case("latency");
+    if (run_done)
+      return;
+    short_burst = -1;
+    long_burst = -1;
+    foreach (burst_delivered[b])
+      if (burst_delivered[b] != 0) begin
+        if (burst_blocks[b] == 2 && short_burst < 0)
+          short_burst = b;
+        if (burst_blocks[b] == 32 && long_burst < 0)
+          long_burst = b;
+      end
+    if (short_burst < 0 || long_burst < 0) begin
+      fail("case", "the latency case needs a delivered burst of 2 and one of 32 pilot blocks");
+      finish_run();
+    end
+    arm_watchdog(8000.0);
+    power_up();
+    compare_sequence = 1'b0;
+
+    // 1 for the long burst, and the wait after the burst two ahead has started
+    order = '{1, 0, 0, 0, 1, 0, 1, 1, 0, 1, 0, 0, 1, 0, 0, 1};
+    delay = '{0, 0, 0, 0, 0, 20, 0, 300, 0, 0, 9, 0, 0, 0, 31, 600};
+
+    // A long burst followed by another at a growing gap, so that the later burst's pilot blocks
+    // queue behind the smoother at every phase of its steps.
+    for (int gap = 0; gap < 32; gap++) begin
+      order.push_back(1'b1);
+      delay.push_back(0);
+      order.push_back(gap % 4 != 3);
+      delay.push_back(gap * 5);
+    end
+    foreach (order[n])
+      send_contending(order[n] ? long_burst : short_burst, delay[n]);
+    wait_output_done(6000, "contention at period 32");
+
+    // other lengths and pilot positions
+    load_case("ready");
+    ring_write(REG_PILOT_PERIOD, 64);
+    wait_config_idle("contention, ready case");
+    contend_with_longest("contention, ready case", '{0, 23, 61});
+    load_case("resets");
+    write_case_config();
+    wait_config_idle("contention, resets case");
+    contend_with_longest("contention, resets case", '{0, 7, 30});
+
+    wait_ring(12);
+    delivered = counters_expected[DELIVERED];
+    if (delivered != contention_sent)
+      fail("contention", $sformatf("%0d bursts came out, expected %0d", delivered, contention_sent));
+    check_counters("contention");
   endtask

@@ -232,9 +232,9 @@
     wait_output_done(4000, label);
   endtask
 
-  // The reset driver offers a sample with chn_sob at the first core edge after the release, which
-  // must be ignored. The burst whose chn_sob comes at the third edge, the first that the core takes,
-  // finds no configuration yet and must be dropped.
+  // The reset driver offers a sample with chn_sob at the first core edge after the release and a
+  // stray chn_eob at the second, both of which must be ignored. The burst whose chn_sob comes at the
+  // third edge, the first that the core takes, finds no configuration yet and must be dropped.
   task core_access_done();
     counters_expected[DROP_NO_SIDE]++;
     while (sample_queue.size() > 0)
@@ -283,6 +283,22 @@
         core_access_done();
       end
     join
+  endtask
+
+  // In scan mode the reset pin reaches the core directly, so dec_valid must fall with it.
+  task core_reset_in_scan_mode(int b, string label);
+    logic [7:0] none [$];
+    int         seen;
+    ready_mode = READY_RANDOM;
+    send_burst(b, 1'b1);
+    wait_beats_of(b, 20);
+    seen = core_releases;
+    core_reset_scan = 1'b1;
+    request_resets(1'b1, 1'b0, CORE_RESET_CYCLES * core_period, 0.0, -1, ACCESS_NONE, none, 0);
+    while (core_releases == seen)
+      @(posedge core_clk);
+    core_reset_scan = 1'b0;
+    ready_mode = READY_HIGH;
   endtask
 
   // Requests from the sequences are held back from before the reset until the access has been
