@@ -13,19 +13,28 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
 
+# A landing check (GPL_FAST) only legalises for its checks. Design-rule
+# repair on its placement, which has no timing-driven passes, runs for over
+# half an hour.
+set fast [expr {[info exists ::env(GPL_FAST)] && $::env(GPL_FAST) eq "1"}]
+
 # PORT BUFFERS AND DESIGN RULES
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
 estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10
+if {!$fast} {
+  repair_design -slew_margin 10 -cap_margin 10
+}
 
 # DETAILED PLACEMENT
 # A second repair mends the nets that legalisation stretched, and a second
 # legalisation places its buffers.
 set_placement_padding -global -left 1 -right 1
 detailed_placement
-estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10
-detailed_placement
+if {!$fast} {
+  estimate_parasitics -placement
+  repair_design -slew_margin 10 -cap_margin 10
+  detailed_placement
+}
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
