@@ -8,15 +8,49 @@ foreach sram $srams {
 }
 read_verilog $build_dir/synth/1_synth.v
 link_design bdm_channel
-read_constraints constraints/func/bdm_channel.sdc
-source $platform_dir/setRC.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# NETLIST CLEAN-UP
 # Synthesis buffers are removed before the core is sized, and the placer
 # rebuffers what needs it.
 remove_buffers
+
+# CONSTANTS
+# A constant that crosses a module boundary keeps the gates behind it, and the
+# resizer leaves their constant nets unrepaired. Each gate whose output is
+# held by tie cells becomes a tie cell itself. This runs before the SDC is
+# read, so that case analysis holds nothing here.
+set tie(0) [list [[ord::get_db] findMaster sg13g2_tielo] L_LO]
+set tie(1) [list [[ord::get_db] findMaster sg13g2_tiehi] L_HI]
+set replaced 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isSequential] || [string match sg13g2_tie* [$master getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set value [sta::pin_sim_logic_value [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]]
+    if {$value eq "0" || $value eq "1"} {
+      lassign $tie($value) tie_master tie_pin
+      set name [$inst getName]
+      odb::dbInst_destroy $inst
+      [[odb::dbInst_create $block $tie_master ${name}_tie] findITerm $tie_pin] connect $net
+      incr replaced
+    }
+    break
+  }
+}
+eliminate_dead_logic
+utl::info FLW 106 "$replaced gates with a constant output replaced by tie cells"
+
+read_constraints constraints/func/bdm_channel.sdc
+source $platform_dir/setRC.tcl
 
 # CORE SIZE
 # Utilization counts standard cells and macros over the core. Flops are
