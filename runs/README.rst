@@ -51,6 +51,22 @@ edits that were still uncommitted at that time are in it too.
      - 1,834,554 cells, 937,964 macros
      - 5,122.08 x 1,024.38
 
+   * - P4
+     - 6137462
+     - detailed placement, then global route
+     - -2.46
+     - -377.6
+     - -0.61
+     - 9,301 (Metal5 5,369, Metal3 3,155)
+     - not routed
+     - 1,829,040 cells, 937,964 macros
+     - 5,102.88 x 1,020.60
+
+In P4 the worst setup paths are in the derotator (-2.46 ns, a multiply in one
+stage), the multiplier unit (-1.15 ns) and the forward filter (-1.01 ns, 641
+endpoints). Global-route overflow sits in one column at x = 2,500 to 3,000 um,
+where traffic between the Kalman group and the replay crosses the strip.
+
 Hold is reported before the clock tree, so its worst figure is the SRAM input
 hold of review finding R7, which the tree and the delay cells of the plan are
 to close. No run has reached the clock tree, global routing or DRC.

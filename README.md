@@ -6,13 +6,13 @@ Brambling-BDM is one channel of the burst demodulator in an MF-TDMA gateway ASIC
 
 Placed layout of run P3 (RTL from cf32380): macros grey, halos and the hold-cell reserve tan, the Kalman group red, other flops green, other cells blue.
 
-The block is not signed off. The full design is synthesised with scan flops and clock gates and placed on the 5:1 strip, and the testbench passes all of its runs on the RTL. The clock tree, routing, GDS and a whole sign-off run are not built yet. Placed timing misses the period by 3.03 ns, and the synthesised netlist is 1.24 times the cell limit of the specification; both are open in `signoff/pending` and described in `runs/`.
+The block is not signed off. The full design is synthesised with scan flops and clock gates and placed on the 5:1 strip, and the testbench passes all of its runs on the RTL. The clock tree, routing, GDS and a whole sign-off run are not built yet. Placed timing misses the period by 2.46 ns (run P4), and the synthesised netlist is 1.24 times the cell limit of the specification; both are open in `signoff/pending` and described in `runs/`.
 
 ## Targets and results
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at slow with 5% OCV and 4% aging | 8.50 ns | -3.03 ns worst slack, placed, ideal clocks | run P3, cf32380 |
+| core clock, setup at slow with 5% OCV and 4% aging | 8.50 ns | -2.46 ns worst slack, placed, ideal clocks | run P4, 6137462 |
 | hold at slow and fast | no negative slack | -0.60 ns placed, before the tree (SRAM inputs) | run P3, cf32380 |
 | input rate | at least 58.8 Msample/s | 58.8 Msample/s | bench workload, 8d91105 |
 | last sample to first soft symbol, 2 multipliers | at most 640 cycles | 588 cycles | bench latency, 8d91105 |
