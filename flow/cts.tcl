@@ -91,11 +91,15 @@ if {[llength $gates] != 11} {
 # GATE CLONES
 # Each unit gate is copied once per group of its flops, with the same enable
 # and test enable, and the original serves the first group. A group holds at
-# most eight flops within group_span um across and up, so the clone drives
+# most four flops within group_span um across and up, so the clone drives
 # them without a buffer and its clock pin leads them by its own delay. The
 # copies are legalised later with the rest.
-set flops_per_group 8
-set group_span 90.0
+# Sign-off holds clock-pin slew to 150 ps at the typical corner. On run P6's
+# routed layout (groups of up to eight within 60 um), a gate or buf_1 with
+# eight flops gave 154 to 182 ps at typical, 2,750 pins over; with four,
+# at most 111 ps behind a gate and 130 ps behind a buf_1.
+set flops_per_group 4
+set group_span 60.0
 set tap_loads(core_clk) {}
 set tap_loads(ring_clk) {}
 set clone_count 0
