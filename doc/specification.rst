@@ -759,9 +759,11 @@ difference. The flow therefore clones each unit's gate into copies near the
 flops that they drive, so that no gate drives more than one buffer level.
 
 - The flops of each unit are spread along the strip, and the gate cell
-  (sg13g2_slgcp_1) is weak, so a clone drives at most 8 flops within 90 um
-  and no buffer follows it. About 13,000 flops need about 2,000 clones.
-- Flops that no unit gate drives get a buf_1 per group of 8 in the same way,
+  (sg13g2_slgcp_1) is weak, so a clone drives at most 4 flops within 60 um
+  and no buffer follows it. Clock-pin slew at the typical corner must stay
+  under 150 ps: with 8 flops it reached 154 to 182 ps on run P6's routed layout,
+  with 4 at most 111 ps. About 13,000 flops need about 3,500 clones.
+- Flops that no unit gate drives get a buf_1 per group of 4 in the same way,
   whose delay matches the gate's at that load, so gated and free flops stay
   level.
 - Each clone takes its unit's enable and test enable. Design-rule repair

@@ -25,6 +25,77 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -congestion_report_file $build_dir/reports/route_congestion.rpt -verbose
 
+# REPAIR ON GLOBAL-ROUTE PARASITICS
+# Run P6 routed without this step. Global routing had taken nets in the
+# forward filter's dense core around it (u_kalman/net46611: 260 um between
+# its pins, guides 750 um across and 650 up, 427 fF extracted), and sign-off
+# read 1,833 slew misses and -2.40 ns of setup on paths that the tree's
+# repair had closed on placement estimates. Each repair is legalised and its
+# nets routed again, as the stock flow does.
+set_placement_padding -global -left 1 -right 1
+proc reroute_moved {} {
+  global build_dir
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build_dir/reports/route_congestion_repair.rpt
+  estimate_parasitics -global_routing
+}
+proc record_route {stage} {
+  utl::info FLW 510 [format "%-8s setup wns %7.3f tns %9.2f   hold wns slow %7.3f fast %7.3f" $stage \
+    [worst_slack -max -corner slow] [total_negative_slack -max -corner slow] \
+    [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
+}
+estimate_parasitics -global_routing
+record_route global
+repair_design -slew_margin 10 -cap_margin 10
+reroute_moved
+record_route rules
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -skip_last_gasp
+reroute_moved
+record_route setup
+
+# HOLD AT SRAM INPUTS AND RESET PORTS
+# Sign-off on run P6 read SRAM data inputs of banks 6 and 7 up to 0.158 ns
+# short of hold, where the tree's repair had left them 0.05 ns over on
+# placement estimates, and removal at the core reset synchroniser 0.071 ns
+# short at the fast corner. Each such pin under 0.15 ns on global-route
+# parasitics gets one delay cell in front of it; general hold repair follows.
+set block [ord::get_db_block]
+set hold_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend hold_pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+}
+foreach port {core_rst_n ring_rst_n} {
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend hold_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+set delay_cells 0
+foreach name $hold_pins {
+  set slack [get_property [get_pins $name] slack_min]
+  if {![string is double -strict $slack] || $slack >= 0.15} {
+    continue
+  }
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $name] \
+    -buffer_name route_hold_$delay_cells -net_name route_hold_$delay_cells
+  incr delay_cells
+}
+utl::info FLW 511 "$delay_cells delay cells at SRAM inputs and reset synchronisers"
+set before [llength [$block getInsts]]
+repair_timing -hold -hold_margin 0.05
+utl::info FLW 512 "[expr {[llength [$block getInsts]] - $before}] hold buffers at global route"
+reroute_moved
+record_route hold
+set_placement_padding -global -left 0 -right 0
+
 # ANTENNA REPAIR
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
 check_placement -verbose
