@@ -1,9 +1,9 @@
 .PHONY: route finish gds eco check-topmetal2 test-check-topmetal2
 
 route: $(BUILD)/route/5_2_route.odb
+eco: $(BUILD)/route/5_3_eco.odb
 finish: $(BUILD)/final/6_final.odb
 gds: $(BUILD)/final/6_final.gds
-eco: $(BUILD)/eco/6_eco.gds
 
 # CONTENT KEYS
 # The routing key hashes the clock-tree database itself, so a new tree
@@ -11,14 +11,14 @@ eco: $(BUILD)/eco/6_eco.gds
 $(KEYS)/route: $(BUILD)/cts/4_cts.odb FORCE
 	$(call key,$< flow/load.tcl flow/route.tcl flow/clock_routing.tcl $(FUNC_SDC),NUM_CORES=$(NUM_CORES) $(shell openroad -version))
 
-$(KEYS)/finish: $(KEYS)/route FORCE
+$(KEYS)/eco: $(KEYS)/route FORCE
+	$(call key,$< flow/load.tcl flow/eco.tcl flow/clock_routing.tcl $(FUNC_SDC),NUM_CORES=$(NUM_CORES) ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(shell openroad -version))
+
+$(KEYS)/finish: $(KEYS)/eco FORCE
 	$(call key,$< flow/load.tcl flow/finish.tcl)
 
 $(KEYS)/gds: $(KEYS)/finish FORCE
 	$(call key,$< flow/gds.py,$(shell klayout -v))
-
-$(KEYS)/eco: $(KEYS)/gds FORCE
-	$(call key,$< flow/load.tcl flow/eco.tcl flow/gds.py $(FUNC_SDC),NUM_CORES=$(NUM_CORES) ECO_SPEF_DIR=$(ECO_SPEF_DIR))
 
 # ROUTING
 $(BUILD)/route/5_2_route.odb: $(KEYS)/route $(BUILD)/cts/4_cts.odb
@@ -26,23 +26,22 @@ $(BUILD)/route/5_2_route.odb: $(KEYS)/route $(BUILD)/cts/4_cts.odb
 	$(call run,BUILD_DIR=$(BUILD) $(OPENROAD) flow/route.tcl,5_route)
 	@grep -E "FLW-050[12]" $(LOGS)/5_route.log
 
+# ECO ROUND
+# Repair on the routed database's own extraction, before fill. Give
+# ECO_SPEF_DIR the parasitics folder of a sign-off run to repair against its
+# extraction instead.
+$(BUILD)/route/5_3_eco.odb: $(KEYS)/eco $(BUILD)/route/5_2_route.odb
+	$(call run,BUILD_DIR=$(BUILD) $(OPENROAD) flow/eco.tcl,5_3_eco)
+	@grep -E "FLW-060[2-5]" $(LOGS)/5_3_eco.log
+
 # FILL AND FINAL VIEWS
-$(BUILD)/final/6_final.odb: $(KEYS)/finish $(BUILD)/route/5_2_route.odb
+$(BUILD)/final/6_final.odb: $(KEYS)/finish $(BUILD)/route/5_3_eco.odb
 	@mkdir -p $(dir $@)
 	$(call run,BUILD_DIR=$(BUILD) $(OPENROAD) flow/finish.tcl,6_finish)
 
 $(BUILD)/final/6_final.gds: $(KEYS)/gds $(BUILD)/final/6_final.odb
 	$(call run,$(KLAYOUT_PYTHON) flow/gds.py $(BUILD)/final/6_final.def $@,6_gds)
 	@tail -n 2 $(LOGS)/6_gds.log
-
-# ECO ROUND
-# A round on the final database for the violations left at sign-off. Give
-# ECO_SPEF_DIR the parasitics folder of a sign-off run to repair against its
-# extraction.
-$(BUILD)/eco/6_eco.gds: $(KEYS)/eco $(BUILD)/final/6_final.gds
-	@mkdir -p $(dir $@)
-	$(call run,BUILD_DIR=$(BUILD) $(OPENROAD) flow/eco.tcl,7_eco)
-	$(call run,$(KLAYOUT_PYTHON) flow/gds.py $(BUILD)/eco/6_eco.def $@,7_eco_gds)
 
 # TOPMETAL2 CHECK
 check-topmetal2: gds
