@@ -22,10 +22,10 @@ source flow/clock_routing.tcl
 
 # PARASITICS
 # Sign-off's own extraction (ECO_SPEF_DIR, its parasitics folder) puts the
-# round within about 50 ps of sign-off. Without it the platform's extraction
-# rules serve both corners, with nominal RC.
-define_process_corner -ext_model_index 0 nominal
-if {[info exists ::env(ECO_SPEF_DIR)]} {
+# round within about 50 ps of sign-off. Without it, flow/eco_extract.tcl's
+# extraction with the platform's rules serves both corners, with nominal RC.
+# Nothing is extracted in this session, since extraction rewrites the wires.
+if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
   foreach corner {slow fast} {
     set spef [glob -nocomplain $::env(ECO_SPEF_DIR)/${corner}*.spef]
     if {[llength $spef] != 1} {
@@ -34,8 +34,6 @@ if {[info exists ::env(ECO_SPEF_DIR)]} {
     read_spef -corner $corner [lindex $spef 0]
   }
 } else {
-  extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-  write_spef $build_dir/eco/5_2_route.spef
   foreach corner {slow fast} {
     read_spef -corner $corner $build_dir/eco/5_2_route.spef
   }
@@ -164,7 +162,9 @@ check_placement -verbose
 write_db $build_dir/route/5_3_eco.odb
 
 # TIMING AFTER THE ROUND
-# Nominal extraction of the new wiring, for both corners.
+# Nominal extraction of the new wiring, for both corners, once the database
+# is written.
+define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 write_spef $build_dir/eco/5_3_eco.spef
 foreach corner {slow fast} {

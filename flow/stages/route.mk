@@ -12,7 +12,7 @@ $(KEYS)/route: $(BUILD)/cts/4_cts.odb FORCE
 	$(call key,$< flow/load.tcl flow/route.tcl flow/clock_routing.tcl $(FUNC_SDC),NUM_CORES=$(NUM_CORES) $(shell openroad -version))
 
 $(KEYS)/eco: $(KEYS)/route FORCE
-	$(call key,$< flow/load.tcl flow/eco.tcl flow/clock_routing.tcl $(FUNC_SDC),NUM_CORES=$(NUM_CORES) ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(shell openroad -version))
+	$(call key,$< flow/load.tcl flow/eco_extract.tcl flow/eco.tcl flow/clock_routing.tcl $(FUNC_SDC),NUM_CORES=$(NUM_CORES) ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(shell openroad -version))
 
 $(KEYS)/finish: $(KEYS)/eco FORCE
 	$(call key,$< flow/load.tcl flow/finish.tcl)
@@ -31,7 +31,8 @@ $(BUILD)/route/5_2_route.odb: $(KEYS)/route $(BUILD)/cts/4_cts.odb
 # ECO_SPEF_DIR the parasitics folder of a sign-off run to repair against its
 # extraction instead.
 $(BUILD)/route/5_3_eco.odb: $(KEYS)/eco $(BUILD)/route/5_2_route.odb
-	$(call run,BUILD_DIR=$(BUILD) $(OPENROAD) flow/eco.tcl,5_3_eco)
+	$(if $(ECO_SPEF_DIR),,$(call run,BUILD_DIR=$(BUILD) $(OPENROAD) flow/eco_extract.tcl,5_3_eco_extract))
+	$(call run,BUILD_DIR=$(BUILD) ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(OPENROAD) flow/eco.tcl,5_3_eco)
 	@grep -E "FLW-060[2-5]" $(LOGS)/5_3_eco.log
 
 # FILL AND FINAL VIEWS
