@@ -1,4 +1,4 @@
-.PHONY: route finish gds eco check-topmetal2 test-check-topmetal2
+.PHONY: route finish gds eco route-picture check-topmetal2 test-check-topmetal2
 
 route: $(BUILD)/route/5_2_route.odb
 eco: $(BUILD)/route/5_3_eco.odb
@@ -43,6 +43,13 @@ $(BUILD)/final/6_final.odb: $(KEYS)/finish $(BUILD)/route/5_3_eco.odb
 $(BUILD)/final/6_final.gds: $(KEYS)/gds $(BUILD)/final/6_final.odb
 	$(call run,$(KLAYOUT_PYTHON) flow/gds.py $(BUILD)/final/6_final.def $@,6_gds)
 	@tail -n 2 $(LOGS)/6_gds.log
+
+# ROUTING-USE PICTURE
+# Drawn wire over track length per 20 um tile on Metal2 to Metal5, from the
+# final DEF.
+route-picture: finish
+	$(KLAYOUT_PYTHON) flow/route_picture.py $(BUILD)/final/6_final.def $(REPORTS)/route_use.png 1400 > $(REPORTS)/route_use.txt
+	@cat $(REPORTS)/route_use.txt
 
 # TOPMETAL2 CHECK
 check-topmetal2: gds
