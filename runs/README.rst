@@ -92,6 +92,16 @@ From P5 on, each run is made in a clean checkout of the commit named.
      - see below
      - 3,204,404 cells and macros at 60% after the tree
      - 5,159.52 x 1,031.94
+   * - P6
+     - 0510154, flow from a340f3b
+     - routed, sign-off run on its GDS
+     - -2.40
+     - -94.73
+     - -0.158 slow, -0.109 fast (SRAM inputs)
+     - 0 at global route
+     - 0 detailed-route markers; DRC see record
+     - 117,930 logic cells (signoff size)
+     - 5,159.52 x 1,031.94
 
 In P4 the worst setup paths were in the derotator (-2.46 ns, a multiply in one
 stage), the multiplier unit (-1.15 ns) and the forward filter (-1.01 ns, 641
@@ -102,8 +112,8 @@ register, and global route ends without overflow.
 
 Placement rows report hold before the clock tree, so their worst figure is the
 SRAM input hold of review finding R7, which the clock-tree stage closes with
-delay cells. P6 reached zero detailed-route markers, but no run has yet
-written a routed database or reached DRC.
+delay cells. The routed P6 row is sign-off's own extraction and timing, in
+``func`` at slow for setup.
 
 Records
 -------
@@ -116,3 +126,6 @@ Records
   placed timing within the period, and the floorplan change for congestion.
 - ``p6_clock_tree_and_route.rst``: the first clock tree, its repair, and the
   first global and detailed route.
+- ``p6_signoff.rst``: the first whole sign-off run on a routed layout, the
+  causes of its timing, slew and clock-slew misses, and the changes made for
+  them; the ECO stage's trial on P6's routed database.
