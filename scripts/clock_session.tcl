@@ -13,11 +13,16 @@ set ::clock_tree_built 1
 read_constraints constraints/$mode/bdm_channel.sdc
 
 # PARASITICS
-# Extracted SPEF per corner once routed (CLOCK_SPEF_DIR holds slow.spef and
-# fast.spef), otherwise estimated from placement as the flow does.
+# Extracted SPEF per corner once routed (CLOCK_SPEF_DIR holds one file per
+# corner whose name starts with the corner's, as sign-off's parasitics folder
+# does), otherwise estimated from placement as the flow does.
 if {[info exists ::env(CLOCK_SPEF_DIR)]} {
   foreach corner {slow fast} {
-    read_spef -corner $corner $::env(CLOCK_SPEF_DIR)/$corner.spef
+    set spef [glob -nocomplain $::env(CLOCK_SPEF_DIR)/${corner}*.spef]
+    if {[llength $spef] != 1} {
+      utl::error FLW 701 "no single $corner SPEF in $::env(CLOCK_SPEF_DIR)"
+    }
+    read_spef -corner $corner [lindex $spef 0]
   }
 } else {
   source $platform_dir/setRC.tcl
