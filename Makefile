@@ -127,7 +127,8 @@ clean:
 # SIGN-OFF
 # The whole build to GDS, signoff itself, then the project's own checks on the
 # final design, the clock checks on signoff's extraction. Every own check runs
-# even when another fails, and any failure fails the target.
+# even when another fails, and any failure fails the target. signoff --record
+# writes the run's figures to runs/signoff.csv, to be committed with the run.
 SIGNOFF_OUT := build/signoff/bdm_channel
 OWN_CHECKS := check-floorplan test-check-floorplan check-topmetal2 test-check-topmetal2 \
   scan-flush test-scan-flush xcheck
@@ -135,7 +136,7 @@ FINAL_CLOCK := CLOCK_DB=$(BUILD)/final/6_final.odb CLOCK_SPEF_DIR=$(CURDIR)/$(SI
 
 .PHONY: signoff xcheck power-sources
 signoff: finish gds power-sources
-	@signoff run signoff/bdm_channel.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) > $(LOGS)/signoff.log 2>&1; \
+	@signoff run signoff/bdm_channel.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) --record > $(LOGS)/signoff.log 2>&1; \
 	  echo "signoff exit $$?" > $(REPORTS)/signoff_status.txt; \
 	  tail -n 60 $(LOGS)/signoff.log
 	@rm -f $(REPORTS)/own_checks.txt
@@ -146,7 +147,6 @@ signoff: finish gds power-sources
 	    echo "FAIL  $${check%% *} (see $(LOGS)/own_$${check%% *}.log)" | tee -a $(REPORTS)/own_checks.txt; \
 	  fi; \
 	done
-	$(PYTHON) scripts/signoff_csv.py $(SIGNOFF_OUT)/report.json $(REPORTS)/signoff.csv
 	@grep -q "signoff exit 0" $(REPORTS)/signoff_status.txt
 	@! grep -q "^FAIL" $(REPORTS)/own_checks.txt
 

@@ -102,7 +102,7 @@ First review
        room for them is kept in front of the pins.
      - routed timing, hold at slow and fast on every SRAM input, with the
        delay-cell count in the run record
-     - open: in run P6 the clock-tree stage put 403 delay cells in front of the SRAM inputs and 86 hold buffers elsewhere, and hold after the tree is +0.049 ns at slow and +0.038 ns at fast with placement parasitics (-0.62 ns before the tree); at global route the worst hold reads -0.037 ns, and routed hold is not measured yet
+     - met at sign-off on run P7a: every SRAM input meets hold at slow, typical and fast (the only hold misses are 6 scan inputs inside the forward filter, -0.030 ns at fast). The tree stage put 416 delay cells in front of the SRAM inputs and 80 hold buffers elsewhere; the routing stage, on global-route parasitics, 201 more delay cells at SRAM inputs and reset synchronisers under 0.15 ns. Run P6, with the tree stage's cells only, missed by up to 0.158 ns at banks 6 and 7 after routing
    * - R8
      - The band between the two state stores is about 0.25 mm2, and the Kalman
        unit, multipliers, smoother, reciprocal, ring and state-store interface
@@ -111,7 +111,7 @@ First review
      - The Kalman group takes the band from the west edge to about x = 1,300 um
        at about 65% density.
      - first placement, density map and layout picture in the run record
-     - open: in runs P3 to P6 the Kalman group spreads over about half of the strip, since its cells are about three times the plan's (P6 layout picture); no density map made
+     - open: in runs P3 to P7 the Kalman group spreads over about half of the strip, since its cells are about three times the plan's (P7 layout picture). The routing-use maps of runs P6 and P7a show its core as the only crowded region (40 to 70% of the Metal2 to Metal5 tracks per 20 um tile, the rest under 40%), and global routing detoured nets around it, which set P6's routed setup and slew misses
 
 Second review
 -------------

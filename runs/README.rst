@@ -102,6 +102,46 @@ From P5 on, each run is made in a clean checkout of the commit named.
      - 0 detailed-route markers; DRC see record
      - 117,930 logic cells (signoff size)
      - 5,159.52 x 1,031.94
+   * - P7
+     - 0510154, flow from 9f8d16f
+     - detailed placement
+     - -0.004
+     - -0.004
+     - -0.605 (before the tree)
+     - not routed
+     - not routed
+     - 3,025,803 cells and macros at 57%
+     - 5,159.52 x 1,031.94
+   * - P7
+     - 0510154, flow from 9f8d16f
+     - clock tree and its repair
+     - -0.046
+     - -0.13
+     - +0.067 slow, +0.041 fast
+     - not routed
+     - not routed
+     - 3,237,339 at 61%
+     - 5,159.52 x 1,031.94
+   * - P7
+     - 0510154, flow from 9f8d16f
+     - repair at global route
+     - +0.078
+     - 0.00
+     - +0.205 slow, +0.051 fast
+     - 0
+     - not routed
+     - 3,243,063 at 61% routed
+     - 5,159.52 x 1,031.94
+   * - P7a
+     - 0510154, flow from 9f8d16f, no ECO round
+     - routed, sign-off run on its GDS
+     - -1.09
+     - -39.4
+     - -0.030 fast (6 scan inputs)
+     - 0
+     - 0 detailed-route markers; DRC run apart
+     - 117,930 logic cells (signoff size)
+     - 5,159.52 x 1,031.94
 
 In P4 the worst setup paths were in the derotator (-2.46 ns, a multiply in one
 stage), the multiplier unit (-1.15 ns) and the forward filter (-1.01 ns, 641
@@ -112,8 +152,9 @@ register, and global route ends without overflow.
 
 Placement rows report hold before the clock tree, so their worst figure is the
 SRAM input hold of review finding R7, which the clock-tree stage closes with
-delay cells. The routed P6 row is sign-off's own extraction and timing, in
-``func`` at slow for setup.
+delay cells. The routed P6 and P7a rows are sign-off's own extraction and
+timing, in ``func`` at slow for setup; the P7 rows before them are the flow's
+own estimates (placement parasitics, then global-route parasitics).
 
 Records
 -------
@@ -129,3 +170,6 @@ Records
 - ``p6_signoff.rst``: the first whole sign-off run on a routed layout, the
   causes of its timing, slew and clock-slew misses, and the changes made for
   them; the ECO stage's trial on P6's routed database.
+- ``p7_build_and_signoff.rst``: one build from an empty folder with the
+  global-route repair and four-flop leaf groups, its sign-off run without an
+  ECO round (P7a), and the ECO round on it (P7b).

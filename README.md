@@ -2,41 +2,48 @@
 
 Brambling-BDM is one channel of the burst demodulator in an MF-TDMA gateway ASIC for a LEO constellation, hardened as the flat block `bdm_channel` on IHP SG13G2 at 117.6 MHz for a 15-year ground-station grade. It stores each burst from the channelizer, estimates phase, frequency, Doppler rate and timing with a forward Kalman filter and a backward smoother over the pilot blocks, and replays the burst through a cubic Farrow resampler and a derotator to the LDPC decoder as 10-bit soft symbols.
 
-![Placed layout, run P6](runs/p6_placed.png)
+![Placed layout, run P7](runs/p7_placed.png)
 
-Placed layout of run P6 (RTL from 0510154): macros grey, halos and the hold-cell reserve tan, the Kalman group red, other flops green, other cells blue.
+Placed layout of run P7 (RTL 0510154, flow 9f8d16f): macros grey, halos and the hold-cell reserve tan, the Kalman group red, other flops green, other cells blue.
 
-The block is not signed off. The full design is synthesised with scan flops and clock gates, placed on the 5:1 strip, given its fishbone clock tree with setup and hold repaired, and globally routed without overflow (run P6). Detailed routing of P6 reached zero markers in 2 hours 28 minutes and was in its antenna repair rounds when this was written, so no routed timing, GDS or whole sign-off run is recorded yet. The synthesised netlist is 1.23 times the cell limit of the specification. Open items are in `signoff/pending` and described in `runs/`.
+![Routing use, run P7a](runs/p7_route_use.png)
+
+Routed wire over track length on Metal2 to Metal5 per 20 um tile, run P7a (`make route-picture`): white under 40%, light yellow 40 to 55%, orange 55 to 70%; no tile reaches 70%. The forward filter's core is the only crowded region.
+
+The block is not signed off. The full design goes from RTL to GDS with scan chains, the fishbone clock tree, repair after the tree and at global route, detailed routing with zero markers and antenna repair, fill and GDS (run P7, one build from an empty folder). `signoff run` has run whole on run P6's routed layout and, all but its drc check, on run P7a's; P7a fails setup by 1.09 ns at slow in the forward filter, hold by 0.030 ns on six scan inputs, the slew limit on 969 pins at slow, and the cell limit (117,930 against 96,000). The project's own clock checks on P7a fail on skew (0.643 ns at slow against 0.6), on transition at four spine-to-tap buffer inputs (0.455 ns against 0.4) and on 56 clock nets with wire below Metal4. The ECO stage that repairs the routed database on its own extraction has been run on P7 (P7b), but a detailed route started from a database read from disk reroutes the whole block, and P7b's route had not finished when these records were written. Open items are in `signoff/pending` and described in `runs/`.
 
 ## RTL freeze
 
-The RTL is frozen at 0510154, the RTL of run P6, together with its outline: a core of 5,159.52 x 1,031.94 um (53.0% utilisation by the 1,884,541 um2 of cells, scan flops counted, and 937,964 um2 of macros), in a die of 5,182.56 x 1,054.62 um, 5.466 mm2. The outline is set in `flow/floorplan.tcl`. A later RTL change needs a reason from a report, a review or a failing test. The one report that already calls for one is the cell count (117,930 against 96,000), which only a smaller forward filter can meet.
+The RTL is frozen at 0510154, the RTL of runs P6 and P7, together with its outline: a core of 5,159.52 x 1,031.94 um (53.0% utilisation by the 1,884,541 um2 of cells, scan flops counted, and 937,964 um2 of macros), in a die of 5,182.56 x 1,054.62 um, 5.466 mm2. The outline is set in `flow/floorplan.tcl`. A later RTL change needs a reason from a report, a review or a failing test. Two reports already call for one: the cell count (117,930 against 96,000), and the routed setup misses of P6 and P7a, nearly all in the forward filter, whose register-file read paths cross a region 2 mm wide. Only a smaller forward filter meets either.
 
 ## Targets and results
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at slow with 5% OCV and 4% aging | 8.50 ns | -0.28 ns placed with ideal clocks; +0.005 ns after the tree and its repair; -0.65 ns at global route | run P6, RTL 0510154, flow a340f3b |
-| hold at slow and fast | no negative slack | +0.049 ns slow, +0.038 ns fast after the tree (403 delay cells at SRAM inputs, 86 hold buffers); -0.037 ns at global route | run P6 |
-| input rate | at least 58.8 Msample/s | 58.8 Msample/s | bench workload, CI at 3bda225 |
-| last sample to first soft symbol, 2 multipliers | at most 640 cycles | 594 cycles | bench latency, CI at 3bda225 |
-| smoother step | at most 16 cycles | 10.9 cycles (14 by design, 32-block less 2-block latency over 30) | bench latency, CI at 3bda225 |
-| clock insertion, slow and fast | at most 3.0 ns | core_clk 2.08 and 0.92 ns, ring_clk 1.37 and 0.66 ns, placement parasitics | clock checks on run P6's tree |
-| clock skew, slow and fast | at most 0.6 ns | core_clk 0.58 and 0.23 ns, ring_clk 0.44 and 0.19 ns, placement parasitics | clock checks on run P6's tree |
-| clock transition | at most 0.4 ns | 0.28 ns worst at slow, 23,556 pins of the core_clk tree | clock checks on run P6's tree |
-| clock nets off the double-width rule | none | not measured on a routed layout yet | |
-| static IR drop per rail | at most 3% | not measured yet | |
-| cells | about 32,000 (estimate); at most 96,000 logic cells by the specification's limit | 117,930 logic cells | signoff size on run P6's netlist |
-| core, 5:1 at 53% utilisation | about 3,860 x 772 um in the plan | 5,159.52 x 1,031.94 um, frozen | run P6 |
-| scan chains | 8, ring domain on chain 7 | 7 x 1,908 core flops, 965 ring flops | run P6 |
-| scan flush | every chain returns its pattern | passes on run P4's placed and tree netlists | `make scan-flush` |
-| no control output unknown after reset | none | passes (Icarus, four-state) | `scripts/xcheck.sh`, CI at 3bda225 |
-| line and branch coverage | at least 90% | 100% and 100% (five listed exclusions) | signoff coverage, CI at 3bda225 |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | signoff mutants, CI at 3bda225 |
+| core clock, setup at slow with 5% OCV and 4% aging | 8.50 ns | -1.091 ns routed, 181 endpoints, 39.4 ns in all (P6: -2.402 ns, 345 endpoints); +0.078 ns at global route after repair | signoff slack, run P7a (RTL 0510154, flow 9f8d16f) |
+| hold at slow, typical and fast | no negative slack | -0.030 ns at fast on 6 scan inputs in the forward filter; SRAM inputs (416 delay cells after the tree, 201 at global route) and reset synchronisers pass | signoff slack, run P7a |
+| slew, capacitance and fanout | 0.8 ns, Liberty's capacitance, fanout 8 | 969 pins over 0.8 ns at slow (worst 1.54 ns), 9 at typical; no capacitance or fanout miss | signoff electrical, run P7a |
+| input rate | at least 58.8 Msample/s | 58.8 Msample/s | bench workload, CI at e11b575 |
+| last sample to first soft symbol, 2 multipliers | at most 640 cycles | 594 cycles | bench latency, CI at e11b575 |
+| smoother step | at most 16 cycles | 10.9 cycles (14 by design, 32-block less 2-block latency over 30) | bench latency, CI at e11b575 |
+| clocks: clock-pin slew at typical, port-register arrivals | 150 ps; sign-off's port rule | pass (P6: 182 ps, 2,750 pins over, behind leaf drivers of eight flops) | signoff clocks, run P7a |
+| clock insertion, skew and transition at slow and fast, both modes | 3.0 ns, 0.6 ns, 0.4 ns | insertion 2.364 ns slow, 1.133 fast (passes); skew 0.643 ns slow (fails), 0.349 fast; transition 0.455 ns slow at 4 tap pad-buffer inputs (fails), 0.314 fast; ring_clk within all three | own clock checks on run P7a's final database with sign-off's extraction |
+| clock nets above the leaves on Metal4 and Metal5 with the double rule | no exception | all 1,544 on the double rule; 56 with wire on Metal2 or Metal3 beyond pin access (fails) | own trunk report on run P7a |
+| static IR drop per rail | at most 3% | 0.07% on VSS at 91 mW, with feed points where the chip's TopMetal2 straps cross | signoff ir, run P6 |
+| nothing drawn on TopMetal2 | none | passes | `scripts/check_topmetal2.py` on run P7a's GDS |
+| DRC | kit deck clean | not finished on any layout when this was written | signoff drc, runs P6 and P7a |
+| LVS | clean | passes (SRAMs as black boxes) | signoff lvs, runs P6 and P7a |
+| cells | about 32,000 (estimate); at most 96,000 logic cells by the specification's limit | 117,930 logic cells | signoff size, runs P6 and P7a |
+| core, 5:1 at 53% utilisation | about 3,860 x 772 um in the plan | 5,159.52 x 1,031.94 um, frozen | runs P6 and P7 |
+| scan chains | 8, ring domain on chain 7 | 7 x 1,908 core flops, 965 ring flops | run P7 |
+| scan flush | every chain returns its pattern | passes on run P7a's final netlist | `make scan-flush` |
+| no control output unknown after reset | none | passes on run P7a's final netlist (Icarus, four-state) | `scripts/xcheck.sh` |
+| line and branch coverage | at least 90% | 100% and 100% (five listed exclusions) | signoff coverage, run P7a and CI at e11b575 |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | signoff mutants, CI at e11b575 |
 
 The smoother-step figure reads lower than the 14 cycles that the smoother takes by construction. The 2-block burst is short enough that its second pilot measurement waits behind the forward filter's long first update (222 cycles), which adds to its latency and shrinks the difference. This reading comes from the units' cycle counts and has not been traced in simulation, so the bench figure is taken as a lower bound of the step, not a measurement of it.
 
-Checks of signoff already run on the repaired tree database of P6: structure, equiv, rtl, crossings, placement and gatesim pass, and size fails.
+The worst routed paths at slow and fast, the sign-off table and the causes of each miss are in `runs/p6_signoff.rst` and `runs/p7_build_and_signoff.rst`; `runs/signoff.csv` holds the figures that `signoff run --record` wrote for run P7a, every check but drc.
 
 ## Build
 
@@ -44,8 +51,9 @@ Checks of signoff already run on the repaired tree database of P6: structure, eq
 |---|---|
 | `make place` | synthesis, floorplan, scan flops, power grid, scan chains, global and detailed placement under `build/bdm_channel/` |
 | `make cts` | the fishbone clock tree, gate clones, and design-rule, setup and hold repair with propagated clocks |
-| `make route finish gds` | global and detailed routing with antenna repair, fill, the final database, netlist and DEF, and the GDS |
-| `make signoff` | the whole build, `signoff run`, then the project's own checks on the final design, and `runs/signoff.csv`'s source |
+| `make route eco finish gds` | global routing with design-rule, setup and hold repair, detailed routing with antenna repair, the ECO round on the routed database's extraction (`ECO_SPEF_DIR` for a sign-off run's), fill, the final database, netlist and DEF, and the GDS |
+| `make route-picture` | the routing-use map of the final DEF |
+| `make signoff` | the whole build, `signoff run --record` (which writes `runs/signoff.csv`), then the project's own checks on the final design |
 | `make check-floorplan`, `make test-flow-checks` | the floorplan and scan targets, and the flow's own checks on a damaged copy |
 | `make clock-checks`, `make test-clock-checks` | clock slew, insertion and skew in both modes, and the trunk layers and rule |
 | `make scan-flush`, `make check-topmetal2` | the shift flush of every chain, and no drawing on TopMetal2 |
