@@ -154,7 +154,9 @@ Placement rows report hold before the clock tree, so their worst figure is the
 SRAM input hold of review finding R7, which the clock-tree stage closes with
 delay cells. The routed P6 and P7a rows are sign-off's own extraction and
 timing, in ``func`` at slow for setup; the P7 rows before them are the flow's
-own estimates (placement parasitics, then global-route parasitics).
+own estimates (placement parasitics, then global-route parasitics). P7b,
+the ECO round on P7's routed database, has no row: its detailed route was
+stopped by the out-of-memory killer before it wrote a database.
 
 Records
 -------

@@ -30,7 +30,8 @@ finished, so the first build stopped at fill. From there the run split:
   of the build folder was remade.
 - P7b: ``make signoff`` resumed in the same build folder, now with the ECO
   stage: extraction, repair, and a detailed route of the whole block, then
-  fill, GDS, sign-off and the own checks.
+  fill, GDS, sign-off and the own checks. It stopped in the ECO stage's
+  detailed route (see below).
 
 Stages
 ------
@@ -119,5 +120,18 @@ On the platform's extraction at nominal RC, the routed database read
 ended at +0.020 ns, short of its 0.15 ns margin on one endpoint
 (``u_kalman/rcp_x[2]``); hold repair reached +0.052 ns with 18 buffers. 976
 nets changed and 3,273 were rerouted with those on SRAM pins and ports. Its
-detailed route works through the whole block, as in the ECO trial on P6.
-The state of P7b when this was written is in ``runs/README.rst``.
+detailed route worked through the whole block, as in the ECO trial on P6,
+and the kernel's out-of-memory killer stopped it 14 minutes into its first
+pass (19,265 markers at 90%), at 11.3 GB, while the drc decks of two sign-off
+runs, a second sign-off run and the own checks shared the machine's 48 GB.
+P7b therefore wrote no database and has no sign-off figures. A detailed
+route of this block needs about 11 GB, and sign-off's drc decks 3 to 5 GB
+each for over three hours; they must not run beside each other.
+
+DRC
+---
+
+The drc check was started on P7a's GDS on its own and stopped after an hour
+and a half to free cores and memory, with one deck of six finished (its
+rule set clean). On P6's GDS the same decks were still running after four
+hours when this was written. No DRC figure exists yet for either layout.

@@ -10,7 +10,7 @@ Placed layout of run P7 (RTL 0510154, flow 9f8d16f): macros grey, halos and the 
 
 Routed wire over track length on Metal2 to Metal5 per 20 um tile, run P7a (`make route-picture`): white under 40%, light yellow 40 to 55%, orange 55 to 70%; no tile reaches 70%. The forward filter's core is the only crowded region.
 
-The block is not signed off. The full design goes from RTL to GDS with scan chains, the fishbone clock tree, repair after the tree and at global route, detailed routing with zero markers and antenna repair, fill and GDS (run P7, one build from an empty folder). `signoff run` has run whole on run P6's routed layout and, all but its drc check, on run P7a's; P7a fails setup by 1.09 ns at slow in the forward filter, hold by 0.030 ns on six scan inputs, the slew limit on 969 pins at slow, and the cell limit (117,930 against 96,000). The project's own clock checks on P7a fail on skew (0.643 ns at slow against 0.6), on transition at four spine-to-tap buffer inputs (0.455 ns against 0.4) and on 56 clock nets with wire below Metal4. The ECO stage that repairs the routed database on its own extraction has been run on P7 (P7b), but a detailed route started from a database read from disk reroutes the whole block, and P7b's route had not finished when these records were written. Open items are in `signoff/pending` and described in `runs/`.
+The block is not signed off. The full design goes from RTL to GDS with scan chains, the fishbone clock tree, repair after the tree and at global route, detailed routing with zero markers and antenna repair, fill and GDS (run P7, one build from an empty folder). `signoff run` has run whole on run P6's routed layout and, all but its drc check, on run P7a's; P7a fails setup by 1.09 ns at slow in the forward filter, hold by 0.030 ns on six scan inputs, the slew limit on 969 pins at slow, and the cell limit (117,930 against 96,000). The project's own clock checks on P7a fail on skew (0.643 ns at slow against 0.6), on transition at four spine-to-tap buffer inputs (0.455 ns against 0.4) and on 56 clock nets with wire below Metal4. The ECO stage that repairs the routed database on its own extraction was run on P7 (P7b): its repair reached +0.020 ns setup and +0.052 ns hold on nominal extraction, but a detailed route started from a database read from disk reroutes the whole block, and this one was stopped by the out-of-memory killer beside sign-off's drc decks, so no routed ECO result exists. No DRC result exists yet for any layout. Open items are in `signoff/pending` and described in `runs/`.
 
 ## RTL freeze
 
@@ -63,7 +63,7 @@ The worst routed paths at slow and fast, the sign-off table and the causes of ea
 | `scripts/unit_timing.sh MODULE` | one unit through the block's synthesis settings and its setup paths |
 | `signoff run signoff/bdm_channel.toml` | sign-off; open items are in `signoff/pending` |
 
-Each own check has a `test-` target that shows it failing on a damaged input. `NUM_CORES` (default 8) is part of each placement and routing stage's key, so a run keeps one thread count from start to end.
+Each own check has a `test-` target that shows it failing on a damaged input. `NUM_CORES` (default 8) is part of each placement and routing stage's key, so a run keeps one thread count from start to end. A detailed route of this block takes about 11 GB and two to three hours at 8 threads, and sign-off's drc decks 3 to 5 GB each for over three hours; on a 48 GB machine the two must not run side by side.
 
 ## Tools
 
