@@ -172,6 +172,11 @@ Records
 - ``p6_signoff.rst``: the first whole sign-off run on a routed layout, the
   causes of its timing, slew and clock-slew misses, and the changes made for
   them; the ECO stage's trial on P6's routed database.
+- ``p6_worst_paths.txt``, ``p7a_worst_paths.txt``: the worst setup path at
+  slow and the worst hold path at fast from the sign-off runs on P6 and P7a,
+  copied from their timing reports.
+- ``p6_route_use.png``, ``p7_route_use.png``: routing-use maps of the final
+  DEFs (``flow/route_picture.py``).
 - ``p7_build_and_signoff.rst``: one build from an empty folder with the
   global-route repair and four-flop leaf groups, its sign-off run without an
   ECO round (P7a), and the ECO round on it (P7b).

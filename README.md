@@ -43,7 +43,7 @@ The RTL is frozen at 0510154, the RTL of runs P6 and P7, together with its outli
 
 The smoother-step figure reads lower than the 14 cycles that the smoother takes by construction. The 2-block burst is short enough that its second pilot measurement waits behind the forward filter's long first update (222 cycles), which adds to its latency and shrinks the difference. This reading comes from the units' cycle counts and has not been traced in simulation, so the bench figure is taken as a lower bound of the step, not a measurement of it.
 
-The worst routed paths at slow and fast, the sign-off table and the causes of each miss are in `runs/p6_signoff.rst` and `runs/p7_build_and_signoff.rst`; `runs/signoff.csv` holds the figures that `signoff run --record` wrote for run P7a, every check but drc.
+The worst routed paths at slow and fast are in `runs/p6_worst_paths.txt` and `runs/p7a_worst_paths.txt`, the causes of each miss in `runs/p6_signoff.rst` and `runs/p7_build_and_signoff.rst`; `runs/signoff.csv` holds the figures that `signoff run --record` wrote for run P7a, every check but drc.
 
 ## Build
 
