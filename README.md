@@ -10,11 +10,11 @@ Placed layout of run P7 (RTL 0510154, flow 9f8d16f): macros grey, halos and the 
 
 Routed wire over track length on Metal2 to Metal5 per 20 um tile, run P7a (`make route-picture`): white under 40%, light yellow 40 to 55%, orange 55 to 70%; no tile reaches 70%. The forward filter's core is the only crowded region.
 
-The block is not signed off. The full design goes from RTL to GDS with scan chains, the fishbone clock tree, repair after the tree and at global route, detailed routing with zero markers and antenna repair, fill and GDS (run P7, one build from an empty folder). `signoff run` has run whole on run P6's routed layout and, all but its drc check, on run P7a's; P7a fails setup by 1.09 ns at slow in the forward filter, hold by 0.030 ns on six scan inputs, the slew limit on 969 pins at slow, and the cell limit (117,930 against 96,000). The project's own clock checks on P7a fail on skew (0.643 ns at slow against 0.6), on transition at four spine-to-tap buffer inputs (0.455 ns against 0.4) and on 56 clock nets with wire below Metal4. The ECO stage that repairs the routed database on its own extraction was run on P7 (P7b): its repair reached +0.020 ns setup and +0.052 ns hold on nominal extraction, but a detailed route started from a database read from disk reroutes the whole block, and this one was stopped by the out-of-memory killer beside sign-off's drc decks, so no routed ECO result exists. No DRC result exists yet for any layout. Open items are in `signoff/pending` and described in `runs/`.
+The block is not signed off. The full design goes from RTL to GDS with scan chains, the fishbone clock tree, repair after the tree and at global route, detailed routing with zero markers and antenna repair, fill and GDS (run P7, one build from an empty folder). `signoff run` has run with every check on run P6's routed layout (its drc decks were still running when this was written) and with every check but drc on run P7a's; P7a fails setup by 1.09 ns at slow in the forward filter, hold by 0.030 ns on six scan inputs, the slew limit on 969 pins at slow, and the cell limit (117,930 against 96,000). The project's own clock checks on P7a fail on skew (0.643 ns at slow against 0.6), on transition at four spine-to-tap buffer inputs (0.455 ns against 0.4) and on 56 clock nets with wire below Metal4. The ECO stage that repairs the routed database on its own extraction was run on P7 (P7b): its repair reached +0.020 ns setup and +0.052 ns hold on nominal extraction, but a detailed route started from a database read from disk reroutes the whole block, and this one was stopped by the out-of-memory killer beside sign-off's drc decks, so no routed ECO result exists. No DRC result exists yet for any layout. Open items are in `signoff/pending` and described in `runs/`.
 
 ## RTL freeze
 
-The RTL is frozen at 0510154, the RTL of runs P6 and P7, together with its outline: a core of 5,159.52 x 1,031.94 um (53.0% utilisation by the 1,884,541 um2 of cells, scan flops counted, and 937,964 um2 of macros), in a die of 5,182.56 x 1,054.62 um, 5.466 mm2. The outline is set in `flow/floorplan.tcl`. A later RTL change needs a reason from a report, a review or a failing test. Two reports already call for one: the cell count (117,930 against 96,000), and the routed setup misses of P6 and P7a, nearly all in the forward filter, whose register-file read paths cross a region 2 mm wide. Only a smaller forward filter meets either.
+The RTL is frozen at 0510154, the RTL of runs P6 and P7, together with its outline: a core of 5,159.52 x 1,031.94 um (53.0% utilisation by the 1,884,541 um2 of cells, scan flops counted, and 937,964 um2 of macros), in a die of 5,182.56 x 1,054.62 um, 5.466 mm2. The outline is set in `flow/floorplan.tcl`. A later RTL change needs a reason from a report, a review or a failing test. Two reports already call for one: the cell count (117,930 against 96,000), and the routed setup misses of P6 and P7a, nearly all in the forward filter, whose register-file read paths cross a region 2 mm wide. A smaller forward filter would address both; the flow alone has not closed either.
 
 ## Targets and results
 
