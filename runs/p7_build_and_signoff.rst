@@ -63,7 +63,8 @@ clocks, which P6 had failed on clock-pin slew at typical (it reports FAIL
 only because the pending row written for P6 was still in place). Gatesim (24 of 24), mutants, ir (0.07% drop at 95 mW) and goals pass too.
 The run's verdict is SIGNOFF FAIL, drc not run. A second run of the same
 checks on the same files with ``--record`` (drc, gatesim, equiv, rtl, crossings and
-lvs left out to save time) wrote ``runs/signoff.csv``.
+lvs left out to save time) wrote ``runs/signoff.csv`` (18 figures); its
+slack, electrical and size items read as in the first.
 
 Misses:
 
