@@ -139,7 +139,7 @@ From P5 on, each run is made in a clean checkout of the commit named.
      - -39.4
      - -0.030 fast (6 scan inputs)
      - 0
-     - 0 detailed-route markers; DRC run apart
+     - 0 detailed-route markers; DRC stopped unfinished
      - 117,930 logic cells (signoff size)
      - 5,159.52 x 1,031.94
 

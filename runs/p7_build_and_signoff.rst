@@ -136,3 +136,24 @@ The drc check was started on P7a's GDS on its own and stopped after an hour
 and a half to free cores and memory, with one deck of six finished (its
 rule set clean). On P6's GDS the same decks were still running after four
 hours when this was written. No DRC figure exists yet for either layout.
+
+What the reports point to next
+------------------------------
+
+These follow from the figures above; none has been tried.
+
+- ECO inside the routing session. Antenna rounds inside the routing session
+  reroute only what changed (426 markers after their first pass in P7),
+  while a detailed route started from a database read from disk reroutes
+  the whole block. Extraction must still run in a session of its own, on the
+  written database, with its SPEF read back into the routing session.
+- The spine halves. Each half's buf_16 drives eight tap lines of about
+  570 fF, which gives the 0.455 ns transition at slow at the tap pad buffers
+  and part of the 0.643 ns skew.
+- Trunk layers. 56 nets above the leaves carry more than pin-access wire on
+  Metal2 or Metal3; the clock layer range reaches only the nets that the
+  router classes as clock trunks.
+- The forward filter. Its setup misses and slew misses are all inside the
+  region that the routing-use map shows crowded, and its cells are about
+  40,000 of the 117,930. Flow-side, global routing could keep less Metal2
+  and Metal3 in reserve there; the RTL-side cure is a smaller filter.
