@@ -557,6 +557,11 @@ in about 0.39 ns, so each input needs about 0.6 ns more.
 - One ``sg13g2_dlygate4sd3_1`` (16.33 um2) per input covers the rest. The 504
   cells take about 8,200 um2, about 4,100 um2 in front of each macro row, and
   that room is kept free of other logic.
+- The tree stage places those cells with placement parasitics and 0.05 ns of
+  margin. Routed wiring took up to 0.21 ns of that margin at the far banks
+  (run P6), so the routing stage, on global-route parasitics, adds a second
+  delay cell wherever an SRAM input is still under 0.15 ns (201 in run P7,
+  together with the reset synchronisers' inputs).
 
 Multipliers and reciprocal
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
