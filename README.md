@@ -26,7 +26,7 @@ The RTL is frozen at 0510154, the RTL of runs P6 and P7, together with its outli
 | input rate | at least 58.8 Msample/s | 58.8 Msample/s | bench workload, CI at e11b575 |
 | last sample to first soft symbol, 2 multipliers | at most 640 cycles | 594 cycles | bench latency, CI at e11b575 |
 | smoother step | at most 16 cycles | 10.9 cycles (14 by design, 32-block less 2-block latency over 30) | bench latency, CI at e11b575 |
-| clocks: clock-pin slew at typical, port-register arrivals | 150 ps; sign-off's port rule | pass (P6: 182 ps, 2,750 pins over, behind leaf drivers of eight flops) | signoff clocks, run P7a |
+| clocks: clock-pin slew at typical, port-register arrivals | 150 ps; sign-off's port rule | pass, 136.8 ps worst (P6: 182 ps, 2,750 pins over, behind leaf drivers of eight flops); sign-off's clock skew figure 0.499 ns, latency 2.169 ns at slow | signoff clocks, run P7a |
 | clock insertion, skew and transition at slow and fast, both modes | 3.0 ns, 0.6 ns, 0.4 ns | insertion 2.364 ns slow, 1.133 fast (passes); skew 0.643 ns slow (fails), 0.349 fast; transition 0.455 ns slow at 4 tap pad-buffer inputs (fails), 0.314 fast; ring_clk within all three | own clock checks on run P7a's final database with sign-off's extraction |
 | clock nets above the leaves on Metal4 and Metal5 with the double rule | no exception | all 1,544 on the double rule; 56 with wire on Metal2 or Metal3 beyond pin access (fails) | own trunk report on run P7a |
 | static IR drop per rail | at most 3% | 0.07% on VSS at 91 mW, with feed points where the chip's TopMetal2 straps cross | signoff ir, run P6 |
