@@ -11,7 +11,7 @@ streamed from P6's ``6_final.def`` with ``flow/gds.py`` at 0dcde14 (33 s, 1,171,
 signal vias), the IR feed points were written from P6's final database by
 ``scripts/power_sources.tcl``, and ``signoff run signoff/bdm_channel.toml -j 6``
 ran whole on P6's files with the configuration and constraints of 442e499,
-which equal P6's, with every check. The run was started by hand and not by ``make signoff``,
+which equal P6's, with every check. The run was started directly and not through ``make signoff``,
 because P6's stage keys had been disturbed by an interrupted rebuild in its
 build folder; its databases were not touched.
 
