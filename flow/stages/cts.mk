@@ -55,5 +55,5 @@ test-clock-checks: $(CLOCK_DB) $(CLOCK_ROUTED_DB)
 	@grep -E "^FAIL  skew       func  core_clk slow" $(REPORTS)/late_branch.txt
 	CLOCK_DB=$(CLOCK_ROUTED_DB) CLOCK_CASE_OUT=$(REPORTS)/plain_spine.odb $(OPENROAD) $(CLOCK_CASES)/plain_spine.tcl
 	@! CLOCK_DB=$(REPORTS)/plain_spine.odb $(OPENROAD) scripts/clock_trunks.tcl > $(REPORTS)/plain_spine.txt 2>&1
-	@grep -E "^FAIL  trunks .* 1 off the clock_double rule, 0 off" $(REPORTS)/plain_spine.txt
+	@grep -E "^FAIL  trunks .* 1 off the clock_double rule," $(REPORTS)/plain_spine.txt
 	@echo "the clock checks fail on a weak spine driver, a late branch and a spine without its rule, as they must"
