@@ -102,6 +102,11 @@ fail on three figures:
   clock_double rule, but 56 have wire off Metal4 and Metal5 beyond pin
   access (for example ``clknet_0_clock_tap_5_south``, 14.5 um on Metal3).
 
+``make test-clock-checks`` on the same database: the weak-spine and
+late-branch cases fail as they must; the spine-without-its-rule case failed
+for its planted fault, but the target looked for zero layer misses as well
+and so stopped, until the next commit matched the planted fault alone.
+
 With placement parasitics P6's tree had read 0.278 ns transition and
 0.576 ns skew at slow, so extraction costs the spine about 0.18 ns of
 transition and the tree about 0.07 ns of skew. Sign-off's own clocks check
