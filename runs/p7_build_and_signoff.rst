@@ -105,7 +105,7 @@ fail on three figures:
 ``make test-clock-checks`` on the same database: the weak-spine and
 late-branch cases fail as they must; the spine-without-its-rule case failed
 for its planted fault, but the target looked for zero layer misses as well
-and so stopped, until the next commit matched the planted fault alone.
+and so stopped, until f5eda37 matched the planted fault alone.
 
 With placement parasitics P6's tree had read 0.278 ns transition and
 0.576 ns skew at slow, so extraction costs the spine about 0.18 ns of
