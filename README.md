@@ -82,4 +82,4 @@ Each own check has a `test-` target that shows it failing on a damaged input. `N
 bash .ci/run
 ```
 
-The last CI run passed at 611308c in 15 minutes (10 steps).
+The last CI run passed at c8d901d in 16 minutes (10 steps).
