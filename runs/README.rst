@@ -94,7 +94,7 @@ From P5 on, each run is made in a clean checkout of the commit named.
      - 5,159.52 x 1,031.94
    * - P6
      - 0510154, flow from a340f3b
-     - routed, sign-off run on its GDS
+     - routed, sign-off run on its GDS (stopped by the out-of-memory killer after 22 checks)
      - -2.40
      - -94.73
      - -0.158 slow, -0.109 fast (SRAM inputs)
@@ -169,7 +169,7 @@ Records
   placed timing within the period, and the floorplan change for congestion.
 - ``p6_clock_tree_and_route.rst``: the first clock tree, its repair, and the
   first global and detailed route.
-- ``p6_signoff.rst``: the first whole sign-off run on a routed layout, the
+- ``p6_signoff.rst``: the first sign-off run on a routed layout, the
   causes of its timing, slew and clock-slew misses, and the changes made for
   them; the ECO stage's trial on P6's routed database.
 - ``p6_worst_paths.txt``, ``p7a_worst_paths.txt``: the worst setup path at

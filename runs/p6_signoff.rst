@@ -1,5 +1,5 @@
-Run P6: the first whole sign-off run on a routed layout
-=========================================================
+Run P6: the first sign-off run on a routed layout
+==================================================
 
 What was run
 ------------
@@ -10,10 +10,16 @@ stage had stopped on a via-count check, fixed in 0dcde14. Here the GDS was
 streamed from P6's ``6_final.def`` with ``flow/gds.py`` at 0dcde14 (33 s, 1,171,243
 signal vias), the IR feed points were written from P6's final database by
 ``scripts/power_sources.tcl``, and ``signoff run signoff/bdm_channel.toml -j 6``
-ran whole on P6's files with the configuration and constraints of 442e499,
-which equal P6's, with every check. The run was started directly and not through ``make signoff``,
+was started with every check on P6's files, with the configuration and
+constraints of 442e499, which equal P6's. The run was started directly and not through ``make signoff``,
 because P6's stage keys had been disturbed by an interrupted rebuild in its
 build folder; its databases were not touched.
+
+The run's own process was stopped by the kernel's out-of-memory killer
+about 95 minutes in (10.6 GB), beside a detailed route and two routing
+trials, after 22 checks had reported. routing, ir, gatesim, mutants, rtl,
+drc, goals and record never reported, and the run wrote no verdict. The drc
+decks that it had already started ran on.
 
 Results
 -------
@@ -22,8 +28,8 @@ Checks that pass, apart from pending rows that had been written before any
 routed layout existed and now fail only as stale rows: lock, design, bench
 (16 of 16), coverage, structure, placement, antenna, crossings, equiv, grid,
 parasitics, corners, macros, power, lvs (11 of 12 items; the SRAMs are black
-boxes), exceptions, constrained, sdc. Static IR drop was 0.07% on VSS with the
-TopMetal2 crossing feed points, against 3%, at 91 mW.
+boxes), exceptions, constrained, sdc. The ir check's analysis log for VSS
+reads 0.07% of drop at 91 mW, but the check itself never reported.
 
 Misses, each with its figure:
 
@@ -44,10 +50,9 @@ Misses, each with its figure:
   are in the forward filter.
 - clocks: clock-pin slew at typical 182 ps against 150 ps, 2,750 of 14,321
   register clock pins over. Insertion, skew and port-register arrivals pass.
-- drc: not finished. Of the check's nine deck runs, seven (front, back,
-  wells and four of the six extra decks) had ended with no violation in
-  their reports; one extra deck was still running after more than four
-  hours and the last had not started when this was written.
+- drc: never reported. Of its nine deck runs, eight (front, back, wells and
+  five of the six extra decks, the longest after 4 h 52 min) ended with no
+  violation in their reports; the last never started.
 
 Causes read from the reports
 ----------------------------

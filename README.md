@@ -10,7 +10,7 @@ Placed layout of run P7 (RTL 0510154, flow 9f8d16f): macros grey, halos and the 
 
 Routed wire over track length on Metal2 to Metal5 per 20 um tile, run P7a (`make route-picture`): white under 40%, light yellow 40 to 55%, orange 55 to 70%; no tile reaches 70%. The forward filter's core is the only crowded region.
 
-The block is not signed off. The full design goes from RTL to GDS with scan chains, the fishbone clock tree, repair after the tree and at global route, detailed routing with zero markers and antenna repair, fill and GDS (run P7, one build from an empty folder). `signoff run` has run with every check on run P6's routed layout (its drc decks were still running when this was written) and with every check but drc on run P7a's; P7a fails setup by 1.09 ns at slow in the forward filter, hold by 0.030 ns on six scan inputs, the slew limit on 969 pins at slow, and the cell limit (117,930 against 96,000). The project's own clock checks on P7a fail on skew (0.643 ns at slow against 0.6), on transition at four spine-to-tap buffer inputs (0.455 ns against 0.4) and on 56 clock nets with wire below Metal4. The ECO stage that repairs the routed database on its own extraction was run on P7 (P7b): its repair reached +0.020 ns setup and +0.052 ns hold on nominal extraction, but a detailed route started from a database read from disk reroutes the whole block, and this one was stopped by the out-of-memory killer beside sign-off's drc decks, so no routed ECO result exists. No DRC check has finished on any layout; on P6's GDS seven of its nine deck runs ended with no violation, and two were still running or waiting after four hours. Open items are in `signoff/pending` and described in `runs/`.
+The block is not signed off. The full design goes from RTL to GDS with scan chains, the fishbone clock tree, repair after the tree and at global route, detailed routing with zero markers and antenna repair, fill and GDS (run P7, one build from an empty folder). `signoff run` has run on run P6's routed layout (stopped by the out-of-memory killer after 22 of its checks had reported) and with every check but drc on run P7a's; P7a fails setup by 1.09 ns at slow in the forward filter, hold by 0.030 ns on six scan inputs, the slew limit on 969 pins at slow, and the cell limit (117,930 against 96,000). The project's own clock checks on P7a fail on skew (0.643 ns at slow against 0.6), on transition at four spine-to-tap buffer inputs (0.455 ns against 0.4) and on 56 clock nets with wire below Metal4. The ECO stage that repairs the routed database on its own extraction was run on P7 (P7b): its repair reached +0.020 ns setup and +0.052 ns hold on nominal extraction, but a detailed route started from a database read from disk reroutes the whole block, and this one was stopped by the out-of-memory killer beside sign-off's drc decks, so no routed ECO result exists. No drc check has reported on any layout; on P6's GDS eight of its nine deck runs ended with no violation, and the ninth never started. Open items are in `signoff/pending` and described in `runs/`.
 
 ## RTL freeze
 
@@ -29,9 +29,9 @@ The RTL is frozen at 0510154, the RTL of runs P6 and P7, together with its outli
 | clocks: clock-pin slew at typical, port-register arrivals | 150 ps; sign-off's port rule | pass, 136.8 ps worst (P6: 182 ps, 2,750 pins over, behind leaf drivers of eight flops); sign-off's clock skew figure 0.499 ns, latency 2.169 ns at slow | signoff clocks, run P7a |
 | clock insertion, skew and transition at slow and fast, both modes | 3.0 ns, 0.6 ns, 0.4 ns | insertion 2.364 ns slow, 1.133 fast (passes); skew 0.643 ns slow (fails), 0.349 fast; transition 0.455 ns slow at 4 tap pad-buffer inputs (fails), 0.314 fast; ring_clk within all three | own clock checks on run P7a's final database with sign-off's extraction |
 | clock nets above the leaves on Metal4 and Metal5 with the double rule | no exception | all 1,544 on the double rule; 56 with wire on Metal2 or Metal3 beyond pin access (fails) | own trunk report on run P7a |
-| static IR drop per rail | at most 3% | 0.07% on VSS at 91 mW, with feed points where the chip's TopMetal2 straps cross | signoff ir, run P6 |
+| static IR drop per rail | at most 3% | 0.074% worst rail at 95 mW, with feed points where the chip's TopMetal2 straps cross | signoff ir, run P7a |
 | nothing drawn on TopMetal2 | none | passes | `scripts/check_topmetal2.py` on run P7a's GDS |
-| DRC | kit deck clean | not finished: on P6, 7 of 9 deck runs ended clean, 2 still running after four hours; on P7a stopped early (1 deck clean) | signoff drc, runs P6 and P7a |
+| DRC | kit deck clean | no drc check reported: on P6, 8 of 9 deck runs ended clean and 1 never started; on P7a stopped early (1 deck clean) | signoff drc decks, runs P6 and P7a |
 | LVS | clean | passes (SRAMs as black boxes) | signoff lvs, runs P6 and P7a |
 | cells | about 32,000 (estimate); at most 96,000 logic cells by the specification's limit | 117,930 logic cells | signoff size, runs P6 and P7a |
 | core, 5:1 at 53% utilisation | about 3,860 x 772 um in the plan | 5,159.52 x 1,031.94 um, frozen | runs P6 and P7 |
