@@ -139,8 +139,10 @@ DRC
 
 The drc check was started on P7a's GDS on its own and stopped after an hour
 and a half to free cores and memory, with one deck of six finished (its
-rule set clean). On P6's GDS the same decks were still running after four
-hours when this was written. No DRC figure exists yet for either layout.
+rule set clean). On P6's GDS eight of the nine deck runs ended with no
+violation (the longest after 4 h 52 min) and the ninth never started, since
+the run's own process had been stopped by the out-of-memory killer. No drc
+check has reported on either layout.
 
 What the reports point to next
 ------------------------------
