@@ -126,23 +126,15 @@ write_db $build_dir/route/5_1_global.odb
 # DETAILED ROUTE
 set start [clock seconds]
 detailed_route -output_drc $build_dir/reports/route_drc.rpt -drc_report_iter_step 10 -verbose 1
-
-# Diodes that the routed wires still need, and the routes around them.
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-  repair_antennas sg13g2_antennanp -ratio_margin 10
-  detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1
-  incr rounds
-}
-utl::info FLW 501 [format "detailed route took %.0f minutes and %d antenna rounds" \
-  [expr {([clock seconds] - $start) / 60.0}] $rounds]
-
+utl::info FLW 501 [format "detailed route took %.0f minutes" [expr {([clock seconds] - $start) / 60.0}]]
 write_db $build_dir/route/5_2_route.odb
 
 # REPORTS
-check_antennas -report_file $build_dir/reports/route_antennas.txt
 set channel [open $build_dir/reports/route_drc.rpt]
 set markers [regexp -all {violation type} [read $channel]]
 close $channel
 utl::info FLW 502 "$markers detailed-route markers left"
 report_design_area
+
+# The ECO round and the antenna rounds follow in this session.
+source flow/route_eco.tcl

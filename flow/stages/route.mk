@@ -1,7 +1,7 @@
 .PHONY: route finish gds eco route-picture check-topmetal2 test-check-topmetal2
 
-route: $(BUILD)/route/5_2_route.odb
-eco: $(BUILD)/route/5_3_eco.odb
+route: $(BUILD)/route/5_3_eco.odb
+eco: route
 finish: $(BUILD)/final/6_final.odb
 gds: $(BUILD)/final/6_final.gds
 
@@ -9,31 +9,23 @@ gds: $(BUILD)/final/6_final.gds
 # The routing key hashes the clock-tree database itself, so a new tree
 # reroutes whichever stage built it.
 $(KEYS)/route: $(BUILD)/cts/4_cts.odb FORCE
-	$(call key,$< flow/load.tcl flow/route.tcl flow/clock_routing.tcl $(FUNC_SDC),NUM_CORES=$(NUM_CORES) $(shell openroad -version))
+	$(call key,$< flow/load.tcl flow/route.tcl flow/route_eco.tcl flow/eco_extract.tcl flow/clock_routing.tcl $(FUNC_SDC),NUM_CORES=$(NUM_CORES) $(shell openroad -version))
 
-$(KEYS)/eco: $(KEYS)/route FORCE
-	$(call key,$< flow/load.tcl flow/eco_extract.tcl flow/eco.tcl flow/clock_routing.tcl $(FUNC_SDC),NUM_CORES=$(NUM_CORES) ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(shell openroad -version))
-
-$(KEYS)/finish: $(KEYS)/eco FORCE
+$(KEYS)/finish: $(KEYS)/route FORCE
 	$(call key,$< flow/load.tcl flow/finish.tcl)
 
 $(KEYS)/gds: $(KEYS)/finish FORCE
 	$(call key,$< flow/gds.py,$(shell klayout -v))
 
-# ROUTING
-$(BUILD)/route/5_2_route.odb: $(KEYS)/route $(BUILD)/cts/4_cts.odb
+# ROUTING AND ECO ROUND
+# One session: global route with repair, detailed route (5_2_route.odb), then
+# the ECO round on that database's extraction and the antenna rounds
+# (5_3_eco.odb). The round needs the detailed router's own state, which a new
+# session does not have (flow/route_eco.tcl).
+$(BUILD)/route/5_3_eco.odb: $(KEYS)/route $(BUILD)/cts/4_cts.odb
 	@mkdir -p $(dir $@)
 	$(call run,BUILD_DIR=$(BUILD) $(OPENROAD) flow/route.tcl,5_route)
-	@grep -E "FLW-050[12]" $(LOGS)/5_route.log
-
-# ECO ROUND
-# Repair on the routed database's own extraction, before fill. Give
-# ECO_SPEF_DIR the parasitics folder of a sign-off run to repair against its
-# extraction instead.
-$(BUILD)/route/5_3_eco.odb: $(KEYS)/eco $(BUILD)/route/5_2_route.odb
-	$(if $(ECO_SPEF_DIR),,$(call run,BUILD_DIR=$(BUILD) $(OPENROAD) flow/eco_extract.tcl,5_3_eco_extract))
-	$(call run,BUILD_DIR=$(BUILD) ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(OPENROAD) flow/eco.tcl,5_3_eco)
-	@grep -E "FLW-060[2-5]" $(LOGS)/5_3_eco.log
+	@grep -E "FLW-050[12]|FLW-060[2356]" $(LOGS)/5_route.log
 
 # FILL AND FINAL VIEWS
 $(BUILD)/final/6_final.odb: $(KEYS)/finish $(BUILD)/route/5_3_eco.odb

@@ -1,0 +1,123 @@
+# ECO ROUND
+# Sourced by flow/route.tcl once the routed database is written, so that the
+# round runs in the routing session. There the detailed router keeps the
+# design it built, follows each edit through the database's callbacks, and
+# routes again only what the edits changed, as it does for the antenna
+# diodes. Run P8 made this round in a session of its own: its detailed route
+# read the whole block back from the database, started from 26,524
+# violations, took 1 h 40 min, and left 347 clock nets with the double-width
+# rule open.
+
+# PARASITICS
+# Extraction rewrites each net's wire in the database and drops the router's
+# patches, so it runs in a session of its own on the database just written.
+# Sign-off extracts its slow corner at maximum and its fast corner at minimum
+# RC, about 11% from nominal, so the round reads the nominal extraction
+# scaled by 1.11 at slow and by 0.89 at fast.
+file mkdir $build_dir/eco
+exec openroad -no_init -threads [thread_count] -exit flow/eco_extract.tcl \
+  > $build_dir/logs/5_3_eco_extract.log 2>@1
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/eco/5_2_route_$corner.spef
+}
+record_route routed
+report_tns -digits 3
+
+# STATE BEFORE THE EDITS
+# Each instance's master and place, and each net's pins, to find what the
+# edits touch.
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    set pins_before([$net getName]) [net_pins $net]
+  }
+}
+
+# EDITS
+# Design rules keep a 20% margin and setup 0.1 ns, for the cells' own
+# estimates of the nets that the edits make before they are routed.
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+record_route eco_rules
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -skip_last_gasp
+record_route eco_setup
+set before_hold [llength [$block getInsts]]
+repair_timing -hold -hold_margin 0.05
+utl::info FLW 606 "[expr {[llength [$block getInsts]] - $before_hold}] hold buffers in the ECO round"
+record_route eco_hold
+
+# PLACEMENT OF NEW AND RESIZED CELLS
+# Unchanged cells are locked, so that only new and resized cells move. They
+# get a site of padding, which the diodes and tree cells placed after global
+# placement do not have, so the padding is cleared again before the check.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName] &&
+      [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set_placement_padding -global -left 0 -right 0
+check_placement -verbose
+
+# NETS THAT THE EDITS TOUCH
+set edited 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set changed [expr {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]}]
+  if {!$changed} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set inst_name [$inst getName]
+      if {![info exists before($inst_name)] || [lindex $before($inst_name) 0] ne [[$inst getMaster] getName] ||
+          [lrange $before($inst_name) 1 2] ne [list [$inst getLocation] [$inst getOrient]]} {
+        set changed 1
+        break
+      }
+    }
+  }
+  incr edited $changed
+}
+utl::info FLW 602 "$edited nets touched by the edits"
+global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
+
+# DETAILED ROUTE, THEN ANTENNAS
+# One detailed route for the edits, then diodes and routes around them until
+# the antenna check is clean or three rounds have passed. These rounds serve
+# the main route's wires too, since the routing stage runs none of its own.
+set start [clock seconds]
+detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas sg13g2_antennanp -ratio_margin 10
+  detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+  incr rounds
+}
+utl::info FLW 603 [format "ECO detailed route took %.0f minutes and %d antenna rounds" \
+  [expr {([clock seconds] - $start) / 60.0}] $rounds]
+check_antennas -report_file $build_dir/reports/eco_antennas.txt
+set channel [open $build_dir/reports/eco_drc.rpt]
+set markers [regexp -all {violation type} [read $channel]]
+close $channel
+utl::info FLW 605 "$markers detailed-route markers left after the round"
+check_placement -verbose
+write_db $build_dir/route/5_3_eco.odb

@@ -53,7 +53,7 @@ The worst routed paths at slow and fast are in `runs/p8_worst_paths.txt` (and P6
 |---|---|
 | `make place` | synthesis, floorplan, scan flops, power grid, scan chains, global and detailed placement under `build/bdm_channel/` |
 | `make cts` | the fishbone clock tree, gate clones, and design-rule, setup and hold repair with propagated clocks |
-| `make route eco finish gds` | global routing with design-rule, setup and hold repair, detailed routing with antenna repair, the ECO round on the routed database's extraction (`ECO_SPEF_DIR` for a sign-off run's), fill, the final database, netlist and DEF, and the GDS |
+| `make route finish gds` | in one session: global routing with design-rule, setup and hold repair, detailed routing, then the ECO round on the routed database's extraction (scaled to sign-off's slow and fast RC) and the antenna rounds; then fill, the final database, netlist and DEF, and the GDS |
 | `make route-picture` | the routing-use map of the final DEF |
 | `make signoff` | the whole build, `signoff run --record` (which writes `runs/signoff.csv`), then the project's own checks on the final design |
 | `make check-floorplan`, `make test-flow-checks` | the floorplan and scan targets, and the flow's own checks on a damaged copy |
