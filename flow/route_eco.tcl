@@ -17,6 +17,12 @@
 file mkdir $build_dir/eco
 exec openroad -no_init -threads [thread_count] -exit flow/eco_extract.tcl \
   > $build_dir/logs/5_3_eco_extract.log 2>@1
+# The detailed route's edits leave the estimator with nets marked stale
+# since the last global-route estimate, and repair stops on them (EST-0104),
+# so the estimate is made again before the extraction replaces it. Nets that
+# the edits change get global-route estimates; all others keep the
+# extraction.
+estimate_parasitics -global_routing
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/eco/5_2_route_$corner.spef
 }
@@ -27,7 +33,7 @@ report_tns -digits 3
 # Each instance's master and place, and each net's pins, to find what the
 # edits touch.
 foreach inst [$block getInsts] {
-  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  set eco_before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 proc net_pins {net} {
   set pins {}
@@ -38,7 +44,7 @@ proc net_pins {net} {
 }
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
-    set pins_before([$net getName]) [net_pins $net]
+    set eco_pins([$net getName]) [net_pins $net]
   }
 }
 
@@ -62,7 +68,7 @@ record_route eco_hold
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName] &&
+  if {[info exists eco_before($name)] && [lindex $eco_before($name) 0] eq [[$inst getMaster] getName] &&
       [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -83,13 +89,13 @@ foreach net [$block getNets] {
     continue
   }
   set name [$net getName]
-  set changed [expr {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]}]
+  set changed [expr {![info exists eco_pins($name)] || $eco_pins($name) ne [net_pins $net]}]
   if {!$changed} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       set inst_name [$inst getName]
-      if {![info exists before($inst_name)] || [lindex $before($inst_name) 0] ne [[$inst getMaster] getName] ||
-          [lrange $before($inst_name) 1 2] ne [list [$inst getLocation] [$inst getOrient]]} {
+      if {![info exists eco_before($inst_name)] || [lindex $eco_before($inst_name) 0] ne [[$inst getMaster] getName] ||
+          [lrange $eco_before($inst_name) 1 2] ne [list [$inst getLocation] [$inst getOrient]]} {
         set changed 1
         break
       }
