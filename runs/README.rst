@@ -172,6 +172,26 @@ From P5 on, each run is made in a clean checkout of the commit named.
      - not routed
      - 60% after the tree
      - 4,932.96 x 986.58
+   * - P9
+     - a650069, flow from ea0be66
+     - repair at global route
+     - -0.062
+     - -0.46
+     - +0.210 slow, +0.055 fast
+     - 0
+     - not routed
+     - 2,930,451 cells and macros at 60%
+     - 4,932.96 x 986.58
+   * - P9a
+     - a650069, flow from ea0be66, no ECO round
+     - routed, sign-off run on its GDS
+     - -0.345
+     - -7.71
+     - +0.026 fast
+     - 0
+     - 0 detailed-route markers; DRC main rules pass; 25 antenna nets
+     - 89,999 logic cells (signoff size)
+     - 4,932.96 x 986.58
 
 In P4 the worst setup paths were in the derotator (-2.46 ns, a multiply in one
 stage), the multiplier unit (-1.15 ns) and the forward filter (-1.01 ns, 641
@@ -184,7 +204,8 @@ Placement rows report hold before the clock tree, so their worst figure is the
 SRAM input hold of review finding R7, which the clock-tree stage closes with
 delay cells. The routed P6 and P7a rows are sign-off's own extraction and
 timing, in ``func`` at slow for setup; the P7 rows before them are the flow's
-own estimates (placement parasitics, then global-route parasitics). P7b,
+own estimates (placement parasitics, then global-route parasitics). So are
+P8 and P9a. P7b,
 the ECO round on P7's routed database, has no row: its detailed route was
 stopped by the out-of-memory killer before it wrote a database. C1, a
 clock-tree trial judged at global route, has no row either.
@@ -224,3 +245,8 @@ Records
   layout.
 - ``p9_placement_and_tree.rst``: the smaller RTL on its new outline,
   through placement and the tree (P9).
+- ``p9_route_and_signoff.rst``: P9's routing stage with the ECO round in
+  its session, the round's two failed starts, and the routed database
+  through sign-off without the round (P9a).
+- ``p9a_worst_paths.txt``, ``p9a_route_use.png``: P9a's worst paths and
+  routing-use map.

@@ -6,46 +6,48 @@ Brambling-BDM is one channel of the burst demodulator in an MF-TDMA gateway ASIC
 
 Placed layout of run P7 (RTL 0510154, flow 9f8d16f): macros grey, halos and the hold-cell reserve tan, the Kalman group red, other flops green, other cells blue.
 
-![Routing use, run P8](runs/p8_route_use.png)
+![Routing use, run P9a](runs/p9a_route_use.png)
 
-Routed wire over track length on Metal2 to Metal5 per 20 um tile, run P8 (`make route-picture`): white under 40%, light yellow 40 to 55%, orange 55 to 70%; no tile reaches 70%. The forward filter's core is the only crowded region.
+Routed wire over track length on Metal2 to Metal5 per 20 um tile, run P9a (`flow/route_picture.py` on its final DEF): white under 40%, light yellow 40 to 55%, orange 55 to 70%; no tile reaches 70%. The forward filter's core is the only crowded region; grey boxes are the SRAM macros.
 
-The block is not signed off. Run P8 is one `make signoff` in a clean checkout of 754188f, run whole: the ECO round on the routed database, fill, GDS, `signoff run --record` with every check, and the project's own checks, on stages up to routing that the build folder already held from run P7 with the same content keys. Its sign-off fails. Setup misses by 1.02 ns at slow and slew on 208 pins, both in the forward filter, and the cell count is 117,930 against 96,000. The ECO round's detailed route, which starts from the database and rebuilds the whole block, left 347 clock nets with the double-width rule in pieces, so LVS, routing, parasitics and DRC (8 spacing markers) fail on those nets, and clock-pin slew fails behind them; P7a, the same routing without the round, passed LVS, routing and clock-pin slew. The project's own clock checks fail on slew, skew and trunk layers. The spine's pair buffers and a full global route after the routing stage's repairs, judged at global route in run C1, are in the flow for the next routed run. Sign-off runs the kit's main DRC rules only, as at a release of this size; the extra rules were left out because they took five hours on P6's GDS. Open items are in `signoff/pending`, and each run is described in `runs/`.
+The block is not signed off. The latest whole sign-off run is P9a: the frozen RTL (a650069) on its outline, routed by the flow of ea0be66 and taken through fill, GDS and `signoff run` with every check, without the ECO round (`runs/p9_route_and_signoff.rst`). Routing, LVS, parasitics, the kit's main DRC rules, IR drop, size, gate-level simulation, equivalence, coverage and mutants pass. Open: setup -0.345 ns at slow on 37 gate-enable inputs of the trajectory unit's clock gates, slew on 170 forward-filter pins and one SRAM output load at slow, clock-pin slew at typical (167 ps on 16 pins against 150), and 25 antenna nets, since P9a has no post-route antenna rounds. Hold passes at every corner. The project's clock checks pass on P9a (skew 0.480 ns at slow against 0.6, slew 0.273 ns against 0.4); its trunk report finds 32 clock nets with wire on Metal2 or Metal3. The ECO round now runs in the routing session, where the detailed router keeps its design and routes only the edits; run P8's round, in a session of its own, had rebuilt the whole block and left 347 clock nets open. Sign-off runs the kit's main DRC rules only, as at a release of this size; the extra rules were left out because they took five hours on P6's GDS. Open items are in `signoff/pending`, and each run is described in `runs/`.
 
 ## RTL freeze
 
 The RTL was frozen at 0510154, the RTL of runs P6 to P8, with a core of 5,159.52 x 1,031.94 um. Two reports called for a later change: the cell count (117,930 against 96,000) and the routed setup misses of P6 to P8, nearly all in the forward filter, whose register-file read paths crossed a region 2 mm wide. The forward filter now issues one product a cycle from a ROM that plans each word's issue, and its read ports see only the registers the program reads; farrow, derotator and the burst contexts load their stage registers under four new unit clock gates instead of holding them with multiplexers (`runs/ff_size.rst`). The bench's figures are unchanged, and block synthesis gives 89,999 logic cells, so sign-off's size check passes at a650069.
 
-The RTL is frozen again at a650069, together with its outline: a core of 4,932.96 x 986.58 um (53.0% utilisation by the 1,641,499 um2 of cells, scan flops counted, and 937,964 um2 of macros), in a die of 4,956.00 x 1,009.26 um, 5.002 mm2. The outline is set in `flow/floorplan.tcl`. Its first layout, run P9, has been placed (setup -0.133 ns at slow) and given its tree (+0.042 ns setup and +0.044 ns hold after repair, 15 unit clock gates cloned into 3,523); it has not been routed or signed off. A later RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen again at a650069, together with its outline: a core of 4,932.96 x 986.58 um (53.0% utilisation by the 1,641,499 um2 of cells, scan flops counted, and 937,964 um2 of macros), in a die of 4,956.00 x 1,009.26 um, 5.002 mm2. The outline is set in `flow/floorplan.tcl`. Its first layout, run P9, was placed (setup -0.133 ns at slow), given its tree (+0.042 ns setup and +0.044 ns hold after repair, 15 unit clock gates cloned into 3,523) and routed; P9a is its routed database through sign-off without the ECO round. A later RTL change needs a reason from a report, a review or a failing test. P9a's setup misses are such a report: the trajectory unit's gate enable crosses the die from the replay unit in one cycle (see Next work in the run record).
 
 ## Targets and results
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at slow with 5% OCV and 4% aging | 8.50 ns | -1.023 ns routed after the ECO round, 98 endpoints, 12.09 ns in all (P7a without the round: -1.091 ns, 181 endpoints); +0.078 ns at global route after repair | signoff slack, run P8 (RTL 0510154, flow 754188f) |
-| hold at slow, typical and fast | no negative slack | -0.064 ns at fast on 16 scan inputs in the forward filter (P7a: -0.030 ns, 6); SRAM inputs (416 delay cells after the tree, 201 at global route) and reset synchronisers pass | signoff slack, run P8 |
-| slew, capacitance and fanout | 0.8 ns, Liberty's capacitance, fanout 8 | 208 pins over 0.8 ns at slow (worst 2.10 ns), 41 at typical, one pin at 330 fF against 300 (P7a: 969 and 9, no capacitance miss) | signoff electrical, run P8 |
-| input rate | at least 58.8 Msample/s | 58.8 Msample/s | bench workload, CI at c1c1fdf (and run P8) |
-| last sample to first soft symbol, 2 multipliers | at most 640 cycles | 594 cycles | bench latency, CI at c1c1fdf (and run P8) |
-| smoother step | at most 16 cycles | 10.4 cycles at c1c1fdf, 10.9 in run P8 (14 by design, 32-block less 2-block latency over 30) | bench latency, CI at c1c1fdf and run P8 |
-| clocks: clock-pin slew at typical, port-register arrivals | 150 ps; sign-off's port rule | fails, 258 ps on 36 pins behind the clock nets that the ECO round left open (P7a: passes at 136.8 ps); port-register arrivals pass | signoff clocks, run P8 |
-| clock insertion, skew and transition at slow and fast, both modes | 3.0 ns, 0.6 ns, 0.4 ns | P7a: insertion 2.364 ns slow (passes); skew 0.643 ns slow (fails); transition 0.455 ns slow at 4 tap pad-buffer inputs (fails); ring_clk within all three. P8, on open clock nets: skew 0.968 ns, transition 0.724 ns | own clock checks with sign-off's extraction, runs P7a and P8 (P8 after 25f253a) |
-| clock nets above the leaves on Metal4 and Metal5 with the double rule | no exception | all 1,544 on the double rule; 56 with wire on Metal2 or Metal3 beyond pin access in P7a, 244 in P8 after the ECO round (fails) | own trunk report, runs P7a and P8 |
-| static IR drop per rail | at most 3% | 0.074% worst rail at 94.0 mW, with feed points where the chip's TopMetal2 straps cross | signoff ir and power, run P8 |
-| nothing drawn on TopMetal2 | none | passes | `scripts/check_topmetal2.py` on run P8's GDS |
-| DRC | kit deck clean | main rules: 8 spacing markers (M2.b 5, M3.b 1, M4.b 2) on the clock nets rebuilt by the ECO round; extra rules not run (on P6, 5 of 6 extra decks ended clean) | signoff drc, run P8 |
-| LVS | clean | 347 opens on clock nets after the ECO round (P6 and P7a pass, SRAMs as black boxes) | signoff lvs, run P8 |
-| cells | about 32,000 (estimate); at most 96,000 logic cells by the specification's limit | 89,999 logic cells at a650069 (passes); 117,930 in runs P6 to P8 | signoff size at a650069; runs P6 to P8 |
-| core, 5:1 at 53% utilisation | about 3,860 x 772 um in the plan | 4,932.96 x 986.58 um, frozen at a650069 (runs P6 to P8: 5,159.52 x 1,031.94 um) | `flow/floorplan.tcl` |
-| scan chains | 8, ring domain on chain 7 | 7 x 1,908 core flops, 965 ring flops | run P7 |
-| scan flush | every chain returns its pattern | passes on run P8's final netlist | `make scan-flush` |
-| no control output unknown after reset | none | passes on run P8's final netlist (Icarus, four-state); its self-test fails the damaged netlist after 25f253a | `scripts/xcheck.sh` |
-| line and branch coverage | at least 90% | 100% and 100% (five listed exclusions) | signoff coverage, CI at c1c1fdf and run P8 |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 at c1c1fdf; 27 of 30, 16 of 20 in run P8 | signoff mutants, CI at c1c1fdf and run P8 |
+| core clock, setup at slow with 5% OCV and 4% aging | 8.50 ns | -0.345 ns routed, 37 endpoints (the trajectory unit's gate enables), 7.71 ns in all; -0.062 ns at global route after repair | signoff slack, run P9a (RTL a650069, flow ea0be66, no ECO round) |
+| hold at slow, typical and fast | no negative slack | passes: +0.026 ns at fast; 392 delay cells at SRAM inputs after the tree and 167 at global route | signoff slack, run P9a |
+| slew, capacitance and fanout | 0.8 ns, Liberty's capacitance, fanout 8 | 170 pins over 0.8 ns at slow (worst 1.97 ns) and 2 at typical, in the forward filter; one SRAM output at 74.7 fF against 64; fanout passes | signoff electrical, run P9a |
+| input rate | at least 58.8 Msample/s | 58.8 Msample/s | bench workload, run P9a and CI at c1c1fdf |
+| last sample to first soft symbol, 2 multipliers | at most 640 cycles | 594 cycles | bench latency, run P9a and CI at c1c1fdf |
+| smoother step | at most 16 cycles | 10.4 cycles (14 by design, 32-block less 2-block latency over 30) | bench latency, run P9a and CI at c1c1fdf |
+| clocks: clock-pin slew at typical, port-register arrivals | 150 ps; sign-off's port rule | 167 ps on 16 of 14,020 pins (fails); port-register arrivals pass (0.079 ns from the mean at slow) | signoff clocks, run P9a |
+| clock insertion, skew and transition at slow and fast, both modes | 3.0 ns, 0.6 ns, 0.4 ns | insertion 2.164 ns, skew 0.480 ns, transition 0.273 ns at slow; skew 0.221 ns at fast; ring_clk within all three (pass) | own clock checks with sign-off's extraction, run P9a |
+| clock nets above the leaves on Metal4 and Metal5 with the double rule | no exception | all 1,448 on the double rule; 32 with wire on Metal2 or Metal3 beyond pin access (fails) | own trunk report, run P9a |
+| static IR drop per rail | at most 3% | 0.094% worst rail at 92.0 mW, with feed points where the chip's TopMetal2 straps cross | signoff ir and power, run P9a |
+| nothing drawn on TopMetal2 | none | passes | `scripts/check_topmetal2.py` on run P9a's GDS |
+| antenna | no violation | 25 nets over the ratio; P9a has no post-route antenna rounds | signoff antenna, run P9a |
+| DRC | kit deck clean | main rules pass; extra rules not run (on P6, 5 of 6 extra decks ended clean) | signoff drc, run P9a |
+| LVS, routing, parasitics | clean | pass: 0 opens, 0 rule violations, every loaded net extracted (SRAMs as black boxes) | signoff lvs, routing and parasitics, run P9a |
+| cells | about 32,000 (estimate); at most 96,000 logic cells by the specification's limit | 89,999 logic cells (passes) | signoff size, run P9a |
+| core, 5:1 at 53% utilisation | about 3,860 x 772 um in the plan | 4,932.96 x 986.58 um, frozen at a650069; die 4,956.00 x 1,009.26 um | `flow/floorplan.tcl`, signoff placement of run P9a |
+| scan chains | 8, ring domain on chain 7 | 7 x 1,865 core flops, 965 ring flops | run P9 |
+| scan flush | every chain returns its pattern | passes on run P9a's final netlist; its self-test fails the damaged copies | `make scan-flush` |
+| no control output unknown after reset | none | passes on run P9a's final netlist (Icarus, four-state); its self-test fails the damaged netlist | `scripts/xcheck.sh` |
+| gate-level simulation, equivalence | bench passes on both netlists; proved equal | pass | signoff gatesim, equiv and rtl, run P9a |
+| line and branch coverage | at least 90% | 100% and 100% (five listed exclusions) | signoff coverage, run P9a and CI at c1c1fdf |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | signoff mutants, run P9a and CI at c1c1fdf |
 
 The smoother-step figure reads lower than the 14 cycles that the smoother takes by construction. The 2-block burst is short enough that its second pilot measurement waits behind the forward filter's long first update (222 cycles), which adds to its latency and shrinks the difference. This reading comes from the units' cycle counts and has not been traced in simulation, so the bench figure is taken as a lower bound of the step, not a measurement of it.
 
-The worst routed paths at slow and fast are in `runs/p8_worst_paths.txt` (and P6's and P7a's), the causes of each miss in `runs/p8_signoff.rst` and the earlier records; `runs/signoff.csv` holds the figures that `signoff run --record` wrote for run P8.
+The worst routed paths at slow and fast are in `runs/p9a_worst_paths.txt` (and P6's, P7a's and P8's), the causes of each miss in `runs/p9_route_and_signoff.rst` and the earlier records; `runs/signoff.csv` holds the figures that `signoff run --record` wrote for run P9a, with `--only` on the checks that give them, since P9a's whole run did not record.
 
 ## Build
 
