@@ -249,4 +249,4 @@ Records
   its session, the round's two failed starts, and the routed database
   through sign-off without the round (P9a).
 - ``p9a_worst_paths.txt``, ``p9a_route_use.png``: P9a's worst paths and
-  routing-use map.
+  routing-use map; ``p9_placed.png``: P9's placed layout (``make picture``).
