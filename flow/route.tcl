@@ -106,8 +106,12 @@ global_route -congestion_report_file $build_dir/reports/route_congestion_final.r
 estimate_parasitics -global_routing
 record_route reroute
 
-# ANTENNA REPAIR
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+# ANTENNAS
+# Diodes go in only after the detailed route, in the ECO round's antenna
+# rounds. Diodes placed here left the estimator with nets that no estimate
+# clears, and the round's first repair then stopped on EST-0104 (run P9,
+# second and third starts; a probe of this script without its detailed
+# route stops the same way with this step and passes without it).
 check_placement -verbose
 
 # TIMING AT GLOBAL ROUTE

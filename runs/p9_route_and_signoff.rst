@@ -4,11 +4,11 @@ Run P9: routing, the ECO round in the routing session, and sign-off (P9a)
 P9 continues from its placement and tree (``p9_placement_and_tree.rst``):
 RTL a650069, the flow of ea0be66 and the fixes named below, 8 threads, in
 the build folder that the tree was made in. The routing stage now runs the
-ECO round in its own session (ea0be66). It was started three times; the
-first two stopped in the round on script errors after the detailed route
-had written its database, and that database is the same in all three
-starts (same content keys, same thread count, same figures to the last
-digit). P9a is that database taken through fill, GDS and a whole sign-off
+ECO round in its own session (ea0be66). It was started three times, and
+each start stopped in the round after the detailed route had written its
+database; that database is the same in all three starts (same content
+keys, same thread count, same figures to the last digit). No ECO round has
+therefore run on P9, and the build holds no ``5_3_eco.odb``. P9a is that database taken through fill, GDS and a whole sign-off
 run, without the ECO round and without the antenna rounds, which now
 belong to the round.
 
@@ -51,8 +51,8 @@ where sign-off read -1.023 ns; on P8's routed database the scaled
 extraction reads -1.061 ns (a trial of the round's script outside the
 build, with the router stubbed).
 
-The round's first two starts
-----------------------------
+The round's three starts
+------------------------
 
 - First start: ``flow/route_eco.tcl`` kept its state in an array named
   ``before``, which the routing script had already set as a number, and Tcl
@@ -62,9 +62,24 @@ The round's first two starts
   state``. The detailed route edits the database after the routing script's
   last global-route estimate, and the estimator refuses to start an
   incremental repair with nets it holds as stale. The round now estimates
-  again before it reads the extraction. A trial outside the build, on P8's
-  database in a new session, could not show the fault, since a new session
-  holds no stale nets.
+  again before it reads the extraction (20e6f76). A trial outside the
+  build, on P8's database in a new session, could not show the fault, since
+  a new session holds no stale nets.
+- Third start: the same ``EST-0104`` at the round's first repair, after the
+  new estimate and the extraction had been read. The estimate does not
+  clear what the estimator holds as stale. Two probes of the routing
+  script from P9's tree database, each with the detailed route and the
+  extraction left out and the round's estimate and first repair put where
+  the detailed route was, found the cause: with the antenna repair before
+  the detailed route the repair stops on ``EST-0104``; without it the
+  repair runs (19 buffers, 15 cells resized). The diodes now go in only in
+  the round's antenna rounds after the detailed route. A third probe ran
+  the changed routing script and round whole with both detailed routes,
+  the extraction and its reading left out (global-route estimates
+  instead): the round's repairs ran (setup -0.062 to +0.167 ns on those
+  estimates, 124 nets touched), its placement, two antenna rounds and the
+  database write passed. The changed stage has not been run with its
+  detailed routes, so no ECO round has yet run on P9.
 
 P9a: the routed database through sign-off, without the round
 ------------------------------------------------------------

@@ -10,7 +10,7 @@ Placed layout of run P9 (RTL a650069, flow efac6ea; `make picture`): macros grey
 
 Routed wire over track length on Metal2 to Metal5 per 20 um tile, run P9a (`flow/route_picture.py` on its final DEF): white under 40%, light yellow 40 to 55%, orange 55 to 70%; no tile reaches 70%. The forward filter's core is the only crowded region; grey boxes are the SRAM macros.
 
-The block is not signed off. The latest whole sign-off run is P9a: the frozen RTL (a650069) on its outline, routed by the flow of ea0be66 and taken through fill, GDS and `signoff run` with every check, without the ECO round (`runs/p9_route_and_signoff.rst`). Routing, LVS, parasitics, the kit's main DRC rules, IR drop, size, gate-level simulation, equivalence, coverage and mutants pass. Open: setup -0.345 ns at slow on 37 gate-enable inputs of the trajectory unit's clock gates, slew on 170 forward-filter pins and one SRAM output load at slow, clock-pin slew at typical (167 ps on 16 pins against 150), and 25 antenna nets, since P9a has no post-route antenna rounds. Hold passes at every corner. The project's clock checks pass on P9a (skew 0.480 ns at slow against 0.6, slew 0.273 ns against 0.4); its trunk report finds 32 clock nets with wire on Metal2 or Metal3. The ECO round is now part of the routing session, where the detailed router keeps its design and would route only the edits (run P8's round, in a session of its own, had rebuilt the whole block and left 347 clock nets open); in P9 it stopped in each of three starts before its first repair, the last two on the estimator's `EST-0104 inconsistent parasitics state`, so no ECO round has run on the frozen RTL and `make route` stops there. Sign-off runs the kit's main DRC rules only, as at a release of this size; the extra rules were left out because they took five hours on P6's GDS. Open items are in `signoff/pending`, and each run is described in `runs/`.
+The block is not signed off. The latest whole sign-off run is P9a: the frozen RTL (a650069) on its outline, routed by the flow of ea0be66 and taken through fill, GDS and `signoff run` with every check, without the ECO round (`runs/p9_route_and_signoff.rst`). Routing, LVS, parasitics, the kit's main DRC rules, IR drop, size, gate-level simulation, equivalence, coverage and mutants pass. Open: setup -0.345 ns at slow on 37 gate-enable inputs of the trajectory unit's clock gates, slew on 170 forward-filter pins and one SRAM output load at slow, clock-pin slew at typical (167 ps on 16 pins against 150), and 25 antenna nets, since P9a has no post-route antenna rounds. Hold passes at every corner. The project's clock checks pass on P9a (skew 0.480 ns at slow against 0.6, slew 0.273 ns against 0.4); its trunk report finds 32 clock nets with wire on Metal2 or Metal3. The ECO round is now part of the routing session, where the detailed router keeps its design and would route only the edits (run P8's round, in a session of its own, had rebuilt the whole block and left 347 clock nets open); in P9 it stopped in each of three starts before its first repair, the last two on the estimator's `EST-0104 inconsistent parasitics state`. Probes without the detailed route traced that to the diodes placed before the detailed route, which now go in only in the round's antenna rounds; the changed stage has run only in a probe with both detailed routes left out, so no ECO round has yet run on the frozen RTL. Sign-off runs the kit's main DRC rules only, as at a release of this size; the extra rules were left out because they took five hours on P6's GDS. Open items are in `signoff/pending`, and each run is described in `runs/`.
 
 ## RTL freeze
 
@@ -55,7 +55,7 @@ The worst routed paths at slow and fast are in `runs/p9a_worst_paths.txt` (and P
 |---|---|
 | `make place` | synthesis, floorplan, scan flops, power grid, scan chains, global and detailed placement under `build/bdm_channel/` |
 | `make cts` | the fishbone clock tree, gate clones, and design-rule, setup and hold repair with propagated clocks |
-| `make route finish gds` | in one session: global routing with design-rule, setup and hold repair, detailed routing, then the ECO round on the routed database's extraction (scaled to sign-off's slow and fast RC) and the antenna rounds; then fill, the final database, netlist and DEF, and the GDS. The ECO round stops on `EST-0104` at present (run P9), and the stage with it |
+| `make route finish gds` | in one session: global routing with design-rule, setup and hold repair, detailed routing, then the ECO round on the routed database's extraction (scaled to sign-off's slow and fast RC) and the antenna rounds; then fill, the final database, netlist and DEF, and the GDS. The round stopped on `EST-0104` in run P9; the stage was changed after it (diodes only after the detailed route) and has not yet run whole |
 | `make route-picture` | the routing-use map of the final DEF |
 | `make signoff` | the whole build, `signoff run --record` (which writes `runs/signoff.csv`), then the project's own checks on the final design |
 | `make check-floorplan`, `make test-flow-checks` | the floorplan and scan targets, and the flow's own checks on a damaged copy |
