@@ -4,13 +4,14 @@ Run P9: routing, the ECO round in the routing session, and sign-off (P9a)
 P9 continues from its placement and tree (``p9_placement_and_tree.rst``):
 RTL a650069, the flow of ea0be66 and the fixes named below, 8 threads, in
 the build folder that the tree was made in. The routing stage now runs the
-ECO round in its own session (ea0be66). It was started three times, and
+ECO round in the routing session (ea0be66). It was started three times, and
 each start stopped in the round after the detailed route had written its
 database; that database is the same in all three starts (same content
 keys, same thread count, same figures to the last digit). No ECO round has
-therefore run on P9, and the build holds no ``5_3_eco.odb``. P9a is that database taken through fill, GDS and a whole sign-off
-run, without the ECO round and without the antenna rounds, which now
-belong to the round.
+therefore run on P9, and the build holds no ``5_3_eco.odb``. P9a is that
+database taken through fill, GDS and a whole sign-off run, without the ECO
+round and without the post-route antenna rounds, which now belong to the
+round.
 
 Routing stage
 -------------
@@ -41,7 +42,7 @@ x0.89 at fast, ``flow/eco_extract.tcl``).
    * - full global route again (clock nets back on their layers)
      - -0.062 / -0.46
      - +0.210 / +0.055
-   * - detailed route: 56 minutes, 8.4 GB peak, 0 markers
+   * - detailed route: 56 minutes alone (61 and 63 beside other runs), 8.4 GB peak, 0 markers
      - -0.322 / -6.85
      - +0.173 / +0.021
 
@@ -59,10 +60,10 @@ The round's three starts
   stopped on it. The trial outside the build had sourced the round alone and
   did not see it. The arrays are now ``eco_before`` and ``eco_pins``.
 - Second start: repair stopped with ``EST-0104 inconsistent parasitics
-  state``. The detailed route edits the database after the routing script's
-  last global-route estimate, and the estimator refuses to start an
-  incremental repair with nets it holds as stale. The round now estimates
-  again before it reads the extraction (20e6f76). A trial outside the
+  state``: the estimator refuses to start an incremental repair while it
+  holds nets as stale. This was taken for the detailed route's edits, and
+  the round now estimates again before it reads the extraction (20e6f76);
+  the third start showed that reading wrong. A trial outside the
   build, on P8's database in a new session, could not show the fault, since
   a new session holds no stale nets.
 - Third start: the same ``EST-0104`` at the round's first repair, after the
@@ -114,7 +115,8 @@ the GDS and the IR feed points were made there by the flow's scripts.
      - pass (0.079 ns from the mean at slow, limit 0.5)
      - pass
    * - antenna
-     - 25 nets over the ratio (no post-route antenna rounds)
+     - 25 nets over the ratio (diodes from before the detailed route only,
+       no post-route antenna rounds)
      - pass
    * - routing, LVS, parasitics
      - pass: 0 opens in 114,883 signal nets, 0 rule violations
@@ -162,14 +164,16 @@ Causes of the misses
   through twelve repeaters, about 2.5 mm (``p9a_worst_paths.txt``). The
   gate's clock pin is reached at 1.80 ns, 0.41 ns before the launching
   flop's at 2.21 ns, and the path loses that too.
-- Slew: the forward filter's nets, as in P6 to P8, on pins that design-rule
-  repair at global route had passed on its estimates.
+- Slew: the forward filter's nets, as in P6 to P8. The routing stage's
+  design-rule repair works on global-route estimates; whether these pins
+  were over the limit there was not checked.
 - SRAM output load: ``A_DOUT`` of sample bank 1 drives a net of 74.7 fF at
-  slow against the Liberty limit of 64 fF; repair at global route did not
-  see it over the limit.
+  slow against the Liberty limit of 64 fF; whether the routing stage's
+  repair saw it over the limit was not checked.
 - Clock-pin slew: the 16 pins are flops of sample bank 5 behind
-  ``clock_group_140_buffer``, a buf_1 that legalisation left about 100 um
-  from its four flops (31 fF of wire, 0.273 ns at slow).
+  ``clock_group_140_buffer``, a buf_1 that the tree stage puts at its four
+  flops' centroid and that sits about 100 um from them in the final layout
+  (31 fF of wire, 0.273 ns at slow); which step moved it was not traced.
 - Antenna: the post-route antenna rounds are in the ECO round, which P9a
   did not run.
 
@@ -187,8 +191,8 @@ Next work
   reason; the bench and the clock-gating timing must then show the extra
   cycle is harmless) or the trajectory unit is placed next to the replay
   unit.
-- Leaf group buffers that legalisation moves far from their flops: the
-  tree stage should check the distance after legalisation, or drive
-  such groups with a stronger buffer.
+- Leaf group buffers that end up far from their flops: the tree stage
+  should check the distance once the buffers are legal, or drive such
+  groups with a stronger buffer.
 - Clock nets above the leaves that the detailed router takes onto Metal2
   and Metal3: 32 in P9a; where on each net and why was not traced.
