@@ -118,6 +118,12 @@ picture: place
 	$(call run,$(OPENROAD) flow/picture.tcl,picture)
 	$(KLAYOUT_PYTHON) flow/picture.py $(REPORTS)/placed_boxes.txt $(REPORTS)/placed.png 2400
 
+# The same picture of the final layout, without its fill cells.
+.PHONY: final-picture
+final-picture: finish
+	$(call run,PICTURE_DB=$(BUILD)/final/6_final.odb PICTURE_BOXES=$(REPORTS)/final_boxes.txt $(OPENROAD) flow/picture.tcl,final_picture)
+	$(KLAYOUT_PYTHON) flow/picture.py $(REPORTS)/final_boxes.txt $(REPORTS)/final.png 2400
+
 early: place
 	signoff run signoff/bdm_channel.toml --early $(BUILD)/place/3_2_placed.odb
 

@@ -9,11 +9,9 @@ the north edge, and the register ring and scan connect on the west edge.
 
 Port meanings are in Interface, section Ports, and the timing budgets in
 Specification, section Timing budgets. The figures below come from the
-hand-off views of run P9a (RTL a650069). The views have not been made
-again for run P10, the latest whole sign-off run. Neither layout
-is signed off, so every figure here may still move (see Open items). The
-full tables, with every pin, are in Integration tables, which is generated
-from the same views.
+hand-off views of run P11 (RTL 8f0e640), the layout of release 1.0. It is
+not signed off (see Open items). The full tables, with every pin, are in
+Integration tables, which is generated from the same views.
 
 Outline
 -------
@@ -52,7 +50,7 @@ Every signal pin is a 0.26 x 1.00 um rectangle that touches the block's edge.
 The south and north pins are on Metal4 at a pitch of 4.80 um, and the west
 pins on Metal3 at 4.62 to 5.04 um. Integration tables, section Pins, lists every
 pin with its edge, layer and centre, written by
-``scripts/integration_tables.py`` from the LEF of run P9a.
+``scripts/integration_tables.py`` from the LEF of run P11.
 
 .. list-table::
    :header-rows: 1
@@ -110,9 +108,9 @@ clock to output with a table over the output load.
 
 The port budgets of the specification count from the mean clock arrival at
 the block's registers. The boundary slack below is the worst slack of each
-port group against its budget with the sign-off SDC, run P9a.
+port group against its budget with the sign-off SDC, run P11.
 
-.. list-table:: Boundary slack of run P9a (ns, ``func``, not signed off)
+.. list-table:: Boundary slack of run P11 (ns, ``func``)
    :header-rows: 1
 
    * - ports
@@ -123,45 +121,45 @@ port group against its budget with the sign-off SDC, run P9a.
      - hold, fast
    * - ``chn_*``
      - in 3.8 of 8.50
-     - 2.849
-     - 0.541
-     - 0.317
-     - 0.198
+     - 2.934
+     - 0.539
+     - 0.312
+     - 0.190
    * - ``dec_ready``
      - in 3.4 of 8.50
-     - 1.592
-     - 0.411
-     - 0.220
-     - 0.107
+     - 2.065
+     - 0.391
+     - 0.216
+     - 0.108
    * - ``dec_*`` outputs
      - out 3.4 of 8.50
-     - 3.704
-     - 0.600
-     - 0.344
-     - 0.203
+     - 3.719
+     - 0.561
+     - 0.321
+     - 0.185
    * - ``ring_in_*``
      - in 20 of 40
-     - 15.530
-     - 1.092
-     - 0.634
-     - 0.380
+     - 15.667
+     - 0.929
+     - 0.545
+     - 0.329
    * - ``ring_out_*``
      - out 20 of 40
-     - 17.644
-     - 1.199
-     - 0.722
-     - 0.458
+     - 17.580
+     - 1.265
+     - 0.746
+     - 0.461
    * - ``core_rst_n``, ``scan_in[6:0]``
      - in 3.8 of 8.50
-     - 2.957
-     - 0.199
-     - 0.088
-     - 0.026
+     - 2.846
+     - 0.500
+     - 0.300
+     - 0.177
 
-The same ports seen from the chip, as the timing views of run P9a give them
+The same ports seen from the chip, as the timing views of run P11 give them
 at the block's pins (worst of each group):
 
-.. list-table:: Port arcs of run P9a (ns, ``func``, not signed off)
+.. list-table:: Port arcs of run P11 (ns, ``func``)
    :header-rows: 1
 
    * - ports
@@ -171,33 +169,33 @@ at the block's pins (worst of each group):
      - fast
    * - ``chn_*``
      - setup / hold
-     - -0.473 / 1.188
-     - -0.359 / 0.799
-     - -0.296 / 0.573
+     - -0.553 / 1.184
+     - -0.399 / 0.797
+     - -0.317 / 0.575
    * - ``dec_ready``
      - setup / hold
-     - 1.185 / 1.318
-     - 0.640 / 0.896
-     - 0.310 / 0.666
+     - 0.721 / 1.331
+     - 0.372 / 0.893
+     - 0.157 / 0.657
    * - ``dec_*`` outputs
      - clock to output, 20 fF
-     - 3.168
-     - 2.010
-     - 1.350
+     - 3.144
+     - 1.993
+     - 1.337
    * - ``ring_in_*``
      - setup / hold
-     - 2.692 / 0.177
-     - 1.512 / 0.206
-     - 0.861 / 0.211
+     - 2.483 / 0.403
+     - 1.384 / 0.333
+     - 0.777 / 0.289
    * - ``ring_out_*``
      - clock to output, 20 fF
-     - 3.577
-     - 2.280
-     - 1.528
+     - 3.713
+     - 2.353
+     - 1.572
 
 The setup arcs of the registered inputs are negative because the block's clock
 tree delays the capturing flop by about 2 ns at slow. The hold arcs are
-large for the same reason, so a chip driver must hold ``chn_*`` for 1.19 ns
+large for the same reason, so a chip driver must hold ``chn_*`` for 1.18 ns
 after the edge at the block's ``core_clk`` pin at slow. Note that the views
 carry only the latest clock to output. The earliest change of an output
 follows from the hold slack above, which counts from a minimum output delay
@@ -207,12 +205,12 @@ Clocks
 ------
 
 ``core_clk`` enters at the middle of the south edge and runs at 117.6 MHz
-(8.50 ns) in functional operation. A fishbone tree carries it to 16,391 sinks
+(8.50 ns) in functional operation. A fishbone tree carries it to 16,430 sinks
 (flops, clock-gate clones and SRAM clock pins). ``ring_clk`` enters on the west
-edge, runs at 25 MHz and is asynchronous to the core. Its tree has 1,162
+edge, runs at 25 MHz and is asynchronous to the core. Its tree has 1,156
 sinks. In scan shift both clocks run at 25 MHz.
 
-.. list-table:: Clock insertion of run P9a (ns, not signed off)
+.. list-table:: Clock insertion of run P11 (ns)
    :header-rows: 1
 
    * - clock
@@ -223,40 +221,40 @@ sinks. In scan shift both clocks run at 25 MHz.
      - timing views, earliest to latest
    * - ``core_clk``
      - slow
-     - 2.164
-     - 0.480
-     - 0.273
-     - 1.430 to 2.153
+     - 2.166
+     - 0.500
+     - 0.205
+     - 1.432 to 2.174
    * - ``core_clk``
      - typical
-     - 1.407
-     - 0.316
-     - 0.170
-     - 0.940 to 1.425
+     - 1.396
+     - 0.318
+     - 0.153
+     - 0.939 to 1.427
    * - ``core_clk``
      - fast
-     - 0.977
-     - 0.221
-     - 0.137
-     - 0.666 to 1.001
+     - 0.961
+     - 0.217
+     - 0.122
+     - 0.665 to 0.992
    * - ``ring_clk``
      - slow
-     - 1.468
-     - 0.273
-     - 0.351
-     - 1.202 to 1.534
+     - 1.545
+     - 0.278
+     - 0.340
+     - 1.196 to 1.622
    * - ``ring_clk``
      - typical
-     - 0.992
-     - 0.187
-     - 0.296
-     - 0.808 to 1.039
+     - 1.034
+     - 0.183
+     - 0.286
+     - 0.806 to 1.094
    * - ``ring_clk``
      - fast
-     - 0.715
-     - 0.136
-     - 0.255
-     - 0.581 to 0.752
+     - 0.742
+     - 0.128
+     - 0.246
+     - 0.584 to 0.781
 
 The first three columns are taken without derates from a clock port driven by
 ``sg13g2_buf_4``, as the block's clock checks take them. That driver adds about
@@ -285,8 +283,8 @@ supply joins ``VDD`` inside the block.
   crossings needs a new IR run of the block.
 - The specification gives the block 3% of 1.20 V (36 mV) on each rail,
   measured from the feed points. The chip's drop from its bumps to the feed
-  points adds to it and must be budgeted by the chip. Run P9a measured
-  0.094% (1.13 mV) on ``VSS``, the worse rail, at 92.0 mW (sign-off, typical
+  points adds to it and must be budgeted by the chip. Run P11 measured
+  0.099% (1.19 mV) on ``VSS``, the worse rail, at 92.4 mW (sign-off, typical
   corner, workload activity).
 - The block draws nothing on TopMetal2. The chip's straps over the block run
   side by side for its whole length of 4,956 um, so the kit's rule TM2.bR
@@ -334,8 +332,8 @@ count h is served by the h-th node after the sender, counting from 0, and
 each node adds two ring cycles.
 
 - Each budget is 20 ns of the 40 ns ring period on either side of the link.
-  In run P9a a ring output changes at most 3.58 ns after the edge at the
-  block's ``ring_clk`` pin at slow, and a ring input needs at most 2.69 ns of
+  In run P11 a ring output changes at most 3.71 ns after the edge at the
+  block's ``ring_clk`` pin at slow, and a ring input needs at most 2.48 ns of
   setup before it. The link between two copies therefore has about 33 ns for
   wire and for the skew between the copies' ``ring_clk`` pins.
 - While a node's ring reset is asserted, its ``ring_out_valid`` is low, so
@@ -350,7 +348,7 @@ location. ``scan_en`` selects shift and opens every clock gate, and
 in functional operation. For shift both are high and both clocks run at
 25 MHz (40 ns).
 
-.. list-table:: Chains of run P9a
+.. list-table:: Chains of run P11
    :header-rows: 1
 
    * - chain
@@ -366,9 +364,9 @@ in functional operation. For shift both are high and both clocks run at
      - ``ring_clk``
      - 965
 
-In shift every port has 20 ns of the 40 ns period. Run P9a has at least
-13.7 ns of setup slack at slow and 0.026 ns of hold slack at fast on the
-ports (``scan_in[2]``). The chains are independent, and how the chip joins or
+In shift every port has 20 ns of the 40 ns period. Run P11 has at least
+12.9 ns of setup slack at slow and 0.108 ns of hold slack at fast on the
+ports, and 0.177 ns of hold slack at fast on the scan inputs. The chains are independent, and how the chip joins or
 selects them is the chip's choice.
 
 Antenna protection
@@ -434,8 +432,9 @@ The session therefore writes the derated delays of the layout as SDF and
 annotates them before the model is built, so that each arc carries the same
 derates as sign-off. The functional SDC is read without its port drivers,
 since the model would count the driver of the clock port into every arc.
-The views of run P9a agree with the block's own port timing within 0.05 ps
-on every input arc and within 9.5 ps on every output arc at 20 fF.
+The views of run P11 agree with the block's own port timing within 9.4 ps
+on every arc, the widest gap being a clock-to-output arc at 20 fF
+(``dec_data[3]`` at slow), in 1,130 comparisons of ``make check-views``.
 
 Four channels
 -------------
@@ -451,20 +450,17 @@ Four channels
 Open items
 ----------
 
-Run P9a is the frozen RTL's routed database taken through sign-off without
-the ECO round. Its open items stand in the project's list of open sign-off
-items, and each can move a figure above.
+Run P11 is the layout of release 1.0. Its open items stand in the project's
+list of open sign-off items.
 
-- Setup misses by 0.345 ns at slow on 37 gate-enable inputs of the trajectory
-  unit's clock-gate clones (7.71 ns in all). No port path is involved.
-- 170 pins exceed the 0.8 ns slew limit at slow and 2 at typical, all in the
-  forward filter, and one SRAM output drives 74.7 fF against its 64 fF limit.
-- 16 clock pins reach 167 ps at typical against the 150 ps clock-pin limit.
-- 25 nets exceed the antenna ratio, since P9a has no post-route antenna
-  rounds.
-- 32 of the 1,448 clock nets above the leaves have wire on Metal2 or Metal3
-  beyond pin access in the trunk report.
+- Setup misses by 0.042 ns at slow on one endpoint, the read-capture flop of
+  sample bank 4's ``A_DOUT[14]``. No port path is involved.
+- 63 of the 1,430 clock nets above the leaves have short pieces of Metal2 or
+  Metal3 wire beyond pin access in the trunk report, all within the block.
+- The forward filter of this RTL does not keep up with back-to-back
+  1,024-symbol bursts at the 32-symbol pilot period. A burst stream with
+  shorter bursts or longer pilot periods, as in the workload, keeps up.
 
-The outline, the pins and the supply straps are not expected to move. The
-timing arcs, insertion and IR figures will be written again from the next
-routed layout.
+The outline, the pins and the supply straps are not expected to move. A
+later layout will change the timing arcs, insertion and IR figures, and the
+views must then be taken again.

@@ -1,11 +1,17 @@
 source flow/load.tcl
 
-read_db $build_dir/place/3_2_placed.odb
+set picture_db $build_dir/place/3_2_placed.odb
+set boxes_file $build_dir/reports/placed_boxes.txt
+if {[info exists ::env(PICTURE_DB)]} {
+  set picture_db $::env(PICTURE_DB)
+  set boxes_file $::env(PICTURE_BOXES)
+}
+read_db $picture_db
 set block [ord::get_db_block]
 
 # BOXES
 # One line a shape: kind and corners in database units, for picture.py.
-set out [open $build_dir/reports/placed_boxes.txt w]
+set out [open $boxes_file w]
 set die [$block getDieArea]
 puts $out "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
 foreach blockage [$block getBlockages] {
@@ -15,7 +21,7 @@ foreach blockage [$block getBlockages] {
 }
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[$inst getPlacementStatus] eq "NONE"} {
+  if {[$inst getPlacementStatus] eq "NONE" || [string match sg13g2_fill_* $master]} {
     continue
   }
   if {[[$inst getMaster] isBlock]} {

@@ -252,6 +252,16 @@ From P5 on, each run is made in a clean checkout of the commit named.
      - 0 detailed-route markers (54 minutes)
      - not counted
      - 4,932.96 x 986.58
+   * - P11
+     - 8f0e640, ECO round of e2c5fe4
+     - ECO round, sign-off run on its GDS
+     - -0.042
+     - -0.04
+     - +0.049 fast
+     - 0
+     - 0 markers; antenna passes; DRC main rules pass
+     - 89,878 logic cells (signoff size)
+     - 4,932.96 x 986.58
 
 In P4 the worst setup paths were in the derotator (-2.46 ns, a multiply in one
 stage), the multiplier unit (-1.15 ns) and the forward filter (-1.01 ns, 641
@@ -321,3 +331,7 @@ Records
   placement and tree changes on the frozen RTL; run P11 up to its ECO round.
   ``p10_worst_paths.txt``, ``p10_route_use.png`` and ``p11_placed.png`` go
   with it.
+- ``p11_signoff.rst``: P11's ECO round and sign-off run, the one setup miss
+  and its cause, the own checks and the trunk report's pieces of wire. This is
+  the layout of release 1.0. ``p11_worst_paths.txt``, ``p11_final.png`` and
+  ``p11_route_use.png`` go with it.

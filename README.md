@@ -2,54 +2,57 @@
 
 Brambling-BDM is one channel of the burst demodulator in an MF-TDMA gateway ASIC for a LEO constellation, hardened as the flat block `bdm_channel` on IHP SG13G2 at 117.6 MHz for a 15-year ground-station grade. It stores each burst from the channelizer, estimates phase, frequency, Doppler rate and timing with a forward Kalman filter and a backward smoother over the pilot blocks, and replays the burst through a cubic Farrow resampler and a derotator to the LDPC decoder as 10-bit soft symbols.
 
-![Placed layout, run P11](runs/p11_placed.png)
+![Final layout, run P11](runs/p11_final.png)
 
-Placed layout of run P11 (RTL 8f0e640, flow ce09c86; `make picture`): macros grey, halos and the hold-cell reserve tan, the Kalman group red, other flops green, other cells blue.
+Final layout of run P11, the layout of release 1.0 (RTL 8f0e640, ECO round of e2c5fe4; `make final-picture`): macros grey, halos and the hold-cell reserve tan, the Kalman group red, other flops green, other cells blue, pins dark red. Fill cells are left out.
 
-![Routing use, run P10](runs/p10_route_use.png)
+## Release 1.0
 
-Routed wire over track length on Metal2 to Metal5 per 20 um tile, run P10 after its ECO round (`make route-picture` on its final DEF): white under 40%, light yellow 40 to 55%, orange 55 to 70%; no tile reaches 70%. The forward filter's core is the only crowded region; grey boxes are the SRAM macros.
+Release 1.0 is run P11: the RTL of 8f0e640 on the frozen outline, placed, given its clock tree and routed by the flow of ce09c86, then taken through the ECO round of e2c5fe4, fill, GDS and `make signoff` in one clean checkout and build folder (`runs/p11_signoff.rst`). The release notes are in `doc/release.rst`, and the integration notes for the chip team in `doc/integration.rst`.
 
-The block is not signed off. The latest whole sign-off run is P10: the frozen RTL (a650069) on P9's placement and tree, routed by the routing stage of f8dfa94, then taken through the ECO round in a session of its own (the round of ce09c86, run on a copy of the routed database), fill, GDS and `signoff run` with every check (`runs/p10_p11_closure.rst`). Setup and hold pass at every corner and in both modes, and so do antenna, routing, parasitics, size, power and the function checks. DRC (main rules), LVS, IR (0.094%) and the gate-level simulations pass too. `SIGNOFF FAIL` names slack and antenna only because their rows in `signoff/pending` had nothing left to cover. Open in P10: slew on the `scan_mode` port net at slow (20 pins, 1.04 ns against 0.8: the flow holds `scan_mode` by case analysis and never buffers its 2.3 mm net, and the ECO round's antenna diodes loaded it further), one SRAM output at 64.5 fF against 64, and clock-pin slew at typical (213 ps against 150 on 32 pins: the round resized flops and legalised them up to 140 um from their gate clones). The project's clock slew, insertion and skew checks pass on P10 (skew 0.592 ns at slow against 0.6), and so do the scan flush, the four-state reset check, the floorplan and TopMetal2 checks; the trunk report finds 44 clock nets with wire on Metal2 or Metal3. In simulation the forward filter does not keep up with back-to-back 1,024-symbol bursts at the 32-symbol pilot period, and its queue overflows at the 12th such burst. Run P11, the first layout of the current RTL (8f0e640, the registered trajectory enable) with the closing changes to placement, tree and routing, is routed: +0.092 ns placed, +0.026 ns after the tree, -0.010 ns routed on the flow's extraction scaled to sign-off's slow corner, 0 detailed-route markers; its first ECO round stopped on `DPL-0036`, with no place for a flop that the round had upsized, and the round, which now resizes no flop and frees `scan_mode` for its design-rule repair, was started again on the same routed database and had not ended when this was written. Sign-off runs the kit's main DRC rules only, as at a release of this size; the extra rules were left out because they took five hours on P6's GDS. Open items are in `signoff/pending`, and each run is described in `runs/`.
+The block is not signed off. Sign-off passes every check but one: setup at slow in `func` misses by 0.042 ns on one of 32,098 endpoints, the read-capture flop of one SRAM output that the placer put 330 um from its pin. Hold passes at every corner, and so do slew, capacitance, clock-pin slew, antenna, DRC (main rules), LVS, IR and the function checks. The project's own trunk report still finds 63 clock nets above the leaves with short pieces of wire on Metal2 or Metal3 beyond pin access. In simulation the forward filter of this RTL does not keep up with back-to-back 1,024-symbol bursts at the 32-symbol pilot period. These three items are listed in `signoff/pending`.
 
-## RTL freeze
-
-The RTL was frozen at 0510154, the RTL of runs P6 to P8, with a core of 5,159.52 x 1,031.94 um. Two reports called for a later change: the cell count (117,930 against 96,000) and the routed setup misses of P6 to P8, nearly all in the forward filter, whose register-file read paths crossed a region 2 mm wide. The forward filter now issues one product a cycle from a ROM that plans each word's issue, and its read ports see only the registers the program reads; farrow, derotator and the burst contexts load their stage registers under four new unit clock gates instead of holding them with multiplexers (`runs/ff_size.rst`). The bench's figures are unchanged, and block synthesis gives 89,999 logic cells, so sign-off's size check passes at a650069.
-
-The RTL is frozen again at a650069, together with its outline: a core of 4,932.96 x 986.58 um (53.0% utilisation by the 1,641,499 um2 of cells, scan flops counted, and 937,964 um2 of macros), in a die of 4,956.00 x 1,009.26 um, 5.002 mm2. The outline is set in `flow/floorplan.tcl`. Its first layout, run P9, was placed (setup -0.133 ns at slow), given its tree (+0.042 ns setup and +0.044 ns hold after repair, 15 unit clock gates cloned into 3,523) and routed; P9a is its routed database through sign-off without the ECO round. A later RTL change needs a reason from a report, a review or a failing test.
-
-P9a's setup misses were such a report: the trajectory unit's gate enable was formed in its own cycle from the replay unit's issue logic and crossed the die to the unit's gate clones. At 8f0e640 the enable leaves a flop on the free clock, loaded with the next cycle's value, which the trajectory unit forms from the next state of its own registers, the burst controller's next start and the replay unit's next ready. Only the output unit's `advance` is not known a cycle early, since it follows `dec_ready` in the same cycle, so the look-ahead takes it as high and a decoder stall can clock the trajectory unit without a transfer. Assertions compare the enable with the old expression in every cycle of every bench run. The bench's figures are unchanged, and synthesis gives 89,878 logic cells. The outline stays as frozen. Run P11 is the first layout of this RTL (`runs/p10_p11_closure.rst`).
+`make views` writes the hand-off views from the final database of a build (`make signoff` ends with them): GDS, LEF abstract, netlists, SPEF and functional Liberty at each corner, each mode's SDC, the derated timing reports, the clock report and the trunk report, under `build/bdm_channel/views`. They are built, not committed.
 
 ## Targets and results
 
+Every figure is from run P11 (RTL 8f0e640, flow e2c5fe4) unless the source names another run or commit.
+
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at slow with 5% OCV and 4% aging | 8.50 ns | passes: +0.020 ns (P9a without the ECO round: -0.345 ns on 37 endpoints); P11 on the current RTL: -0.010 ns routed on the flow's scaled extraction, before its ECO round | signoff slack, run P10 (RTL a650069, ECO round of ce09c86); P11 routing stage (RTL 8f0e640, flow ce09c86) |
-| hold at slow, typical and fast | no negative slack | passes: +0.051 ns at fast; 392 delay cells at SRAM inputs after the tree, 167 at global route, 13 hold buffers in the ECO round | signoff slack, run P10 |
-| slew, capacitance and fanout | 0.8 ns, Liberty's capacitance, fanout 8 | 20 pins over 0.8 ns at slow (worst 1.043 ns), all on the unbuffered `scan_mode` net (fails); one SRAM output at 64.52 fF against 64 (fails); fanout passes; the forward filter's 170 slew misses of P9a are repaired | signoff electrical, run P10 |
-| input rate | at least 58.8 Msample/s | 58.8 Msample/s in the workload (256-symbol bursts); back-to-back 1,024-symbol bursts at the 32-symbol pilot period overflow the forward filter's queue at the 12th burst (fails) | bench workload, run P10 and CI at ce09c86; `scripts/bench_trace.py --sustained 24` at 16f006d |
-| last sample to first soft symbol, 2 multipliers | at most 640 cycles | 594 cycles | bench latency, run P10 and CI at ce09c86 |
-| smoother step | at most 16 cycles | 14.0 cycles (32-block less 16-block latency over 16; every step 14 cycles in the bench trace) | bench latency in CI at ce09c86 (run P10's checkout, with the older bench, read 10.4) |
-| clocks: clock-pin slew at typical, port-register arrivals | 150 ps; sign-off's port rule | 213 ps on 32 of 14,020 pins, behind flops that the ECO round upsized and moved (fails); port-register arrivals pass | signoff clocks, run P10 |
-| clock insertion, skew and transition at slow and fast, both modes | 3.0 ns, 0.6 ns, 0.4 ns | insertion 2.274 ns, skew 0.592 ns, transition 0.356 ns at slow; skew 0.243 ns at fast; ring_clk within all three (pass, skew 8 ps under its limit behind the flop that the ECO round moved) | own clock checks with sign-off's extraction, run P10 |
-| clock nets above the leaves on Metal4 and Metal5 with the double rule | no exception | all 1,448 on the double rule; 44 with wire on Metal2 or Metal3 beyond pin access after the ECO round routed the block again (fails; P9a: 32) | own trunk report, run P10 |
-| static IR drop per rail | at most 3% | 0.094% worst rail at 92.0 mW, with feed points where the chip's TopMetal2 straps cross | signoff ir and power, run P10 |
-| nothing drawn on TopMetal2 | none | passes | `scripts/check_topmetal2.py` on run P10's GDS |
-| antenna | no violation | passes (one antenna round in the ECO round: 130 nets, 219 diodes) | signoff antenna, run P10 |
-| DRC | kit deck clean | main rules pass; extra rules not run (on P6, 5 of 6 extra decks ended clean) | signoff drc, run P10 |
-| LVS, routing, parasitics | clean | pass: 0 opens, 0 rule violations, every loaded net extracted (SRAMs as black boxes) | signoff lvs, routing and parasitics, run P10 |
-| cells | about 32,000 (estimate); at most 96,000 logic cells by the specification's limit | 89,999 logic cells at a650069 (passes); 89,878 at 8f0e640 | signoff size, run P10; synthesis of P11 |
-| core, 5:1 at 53% utilisation | about 3,860 x 772 um in the plan | 4,932.96 x 986.58 um, frozen at a650069; die 4,956.00 x 1,009.26 um (5,001,893 um2 against the 5,002,000 goal) | `flow/floorplan.tcl`, signoff placement and goals of run P10 |
-| scan chains | 8, ring domain on chain 7 | 7 x 1,865 core flops, 965 ring flops | run P9 |
-| scan flush | every chain returns its pattern | passes on run P10's final netlist; its self-test fails the damaged copies | `make scan-flush` |
-| no control output unknown after reset | none | passes on run P10's final netlist (Icarus, four-state); its self-test fails the damaged netlist | `scripts/xcheck.sh` |
-| gate-level simulation, equivalence | bench passes on both netlists; proved equal | pass | signoff gatesim, equiv and rtl, run P10 |
-| line and branch coverage | at least 90% | 100% and 100% (five listed exclusions) | signoff coverage, run P10 and CI at ce09c86 |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 with the current RTL and bench; each survivor has a written reason | signoff mutants in CI at ce09c86 (`runs/bench_review_cases.rst`) |
+| core clock, setup at slow with 5% OCV and 4% aging | 8.50 ns | -0.042 ns on 1 of 32,098 endpoints (sample bank 4's `A_DOUT[14]` to its capture flop), next worst +0.086 ns (fails); shift mode +7.129 ns | signoff slack |
+| hold at slow, typical and fast | no negative slack | +0.216, +0.118 and +0.049 ns (passes); 402 delay cells at SRAM inputs and 83 hold buffers after the tree, 260 delay cells at global route, 7 hold buffers in the ECO round | signoff slack; flow logs |
+| slew, capacitance and fanout | 0.8 ns (less at SRAM inputs), Liberty's capacitance, fanout 8 | 0 pins over; worst slew 0.572 ns at bank 0's `A_ADDR[1]` against its 0.595 ns, worst SRAM output 61.06 fF against 64 (passes) | signoff electrical |
+| input rate | at least 58.8 Msample/s | 58.8 Msample/s in the workload (a 1,024-symbol burst, then 256-symbol bursts); back-to-back 1,024-symbol bursts at the 32-symbol pilot period overflow the forward filter's queue at the 12th burst (fails) | signoff bench; `scripts/bench_trace.py --sustained 24` at 16f006d |
+| last sample to first soft symbol, 2 multipliers | at most 640 cycles | 594 cycles | signoff bench and goals |
+| smoother step | at most 16 cycles | 14.0 cycles (32-block less 16-block latency over 16; every step 14 cycles in the bench trace) | signoff bench and goals |
+| clocks: clock-pin slew at typical, port-register arrivals | 150 ps; sign-off's port rule | 120.5 ps, 0 of 14,020 pins over; port-register skew 0.150 ns at slow (passes) | signoff clocks |
+| clock insertion, skew and transition at slow and fast, both modes | 3.0 ns, 0.6 ns, 0.4 ns | `core_clk` insertion 2.166 ns, skew 0.500 ns, transition 0.205 ns at slow, skew 0.217 ns at fast; `ring_clk` insertion 1.545 ns, skew 0.278 ns, transition 0.340 ns at slow (pass) | own clock checks on sign-off's extraction |
+| clock nets above the leaves on Metal4 and Metal5 with the double rule | no exception | all 1,430 on the double rule; 63 with wire on Metal2 or Metal3 beyond pin access, 116 pieces, 97 within 8 um of a pin (fails) | own trunk report |
+| static IR drop per rail | at most 3% | 0.099% on `VSS`, 0.085% on `VDD`, at 92.4 mW, with feed points where the chip's TopMetal2 straps cross | signoff ir and power |
+| nothing drawn on TopMetal2 | none | passes | `scripts/check_topmetal2.py` on the GDS |
+| antenna | no violation | passes (two antenna rounds in the ECO round: 180 diodes) | signoff antenna |
+| DRC | kit deck clean | main rules pass (590 rules); extra rules not run (on P6, 5 of 6 extra decks ended clean) | signoff drc |
+| LVS, routing, parasitics | clean | pass: 0 opens, 0 shorts, 0 rule violations, every loaded net extracted (SRAMs as black boxes) | signoff lvs, routing and parasitics |
+| cells | about 32,000 (estimate); at most 96,000 logic cells by the specification's limit | 89,878 logic cells (passes) | signoff size |
+| core, 5:1 at 53% utilisation | about 3,860 x 772 um in the plan | 4,932.96 x 986.58 um, frozen at a650069; die 4,956.00 x 1,009.26 um (5,001,893 um2 against the 5,002,000 goal) | `flow/floorplan.tcl`, signoff goals |
+| scan chains | 8, ring domain on chain 7 | 7 x 1,865 core flops, 965 ring flops | flow report `scan_chains.txt` |
+| scan flush | every chain returns its pattern | passes; its self-test fails the damaged copies | `make scan-flush` |
+| no control output unknown after reset | none | passes (Icarus, four-state); its self-test fails the damaged netlist | `scripts/xcheck.sh` |
+| gate-level simulation, equivalence | bench passes on both netlists; proved equal | pass | signoff gatesim, equiv and rtl |
+| line and branch coverage | at least 90% | 100% and 100% (five listed exclusions) | signoff coverage |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30, 17 of 20; each survivor has a written reason (`runs/bench_review_cases.rst`) | signoff mutants |
+| hand-off views | LEF against the DEF, timing views against the block's port timing | 0 view faults in 1,130 comparisons, widest arc gap 9.4 ps; the self-test fails a moved pin and a scaled arc (pass) | `make check-views`, `make test-check-views` |
 
-The smoother-step figure comes from bursts of 16 and 32 blocks, whose forward filters start their last update as its measurement arrives, and the bench trace (`scripts/bench_trace.py`, the testbench with a probe bound into the block) shows every step at 14 cycles. The same trace puts the forward filter's queue at 7 of its 8 entries in the contention run at period 32, and shows that a sustained stream of 1,024-symbol bursts at that period does not keep up: each burst ends 61 cycles further behind, and the queue overflows at the 12th burst. That miss is listed in `signoff/pending` and is not part of the sign-off runs.
+The smoother-step figure comes from bursts of 16 and 32 blocks, whose forward filters start their last update as its measurement arrives, and the bench trace (`scripts/bench_trace.py`, the testbench with a probe bound into the block) shows every step at 14 cycles. The same trace puts the forward filter's queue at 7 of its 8 entries in the contention run at period 32, and shows that a sustained stream of 1,024-symbol bursts at that period does not keep up with this RTL.
 
-The worst routed paths at slow and fast are in `runs/p10_worst_paths.txt` (and P6's, P7a's, P8's and P9a's), the causes of each miss in `runs/p10_p11_closure.rst` and the earlier records; `runs/signoff.csv` holds the figures that `signoff run --record` wrote in run P10's whole run.
+The worst paths are in `runs/p11_worst_paths.txt`, the run's record in `runs/p11_signoff.rst`, and `runs/signoff.csv` holds the figures that `signoff run --record` wrote in run P11's whole run. Earlier runs and their records are listed in `runs/README.rst`.
+
+## Design history
+
+The RTL and the outline were frozen at a650069: a core of 4,932.96 x 986.58 um (53.0% utilisation) in a die of 4,956.00 x 1,009.26 um, set in `flow/floorplan.tcl`. A later RTL change needs a reason from a report, a review or a failing test. Run P9a, the frozen RTL's routed database through sign-off without an ECO round, gave one: the trajectory unit's gate enable was formed in its own cycle from the replay unit's issue logic and crossed the die to the unit's gate clones (-0.345 ns). At 8f0e640 the enable leaves a flop, loaded a cycle early from the next state of the trajectory unit, the burst controller and the replay unit. Only the output unit's `advance`, which follows `dec_ready` in the same cycle, is not known a cycle early, so the look-ahead takes it as high and a decoder stall can clock the trajectory unit without a transfer. Assertions compare the enable with the old expression in every cycle of every bench run.
+
+Run P10 (the frozen RTL, with the ECO round as a stage of its own) passed setup and hold at sign-off and left slew on the unbuffered `scan_mode` net, one SRAM output load and clock-pin slew open (`runs/p10_p11_closure.rst`). P11 carries the fixes for those: `scan_mode` buffered by the ECO round's design-rule repair, no flop resized by the round, layer RC fitted to sign-off's extraction for the routing stage, and leaf drivers pulled back to their flops after each legalisation.
 
 ## Build
 
@@ -65,13 +68,13 @@ The worst routed paths at slow and fast are in `runs/p10_worst_paths.txt` (and P
 | `make check-floorplan`, `make test-flow-checks` | the floorplan and scan targets, and the flow's own checks on a damaged copy |
 | `make clock-checks`, `make test-clock-checks` | clock slew, insertion and skew in both modes, and the trunk layers and rule |
 | `make scan-flush`, `make check-topmetal2` | the shift flush of every chain, and no drawing on TopMetal2 |
-| `make picture`, `make congestion` | the placed layout picture and a global route for congestion |
+| `make picture`, `make final-picture`, `make congestion` | the placed and the final layout picture, and a global route for congestion |
 | `python3 model/check.py`, `python3 model/gen_cases.py` | the reference model's self-checks and the bench's case files |
 | `scripts/xcheck.sh NETLIST` | the four-state reset check in Icarus |
 | `scripts/unit_timing.sh MODULE` | one unit through the block's synthesis settings and its setup paths |
 | `signoff run signoff/bdm_channel.toml` | sign-off; open items are in `signoff/pending` |
 
-Each own check has a `test-` target that shows it failing on a damaged input. `NUM_CORES` (default 8) is part of each placement and routing stage's key, so a run keeps one thread count from start to end. A detailed route of this block takes 54 to 79 minutes at 8 threads and up to 10.4 GB, the ECO round's route of the whole block with its antenna round 85 minutes, and a whole `signoff run` at 8 jobs 48 minutes (runs P10 and P11, beside other runs).
+Each own check has a `test-` target that shows it failing on a damaged input. `NUM_CORES` (default 8) is part of each placement and routing stage's key, so a run keeps one thread count from start to end. A detailed route of this block takes 54 to 79 minutes at 8 threads and up to 10.4 GB, the ECO round's route of the whole block with its antenna rounds 77 to 85 minutes, and a whole `signoff run` at 8 jobs 47 to 48 minutes (runs P10 and P11, beside other runs).
 
 ## Tools
 
