@@ -384,6 +384,8 @@ def unit_of(operation):
         return "multiply"
     if op in ADDER_OPS:
         return "adder"
+    if op in BOUNDARIES:
+        return "control"
     return "other"
 
 
@@ -410,12 +412,25 @@ def accesses(operation):
     return [], []
 
 
+def order_accesses(operation):
+    # A JLAST inside a stretch follows the stores of words 0 to 5 and goes ahead
+    # of the stores of the smoother gains, so that the last block writes exactly
+    # the words of the written order.
+    op, *fields = operation
+    if op == "JLAST":
+        return [("W", word) for word in range(6)], [("JLAST",)]
+    reads, writes = accesses(operation)
+    if op == "STS" and fields[0] >= 6:
+        reads = reads + [("JLAST",)]
+    return reads, writes
+
+
 def issue_order(block, multipliers=2):
     count = len(block)
     before = [[] for _ in range(count)]
     last_writer, readers = {}, {}
     for index, operation in enumerate(block):
-        reads, writes = accesses(operation)
+        reads, writes = order_accesses(operation)
         for name in reads:
             if name in last_writer:
                 before[index].append((last_writer[name], "read"))
@@ -431,7 +446,7 @@ def issue_order(block, multipliers=2):
             readers[name] = []
 
     def distance(earlier, later, dependence):
-        if dependence == "order":
+        if dependence == "order" or "JLAST" in (block[earlier][0], block[later][0]):
             return 0
         if block[earlier][0] == "STS":
             return 1
@@ -442,10 +457,17 @@ def issue_order(block, multipliers=2):
     for index in range(count):
         for earlier, kind in before[index]:
             after[earlier].append((index, kind))
+    # JLAST and everything before it go first, because they are all that the
+    # last block of a burst waits for.
     priority = [0] * count
     for index in reversed(range(count)):
         paths = [priority[later] + distance(index, later, kind) for later, kind in after[index]]
-        own = 1 if block[index][0] == "STS" else LATENCY[(producer_of(block[index]), "late")]
+        if block[index][0] == "JLAST":
+            own = 16 * count
+        elif block[index][0] == "STS":
+            own = 1
+        else:
+            own = LATENCY[(producer_of(block[index]), "late")]
         priority[index] = max(paths + [own])
 
     # Cycle by cycle, fill one adder slot, the multipliers and one other slot with the
@@ -453,7 +475,7 @@ def issue_order(block, multipliers=2):
     issued, order = {}, []
     cycle, reciprocal_free = 0, 0
     while len(order) < count:
-        slots = {"adder": 1, "multiply": multipliers, "other": 1}
+        slots = {"adder": 1, "multiply": multipliers, "other": 1, "control": 1}
         room = WINDOW
         progress = True
         while progress and room:

@@ -2,16 +2,16 @@
 package bdm_kalman_sets;
 
   // REGISTERS READ BY EACH PORT
-  localparam logic [55:0] READ_ADDER_A     = 56'h4000088ffffc1f;
-  localparam logic [55:0] READ_ADDER_B     = 56'h3d545e30000009;
-  localparam logic [55:0] READ_OTHER_A     = 56'h2154520005a419;
-  localparam logic [55:0] READ_OTHER_B     = 56'h01401a00000006;
-  localparam logic [55:0] READ_MUL_A       = 56'h585452327fdf34;
-  localparam logic [55:0] READ_MUL_B       = 56'ha4001d4da200c0;
+  localparam logic [55:0] READ_ADDER_A     = 56'h4008808ffffc1b;
+  localparam logic [55:0] READ_ADDER_B     = 56'h315df43000000d;
+  localparam logic [55:0] READ_OTHER_A     = 56'h2154700005a419;
+  localparam logic [55:0] READ_OTHER_B     = 56'h01483000000006;
+  localparam logic [55:0] READ_MUL_A       = 56'h5054f0325fdf34;
+  localparam logic [55:0] READ_MUL_B       = 56'ha009154da002c0;
 
   // REGISTERS WRITTEN BY EACH RESULT
-  localparam logic [55:0] WRITE_PRODUCT    = 56'h7d545e0b4b1fe0;
-  localparam logic [55:0] WRITE_ADDER      = 56'h21545bfffffedf;
-  localparam logic [55:0] WRITE_RECIPROCAL = 56'ha4001e00000000;
+  localparam logic [55:0] WRITE_PRODUCT    = 56'h715df40b4b1fe0;
+  localparam logic [55:0] WRITE_ADDER      = 56'h215d71fffffedf;
+  localparam logic [55:0] WRITE_RECIPROCAL = 56'ha0093400000000;
 
 endpackage

@@ -27,7 +27,13 @@ def general(name):
 # ISSUE ORDER AND PLAN
 # The forward filter issues at most one product a cycle, so the model's
 # scheduler orders each straight stretch of the written program for one
-# multiplier. Every word then carries the cycles that must pass between the
+# multiplier. A block's JLAST does not end its stretch: the covariance,
+# information and gain work behind it has no use for the measurement, so it
+# fills the cycles in which the measurement update waits for its products and
+# for the reciprocal of the power. The scheduler still puts JLAST and the
+# stores of words 0 to 5 first, so the last block is not held up, and whatever
+# else issues before JLAST writes only registers that the next FIRST reloads.
+# Every word then carries the cycles that must pass between the
 # issue of the word before it in execution order and its own. The plan follows
 # the forward filter's issue rules without contention: a window of four words,
 # one adder word, one reciprocal or store word and one product a cycle, and
@@ -41,16 +47,23 @@ RESTART_CYCLES = 3               # issue of END to the first issue of the next r
 TIMINGS = ("early", "reciprocal", "late")
 
 
+ENDS = ("JNV", "JMP", "END")
+
+
 def scheduled():
     program = kalman_ucode.build(reorder=False)
     code = program.code
     start = 0
-    starts = set(program.labels.values())
+    entries = {program.labels[name] for name in ("FIRST", "NEXT")}
+    targets = {program.labels[fields[0]] for op, *fields in code if op in ("JNV", "JMP", "JLAST")}
+    starts = entries | targets
     for index in range(len(code) + 1):
-        boundary = index == len(code) or code[index][0] in kalman_ucode.BOUNDARIES or (index in starts and index > start)
+        boundary = index == len(code) or code[index][0] in ENDS or (index in starts and index > start)
         if boundary:
             code[start:index] = kalman_ucode.issue_order(code[start:index], PRODUCTS)
-            start = index + 1 if index < len(code) and code[index][0] in kalman_ucode.BOUNDARIES else index
+            start = index + 1 if index < len(code) and code[index][0] in ENDS else index
+    # a label inside a stretch no longer marks a place in the issue order
+    program.labels = {name: address for name, address in program.labels.items() if address in starts}
     return program
 
 
@@ -228,6 +241,13 @@ def allocated(program):
             entering = reads | (after - writes)
             if entering != live[index]:
                 live[index], changed = entering, True
+
+    # Work that issued ahead of JLAST or in a dropped tail leaves registers
+    # behind, which is harmless only while FIRST writes every register before
+    # it reads it.
+    stale = live[program.labels["FIRST"]]
+    if stale:
+        raise SystemExit("FIRST reads %s before writing it" % ", ".join(sorted(stale)))
 
     names = sorted({name for operation in code for name in set.union(*accessed(operation))},
                    key=lambda name: kalman_ucode.REGISTERS[name])
