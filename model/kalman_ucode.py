@@ -425,7 +425,7 @@ def order_accesses(operation):
     return reads, writes
 
 
-def issue_order(block, multipliers=2):
+def issue_order(block, multipliers=2, occupied=None):
     count = len(block)
     before = [[] for _ in range(count)]
     last_writer, readers = {}, {}
@@ -476,6 +476,9 @@ def issue_order(block, multipliers=2):
     cycle, reciprocal_free = 0, 0
     while len(order) < count:
         slots = {"adder": 1, "multiply": multipliers, "other": 1, "control": 1}
+        if cycle == 0 and occupied:
+            for unit, taken in occupied.items():
+                slots[unit] -= taken
         room = WINDOW
         progress = True
         while progress and room:

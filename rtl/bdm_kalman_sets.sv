@@ -3,15 +3,15 @@ package bdm_kalman_sets;
 
   // REGISTERS READ BY EACH PORT
   localparam logic [55:0] READ_ADDER_A     = 56'h4008808ffffc1b;
-  localparam logic [55:0] READ_ADDER_B     = 56'h315df43000000d;
-  localparam logic [55:0] READ_OTHER_A     = 56'h2154700005a419;
-  localparam logic [55:0] READ_OTHER_B     = 56'h01483000000006;
-  localparam logic [55:0] READ_MUL_A       = 56'h5054f0325fdf34;
+  localparam logic [55:0] READ_ADDER_B     = 56'h315fd43000000d;
+  localparam logic [55:0] READ_OTHER_A     = 56'h2156500005a419;
+  localparam logic [55:0] READ_OTHER_B     = 56'h014a1000000006;
+  localparam logic [55:0] READ_MUL_A       = 56'h5056d0325fdf34;
   localparam logic [55:0] READ_MUL_B       = 56'ha009154da002c0;
 
   // REGISTERS WRITTEN BY EACH RESULT
-  localparam logic [55:0] WRITE_PRODUCT    = 56'h715df40b4b1fe0;
-  localparam logic [55:0] WRITE_ADDER      = 56'h215d71fffffedf;
-  localparam logic [55:0] WRITE_RECIPROCAL = 56'ha0093400000000;
+  localparam logic [55:0] WRITE_PRODUCT    = 56'h715fd40b4b1fe0;
+  localparam logic [55:0] WRITE_ADDER      = 56'h215f51fffffedf;
+  localparam logic [55:0] WRITE_RECIPROCAL = 56'ha00b1400000000;
 
 endpackage

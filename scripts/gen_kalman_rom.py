@@ -60,7 +60,11 @@ def scheduled():
     for index in range(len(code) + 1):
         boundary = index == len(code) or code[index][0] in ENDS or (index in starts and index > start)
         if boundary:
-            code[start:index] = kalman_ucode.issue_order(code[start:index], PRODUCTS)
+            # FIRST runs on through JNV, and its last product can issue in the cycle of JNV
+            occupied = None
+            if start >= 2 and code[start - 1][0] == "JNV" and code[start - 2][0] == "MUL":
+                occupied = {"multiply": PRODUCTS}
+            code[start:index] = kalman_ucode.issue_order(code[start:index], PRODUCTS, occupied)
             start = index + 1 if index < len(code) and code[index][0] in ENDS else index
     # a label inside a stretch no longer marks a place in the issue order
     program.labels = {name: address for name, address in program.labels.items() if address in starts}
@@ -242,13 +246,6 @@ def allocated(program):
             if entering != live[index]:
                 live[index], changed = entering, True
 
-    # Work that issued ahead of JLAST or in a dropped tail leaves registers
-    # behind, which is harmless only while FIRST writes every register before
-    # it reads it.
-    stale = live[program.labels["FIRST"]]
-    if stale:
-        raise SystemExit("FIRST reads %s before writing it" % ", ".join(sorted(stale)))
-
     names = sorted({name for operation in code for name in set.union(*accessed(operation))},
                    key=lambda name: kalman_ucode.REGISTERS[name])
     clashes = {name: set() for name in names}
@@ -297,6 +294,31 @@ def allocated(program):
     return program
 
 
+def stale_at_first(program):
+    # Work that issued ahead of JLAST or in a dropped tail leaves registers and
+    # exponent registers behind, which is harmless only while FIRST writes each
+    # of them before it reads it. E[0] is never written and reads as 0.
+    code = program.code
+
+    def accessed(operation):
+        reads, writes = kalman_ucode.accesses(operation)
+        kept = [name for name in reads + writes
+                if general(name) and name != ("E", 0) and not (isinstance(name, tuple) and name[0] == "W")]
+        return {name for name in reads if name in kept}, {name for name in writes if name in kept}
+
+    following = [successors(program, index) for index in range(len(code))]
+    live = [set() for _ in code]
+    changed = True
+    while changed:
+        changed = False
+        for index in reversed(range(len(code))):
+            reads, writes = accessed(code[index])
+            entering = reads | (set().union(*[live[later] for later in following[index]]) - writes)
+            if entering != live[index]:
+                live[index], changed = entering, True
+    return sorted(str(name) for name in live[program.labels["FIRST"]])
+
+
 def oriented(program):
     # Operand order of a product or sum does not change its value, so the
     # operands are swapped where that lets each read port reach fewer
@@ -337,6 +359,9 @@ def program_errors(program):
 
 def rom_words():
     program = oriented(allocated(scheduled()))
+    stale = stale_at_first(program)
+    if stale:
+        raise SystemExit("FIRST reads %s before writing it" % ", ".join(stale))
     errors = program_errors(program)
     if errors:
         raise SystemExit("shared registers or operand order change the result: %s" % ", ".join(errors))
