@@ -297,24 +297,32 @@ the sum in front of each RCP off the critical recursion.
 
 The ROM generator orders the program in each straight stretch of code with the
 reference model's scheduler, by critical path with the same latencies, for one
-MUL and at most four words a cycle. Names of the program that are never live at
-the same time then share a register, and the operands of a MUL, ADD or ADDW are
-swapped where that narrows a read port. The generator runs the resulting
-program on the reference model and stops unless it gives exactly the model's
-results.
+MUL and at most four words a cycle. The update of a later block is one stretch
+from its entry to its END, JLAST included. JLAST follows the stores of words 0
+to 5 and precedes the stores of words 6 to 12, and it and its predecessors are
+ordered first. The covariance, information and gain work, which does not read
+the measurement, then fills the cycles in which the measurement update waits
+for its products and for the reciprocal of the power, and the chain of four
+reciprocals behind it starts 23 cycles earlier than it would after JLAST. FIRST
+runs on through JNV into the valid copy, and its last product can issue in the
+cycle of JNV, so the scheduler leaves the valid copy's first product slot to
+it. Names of the program that are never live at the same time then share a
+register, and the operands of a MUL, ADD or ADDW are swapped where that narrows
+a read port. The generator runs the resulting program on the reference model
+and stops unless it gives exactly the model's results.
 
 A read port is built only for the registers that the program reads through
 it, and a register only for a number that the program writes. The ROM
 generator lists these sets in a package beside the ROM, since a set behind the
 ROM's ports would not reach the multiplexers through the block's kept
 hierarchy, and an assertion checks every read against them. With the present
-program 48 registers are built, the adder ports reach 26 and 17 of them, the
-reciprocal and store ports 16 and 7, and the multiplier ports 29 and 16. The
-product, the adder and the reciprocal write 29, 40 and 7 of them.
+program 48 registers are built, the adder ports reach 26 and 18 of them, the
+reciprocal and store ports 16 and 7, and the multiplier ports 28 and 16. The
+product, the adder and the reciprocal write 29, 41 and 7 of them.
 
 The program holds the update of a later block twice, once for a valid and once
-for a missing measurement, so that each copy is straight code up to JLAST and
-its issue order can mix the measurement updates into the predictions. The ROM
+for a missing measurement, so that each copy is straight code and its issue
+order can mix the measurement updates into the predictions. The ROM
 has 363 words and a 9-bit address. Without contention a block takes the
 cycles below, against 128 cycles between pilot blocks at a period of 32
 symbols.
@@ -327,18 +335,24 @@ symbols.
      - cycles
    * - FIRST
      - valid
-     - 235
+     - 216
    * - NEXT
      - valid
-     - 120
+     - 101
    * - NEXT
      - missing
-     - 97
+     - 94
+   * - NEXT, last block
+     - valid
+     - 35
 
 JLAST never waits. When the next entry is not queued yet, the block runs on
 into its smoother gains, and the unit drops that tail as soon as the next entry
-turns out to be the end of the burst. The tail writes only words 6 to 12 of the
-last block, which nothing reads, and registers that the next FIRST reloads.
+turns out to be the end of the burst. The tail writes only words 6 to 12 of
+the last block, which nothing reads, and registers that the next FIRST
+reloads. The work that the issue order puts ahead of JLAST writes only such
+registers, and the ROM generator stops if FIRST reads a register or an
+exponent register before it writes it.
 
 The reciprocal takes a positive 24-bit x with its leading one at bit b
 (0 to 22) and returns ``r = min(floor(2^45 / (x << (22 - b))), 2^23 - 1)``, so

@@ -320,7 +320,11 @@ critical path, keeping every read and write of a register, an exponent
 register and a state word in its written order. ``model/check.py`` confirms
 on random measurement sequences that the issue order gives exactly the results
 of the written order. The ROM holds the order that the same scheduler gives
-for one multiplier.
+for one multiplier, and there each later block is ordered as one stretch with
+JLAST inside it. JLAST then still follows the stores of words 0 to 5 and
+precedes those of words 6 to 12, but work from behind it may issue ahead of
+it. The last block does that work as well, which changes only registers that
+the next ``FIRST`` reloads.
 
 ``kalman.schedule`` estimates the cycles of one program run with a 14-cycle
 reciprocal and a 3-cycle multiplier. Single issue is the rule of the
@@ -361,8 +365,9 @@ from a period of 34 symbols.
 
 These estimates compare issue rules for the model's own program order. The
 RTL issues up to four words and one product a cycle from a window over the
-ROM's issue order, and takes 120 cycles for a valid block, 97 for a missing one
-and 235 for the first block (specification, section Forward filter).
+ROM's issue order, in which each block's work after JLAST is mixed into the
+measurement update, and takes 101 cycles for a valid block, 94 for a missing
+one and 216 for the first block (specification, section Forward filter).
 
 The last block is short in every case. From its last pilot sample to the
 store of word 5 it needs the detector's 16 CORDIC iterations and the head of

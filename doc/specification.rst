@@ -324,24 +324,23 @@ only.
 Forward filter
 ~~~~~~~~~~~~~~
 
-A forward update takes about 80 products and 4 reciprocals. The RTL issues
+A forward update takes about 80 products and 5 reciprocals. The RTL issues
 one product a cycle on any multiplier that the smoother leaves free, and it
-takes 120 cycles for a block with a valid measurement, 97 for a missing one
-and 235 for the first block, against 128 cycles between pilot blocks at the
+takes 101 cycles for a block with a valid measurement, 94 for a missing one
+and 216 for the first block, against 128 cycles between pilot blocks at the
 shortest period of 32 symbols. The smoother of an older burst has priority on
 the multipliers for its whole run (477 cycles for 32 blocks), and the forward
 filter meanwhile issues only into the slots that the smoother leaves. The
 queue of eight holds the measurements that arrive in that time, and the
-filter catches up by 8 cycles a block.
+filter catches up by 27 cycles a block.
 
-The margin is narrow. In the testbench's contention run at period 32 the
-queue held at most 7 entries, and a measurement waited at most 783 cycles for
-the end of its update. A sustained stream of 1,024-symbol bursts at period 32
-does not keep up. Such bursts arrive 3,996 cycles apart, their 32 updates take
-3,955 cycles, and the smoother of the burst before costs the filter about 100
-more, so each burst ends 61 cycles further behind than the last. The queue is
-full at the 10th burst and overflows at the 12th. This is an open miss of the
-design.
+The hardest case is a sustained stream of 1,024-symbol bursts at period 32.
+Such bursts arrive 3,996 cycles apart. Their 32 updates take 3,281 cycles,
+and 3,472 when the smoother of the burst before runs beside them, so the
+filter is idle for about 520 cycles of every burst and the queue holds at
+most 4 entries. In the testbench's contention run at period 32 the queue also
+held at most 4 entries, and a measurement waited at most 389 cycles for the
+end of its update.
 
 Mixed burst lengths
 ~~~~~~~~~~~~~~~~~~~
