@@ -335,3 +335,6 @@ Records
   and its cause, the own checks and the trunk report's pieces of wire. This is
   the layout of release 1.0. ``p11_worst_paths.txt``, ``p11_final.png`` and
   ``p11_route_use.png`` go with it.
+- ``ff_sustained.rst``: the forward filter's cycles on a sustained stream of
+  1,024-symbol bursts, and the ROM schedule that keeps up with it (e9a0a32,
+  after release 1.0), measured on the bench with no layout.

@@ -27,7 +27,13 @@ def general(name):
 # ISSUE ORDER AND PLAN
 # The forward filter issues at most one product a cycle, so the model's
 # scheduler orders each straight stretch of the written program for one
-# multiplier. Every word then carries the cycles that must pass between the
+# multiplier. A block's JLAST does not end its stretch: the covariance,
+# information and gain work behind it has no use for the measurement, so it
+# fills the cycles in which the measurement update waits for its products and
+# for the reciprocal of the power. The scheduler still puts JLAST and the
+# stores of words 0 to 5 first, so the last block is not held up, and whatever
+# else issues before JLAST writes only registers that the next FIRST reloads.
+# Every word then carries the cycles that must pass between the
 # issue of the word before it in execution order and its own. The plan follows
 # the forward filter's issue rules without contention: a window of four words,
 # one adder word, one reciprocal or store word and one product a cycle, and
@@ -41,16 +47,27 @@ RESTART_CYCLES = 3               # issue of END to the first issue of the next r
 TIMINGS = ("early", "reciprocal", "late")
 
 
+ENDS = ("JNV", "JMP", "END")
+
+
 def scheduled():
     program = kalman_ucode.build(reorder=False)
     code = program.code
     start = 0
-    starts = set(program.labels.values())
+    entries = {program.labels[name] for name in ("FIRST", "NEXT")}
+    targets = {program.labels[fields[0]] for op, *fields in code if op in ("JNV", "JMP", "JLAST")}
+    starts = entries | targets
     for index in range(len(code) + 1):
-        boundary = index == len(code) or code[index][0] in kalman_ucode.BOUNDARIES or (index in starts and index > start)
+        boundary = index == len(code) or code[index][0] in ENDS or (index in starts and index > start)
         if boundary:
-            code[start:index] = kalman_ucode.issue_order(code[start:index], PRODUCTS)
-            start = index + 1 if index < len(code) and code[index][0] in kalman_ucode.BOUNDARIES else index
+            # FIRST runs on through JNV, and its last product can issue in the cycle of JNV
+            occupied = None
+            if start >= 2 and code[start - 1][0] == "JNV" and code[start - 2][0] == "MUL":
+                occupied = {"multiply": PRODUCTS}
+            code[start:index] = kalman_ucode.issue_order(code[start:index], PRODUCTS, occupied)
+            start = index + 1 if index < len(code) and code[index][0] in ENDS else index
+    # a label inside a stretch no longer marks a place in the issue order
+    program.labels = {name: address for name, address in program.labels.items() if address in starts}
     return program
 
 
@@ -277,6 +294,31 @@ def allocated(program):
     return program
 
 
+def stale_at_first(program):
+    # Work that issued ahead of JLAST or in a dropped tail leaves registers and
+    # exponent registers behind, which is harmless only while FIRST writes each
+    # of them before it reads it. E[0] is never written and reads as 0.
+    code = program.code
+
+    def accessed(operation):
+        reads, writes = kalman_ucode.accesses(operation)
+        kept = [name for name in reads + writes
+                if general(name) and name != ("E", 0) and not (isinstance(name, tuple) and name[0] == "W")]
+        return {name for name in reads if name in kept}, {name for name in writes if name in kept}
+
+    following = [successors(program, index) for index in range(len(code))]
+    live = [set() for _ in code]
+    changed = True
+    while changed:
+        changed = False
+        for index in reversed(range(len(code))):
+            reads, writes = accessed(code[index])
+            entering = reads | (set().union(*[live[later] for later in following[index]]) - writes)
+            if entering != live[index]:
+                live[index], changed = entering, True
+    return sorted(str(name) for name in live[program.labels["FIRST"]])
+
+
 def oriented(program):
     # Operand order of a product or sum does not change its value, so the
     # operands are swapped where that lets each read port reach fewer
@@ -317,6 +359,9 @@ def program_errors(program):
 
 def rom_words():
     program = oriented(allocated(scheduled()))
+    stale = stale_at_first(program)
+    if stale:
+        raise SystemExit("FIRST reads %s before writing it" % ", ".join(stale))
     errors = program_errors(program)
     if errors:
         raise SystemExit("shared registers or operand order change the result: %s" % ", ".join(errors))

@@ -10,9 +10,13 @@ Final layout of run P11, the layout of release 1.0 (RTL 8f0e640, ECO round of e2
 
 Release 1.0 is run P11: the RTL of 8f0e640 on the frozen outline, placed, given its clock tree and routed by the flow of ce09c86, then taken through the ECO round of e2c5fe4, fill, GDS and `make signoff` in one clean checkout and build folder (`runs/p11_signoff.rst`). The release notes are in `doc/release.rst`, and the integration notes for the chip team in `doc/integration.rst`.
 
-The block is not signed off. Sign-off passes every check but one: setup at slow in `func` misses by 0.042 ns on one of 32,098 endpoints, the read-capture flop of one SRAM output that the placer put 330 um from its pin. Hold passes at every corner, and so do slew, capacitance, clock-pin slew, antenna, DRC (main rules), LVS, IR and the function checks. The project's own trunk report still finds 63 clock nets above the leaves with short pieces of wire on Metal2 or Metal3 beyond pin access. In simulation the forward filter of this RTL does not keep up with back-to-back 1,024-symbol bursts at the 32-symbol pilot period. These three items are listed in `signoff/pending`.
+The block is not signed off. Sign-off passes every check but one: setup at slow in `func` misses by 0.042 ns on one of 32,098 endpoints, the read-capture flop of one SRAM output that the placer put 330 um from its pin. Hold passes at every corner, and so do slew, capacitance, clock-pin slew, antenna, DRC (main rules), LVS, IR and the function checks. The project's own trunk report still finds 63 clock nets above the leaves with short pieces of wire on Metal2 or Metal3 beyond pin access. In simulation the forward filter of the release RTL does not keep up with back-to-back 1,024-symbol bursts at the 32-symbol pilot period. The release commit, 12097fd, lists these three items in `signoff/pending`. The third is fixed in the RTL since the release, which has no layout yet (see After release 1.0).
 
 `make views` writes the hand-off views from the final database of a build (`make signoff` ends with them): GDS, LEF abstract, netlists, SPEF and functional Liberty at each corner, each mode's SDC, the derated timing reports, the clock report and the trunk report, under `build/bdm_channel/views`. They are built, not committed.
+
+## After release 1.0
+
+The release layout's RTL is 8f0e640, and `make signoff` rebuilds release 1.0 from a checkout of 12097fd. Main has moved on since then by one RTL change, which a failing test asked for. In the bench trace's sustained stream, back-to-back 1,024-symbol bursts at the 32-symbol pilot period overflowed the forward filter's queue at the 12th burst. At e9a0a32 the ROM generator orders each later block of the microprogram as one stretch across JLAST, which changes only the generated ROM and its register sets (`runs/ff_sustained.rst`). A valid block takes 101 cycles instead of 120, and 24 such bursts keep up with the queue at most 4 of 8 and no growth from burst to burst. Latency (594 cycles), smoother step (14.0), sample rate (58.8 Msample/s) and coverage (100% and 100%) are unchanged, the mutants score 26 of 30 and 17 of 20 (one new survivor that no test can tell apart, with its reason in the record), and synthesis gives 90,140 logic cells. No layout has been made from this RTL, so `make signoff` at main builds a new layout rather than the release's.
 
 ## Targets and results
 
