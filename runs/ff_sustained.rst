@@ -132,6 +132,20 @@ state word, only registers that FIRST reloads.
 Not run
 -------
 
-No layout or block timing was made from this RTL. Runs P10 and P11 hold the
-older ROM. Gate-level simulation, equivalence and the other sign-off checks
-were not run.
+No layout or block timing was made from this RTL by the time of its merge.
+Runs P10 and P11 hold the older ROM. Gate-level simulation, equivalence and
+the other sign-off checks were not run.
+
+A layout of this RTL (P12, flow of 072826b, 8 threads) was then started. Its
+placement reads -0.016 ns of setup at slow (P11: +0.092 ns). Its tree stage
+stopped on its own leaf-driver check::
+
+  [INFO FLW-0514] 3 leaf drivers farther than 60.0 um from a flop held at their flops' middle and legalised again
+  [ERROR FLW-0408] 1 of 4263 leaf drivers farther than 60 um from a flop, worst 60.7 um (clock_group_140_buffer)
+
+The driver feeds two flops of sample bank 5, 37 um apart, in front of the
+bank's pins. The pull-back takes every site of the hold-cell reserve in
+front of the pins as held, so the nearest free site it finds is 60.7 um from
+the farther flop. Pulling back to the point nearest the farthest flop,
+instead of the flops' mean, was tried on the same placement and gave the
+same 60.7 um, and was not kept. P12 goes no further than placement.

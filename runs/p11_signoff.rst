@@ -40,7 +40,8 @@ It freed ``scan_mode`` for its design-rule repair only, and resized no flop.
 
 The edits touched 194 nets. The new and resized cells were legalised with
 every other cell locked, and none failed. The detailed route of the whole
-block went from 35,651 violations to 0 in five iterations. The first
+block stood at 35,651 violations after its first iteration and at 0 after
+its seventh. The first
 antenna round put 172 diodes on 107 nets and the second 8 diodes on 8, after
 which the antenna check was clean. The round took 77 minutes for its
 detailed routes and left 0 markers::

@@ -97,4 +97,4 @@ Each own check has a `test-` target that shows it failing on a damaged input. `N
 bash .ci/run
 ```
 
-The last CI run passed at aaac37e in 12 minutes (12 steps, the bench trace and its self-test among them), beside an ECO round; later commits change only the ECO round's script, which CI does not run, and records. At c1c1fdf, alone, it took 10 minutes.
+The last CI run passed at 072826b, the merge after release 1.0, in about 18 minutes (12 steps, the bench trace and its self-test among them), beside two sign-off runs of the release. At c1c1fdf, alone, it took 10 minutes.
