@@ -389,7 +389,13 @@ utl::info FLW 505 "$upper_nets clock nets above the leaf level take clock_double
 # Holding every leaf driver this way, on a trial of the frozen RTL, moved
 # cells up to 150 um, and setup after the tree's repair fell to -7.3 ns.
 detailed_placement
-pull_back_leaf_drivers $group_span
+
+# Each pull-back legalises again, which can push another driver out of
+# reach, so it repeats until none is left or four rounds have passed. On the
+# RTL of e9a0a32 one round left clock_group_140_buffer 60.7 um from a flop of
+# sample bank 5, and three rounds left none over 60 um (worst 58.9 um).
+set rounds 0
+while {[pull_back_leaf_drivers $group_span] > 0 && [incr rounds] < 4} {}
 check_placement -verbose
 estimate_parasitics -placement
 check_leaf_drivers $group_span error

@@ -173,7 +173,7 @@ proc pull_back_leaf_drivers {reach} {
   }
   if {[llength $far] == 0} {
     utl::info FLW 513 "no leaf driver farther than $reach um from a flop"
-    return
+    return 0
   }
   start_held_cells
   foreach item $far {
@@ -185,4 +185,5 @@ proc pull_back_leaf_drivers {reach} {
     [lindex $item 0] setPlacementStatus PLACED
   }
   utl::info FLW 514 "[llength $far] leaf drivers farther than $reach um from a flop held at their flops' middle and legalised again"
+  return [llength $far]
 }
