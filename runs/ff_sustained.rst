@@ -144,8 +144,11 @@ stopped on its own leaf-driver check::
   [ERROR FLW-0408] 1 of 4263 leaf drivers farther than 60 um from a flop, worst 60.7 um (clock_group_140_buffer)
 
 The driver feeds two flops of sample bank 5, 37 um apart, in front of the
-bank's pins. The pull-back takes every site of the hold-cell reserve in
-front of the pins as held, so the nearest free site it finds is 60.7 um from
-the farther flop. Pulling back to the point nearest the farthest flop,
-instead of the flops' mean, was tried on the same placement and gave the
-same 60.7 um, and was not kept. P12 goes no further than placement.
+bank's pins. Scratch runs of the tree stage on the same placement showed the
+cause. Pulling back to the point nearest the farthest flop instead of the
+flops' mean gave the same 60.7 um, and so did leaving the hold-cell reserve
+free for the pull-back. With the pull-back repeated, the second round held
+one driver and the third two, and none was left over 60 um (worst 58.9 um):
+each round's legalisation had pushed another driver out of reach. At 8af0a47
+the tree stage repeats the pull-back until none is left or four rounds have
+passed, and P12's tree stage was started again with it.
