@@ -151,4 +151,9 @@ free for the pull-back. With the pull-back repeated, the second round held
 one driver and the third two, and none was left over 60 um (worst 58.9 um):
 each round's legalisation had pushed another driver out of reach. At 8af0a47
 the tree stage repeats the pull-back until none is left or four rounds have
-passed, and P12's tree stage was started again with it.
+passed, and P12's tree stage was started again with it. The stage then
+passed its check after four rounds (worst 58.9 um), with 15 unit clock gates
+cloned into 3,591. After the tree's repair (398 delay cells at SRAM inputs,
+95 hold buffers) P12 reads +0.086 ns of setup and +0.050 ns of hold
+(P11: +0.026 and +0.051 ns), with 2 leaf drivers over 60 um (worst 65.9 um),
+which that stage reports as a warning. The routing stage was started next.
