@@ -262,6 +262,16 @@ From P5 on, each run is made in a clean checkout of the commit named.
      - 0 markers; antenna passes; DRC main rules pass
      - 89,878 logic cells (signoff size)
      - 4,932.96 x 986.58
+   * - P11, release run
+     - 8f0e640, checkout of the release commit 12097fd
+     - sign-off run again on P11's build (``SIGNOFF OPEN``, 28 passed)
+     - -0.042
+     - -0.04
+     - +0.049 fast
+     - 0
+     - as above
+     - 89,878 logic cells (signoff size)
+     - 4,932.96 x 986.58
 
 In P4 the worst setup paths were in the derotator (-2.46 ns, a multiply in one
 stage), the multiplier unit (-1.15 ns) and the forward filter (-1.01 ns, 641

@@ -188,6 +188,32 @@ the count (P10: 44 nets with the rule on every layer, P9a: 32). Routing
 these nets before the signal nets, which has not been tried, is the
 remaining fix at the cause.
 
+Release run
+-----------
+
+The release run was ``make signoff`` in a clean checkout of the release
+commit, 12097fd, on P11's build folder. Make found every stage up to date and
+ran ``signoff run`` and the own checks again. With the pending rows of the
+release, sign-off reads::
+
+  OPEN  slack        41 of 42 items passed, 1269 s
+          fail setup/func/slow_1p08V_125C: -0.042032 ns (at least 0), g_sample_bank[4].u_bank/u_sram/A_DOUT[14] to g_sample_bank[4].u_bank/rdata[14]$_DFFE_PN0P_/D; 1 of 32098 endpoints miss, by 0.04203 ns in all [open: ...]
+  SIGNOFF OPEN bdm_channel (not signed off): 28 passed; open: slack; not applicable: frozen, rebuilt, levels, faults, record
+
+Every figure is the same as in the first run, and so is ``runs/signoff.csv``.
+The own checks gave the same results, with the views built again from the
+release run's extraction: every check and self-test passes except the clock
+checks, which fail on the trunk report alone (63 nets).
+
+``signoff run --release`` on the same build, beside it at 4 jobs, reads::
+
+  FAIL  slack        41 of 42 items passed, 1283 s
+          fail setup/func/slow_1p08V_125C: -0.042032 ns (at least 0), g_sample_bank[4].u_bank/u_sram/A_DOUT[14] to g_sample_bank[4].u_bank/rdata[14]$_DFFE_PN0P_/D; 1 of 32098 endpoints miss, by 0.04203 ns in all [open: ...]
+  SIGNOFF FAIL bdm_channel (not signed off): 29 passed; failed: slack; not applicable: frozen, rebuilt, levels, faults
+
+The release bars leave nothing open, so the one setup endpoint fails the
+release, as it must while it is open.
+
 Not done
 --------
 
