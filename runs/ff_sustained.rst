@@ -156,4 +156,10 @@ passed its check after four rounds (worst 58.9 um), with 15 unit clock gates
 cloned into 3,591. After the tree's repair (398 delay cells at SRAM inputs,
 95 hold buffers) P12 reads +0.086 ns of setup and +0.050 ns of hold
 (P11: +0.026 and +0.051 ns), with 2 leaf drivers over 60 um (worst 65.9 um),
-which that stage reports as a warning. The routing stage was started next.
+which that stage reports as a warning. Its routing stage read +0.075 ns
+after the global-route repairs (P11: -0.112 ns), and its detailed route took
+49 minutes and left 0 markers. On the flow's extraction scaled to slow the
+routed database reads +0.131 ns of setup and +0.026 ns of hold at fast (P11:
+-0.010 and +0.034 ns). Its ECO round had made its repairs (+0.131 ns, hold
++0.053 ns at fast) and was in its detailed route when this was written, so
+P12 has no sign-off run.

@@ -16,7 +16,7 @@ The block is not signed off. Sign-off passes every check but one: setup at slow 
 
 ## After release 1.0
 
-The release layout's RTL is 8f0e640, and `make signoff` rebuilds release 1.0 from a checkout of 12097fd. Main has moved on since then by one RTL change, which a failing test asked for. In the bench trace's sustained stream, back-to-back 1,024-symbol bursts at the 32-symbol pilot period overflowed the forward filter's queue at the 12th burst. At e9a0a32 the ROM generator orders each later block of the microprogram as one stretch across JLAST, which changes only the generated ROM and its register sets (`runs/ff_sustained.rst`). A valid block takes 101 cycles instead of 120, and 24 such bursts keep up with the queue at most 4 of 8 and no growth from burst to burst. Latency (594 cycles), smoother step (14.0), sample rate (58.8 Msample/s) and coverage (100% and 100%) are unchanged, the mutants score 26 of 30 and 17 of 20 (one new survivor that no test can tell apart, with its reason in the record), and synthesis gives 90,140 logic cells. No layout of this RTL has been signed off, so `make signoff` at main builds a new layout rather than the release's. Its first layout, P12, was started after the merge. It is placed (-0.016 ns) and has its tree (+0.086 ns setup, +0.050 ns hold after the tree's repair), and it was routing when this was written (`runs/ff_sustained.rst`). On its way the tree stage stopped once on its own leaf-driver check, and its pull-back now repeats until no leaf driver is out of reach (8af0a47).
+The release layout's RTL is 8f0e640, and `make signoff` rebuilds release 1.0 from a checkout of 12097fd. Main has moved on since then by one RTL change, which a failing test asked for. In the bench trace's sustained stream, back-to-back 1,024-symbol bursts at the 32-symbol pilot period overflowed the forward filter's queue at the 12th burst. At e9a0a32 the ROM generator orders each later block of the microprogram as one stretch across JLAST, which changes only the generated ROM and its register sets (`runs/ff_sustained.rst`). A valid block takes 101 cycles instead of 120, and 24 such bursts keep up with the queue at most 4 of 8 and no growth from burst to burst. Latency (594 cycles), smoother step (14.0), sample rate (58.8 Msample/s) and coverage (100% and 100%) are unchanged, the mutants score 26 of 30 and 17 of 20 (one new survivor that no test can tell apart, with its reason in the record), and synthesis gives 90,140 logic cells. No layout of this RTL has been signed off, so `make signoff` at main builds a new layout rather than the release's. Its first layout, P12, was started after the merge. It is placed (-0.016 ns) and has its tree (+0.086 ns setup, +0.050 ns hold after the tree's repair), and routed (+0.131 ns setup on the flow's scaled extraction, 0 detailed-route markers), and its ECO round was in its detailed route when this was written, so it has no sign-off run (`runs/ff_sustained.rst`). On its way the tree stage stopped once on its own leaf-driver check, and its pull-back now repeats until no leaf driver is out of reach (8af0a47).
 
 ## Targets and results
 
@@ -97,4 +97,4 @@ Each own check has a `test-` target that shows it failing on a damaged input. `N
 bash .ci/run
 ```
 
-The last CI run passed at 072826b, the merge after release 1.0, in about 18 minutes (12 steps, the bench trace and its self-test among them), beside two sign-off runs of the release. At c1c1fdf, alone, it took 10 minutes.
+The last CI run passed at 879229a in about 13 minutes (12 steps, the bench trace and its self-test among them), beside P12's routing. At c1c1fdf, alone, it took 10 minutes.
