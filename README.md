@@ -10,7 +10,7 @@ Final layout of run P11, the layout of release 1.0 (RTL 8f0e640, ECO round of e2
 
 Release 1.0 is run P11: the RTL of 8f0e640 on the frozen outline, placed, given its clock tree and routed by the flow of ce09c86, then taken through the ECO round of e2c5fe4, fill, GDS and `make signoff` in one clean checkout and build folder (`runs/p11_signoff.rst`). The release run, `make signoff` in a clean checkout of the release commit 12097fd on that build, reads `SIGNOFF OPEN` with 28 checks passed and slack open, and `signoff run --release` reads `SIGNOFF FAIL` on the same setup endpoint. The release notes are in `doc/release.rst`, and the integration notes for the chip team in `doc/integration.rst`.
 
-The block is not signed off. Sign-off passes every check but one: setup at slow in `func` misses by 0.042 ns on one of 32,098 endpoints, the read-capture flop of one SRAM output that the placer put 330 um from its pin. Hold passes at every corner, and so do slew, capacitance, clock-pin slew, antenna, DRC (main rules), LVS, IR and the function checks. The project's own trunk report still finds 63 clock nets above the leaves with short pieces of wire on Metal2 or Metal3 beyond pin access. In simulation the forward filter of the release RTL does not keep up with back-to-back 1,024-symbol bursts at the 32-symbol pilot period. The release commit, 12097fd, lists these three items in `signoff/pending`. The third is fixed in the RTL since the release, which has no layout yet (see After release 1.0).
+The block is not signed off. Sign-off passes every check but one: setup at slow in `func` misses by 0.042 ns on one of 32,098 endpoints, the read-capture flop of one SRAM output that the placer put 330 um from its pin. Hold passes at every corner, and so do slew, capacitance, clock-pin slew, antenna, DRC (main rules), LVS, IR and the function checks. The project's own trunk report still finds 63 clock nets above the leaves with short pieces of wire on Metal2 or Metal3 beyond pin access. In simulation the forward filter of the release RTL does not keep up with back-to-back 1,024-symbol bursts at the 32-symbol pilot period. The release commit, 12097fd, lists these three items in `signoff/pending`. The third is fixed in the RTL since the release, which has no signed-off layout yet (see After release 1.0).
 
 `make views` writes the hand-off views from the final database of a build (`make signoff` ends with them): GDS, LEF abstract, netlists, SPEF and functional Liberty at each corner, each mode's SDC, the derated timing reports, the clock report and the trunk report, under `build/bdm_channel/views`. They are built, not committed.
 
