@@ -108,10 +108,19 @@ the macro's clock at slow, and ends at the bank's read-capture flop
 the macro's pin, next to its loads in the replay unit. A ``nand2_1`` beside
 the pin drives 51 fF across 180 um to a ``buf_1``, and the ``buf_1`` another
 155 um to the gate at the flop (``p11_worst_paths.txt``). None of these cells
-was touched by the ECO round. The round read +0.102 ns at slow on its scaled
-extraction of the routing stage's wires and then routed the whole block
-again, so the path lost 0.144 ns between the round's estimate and sign-off's
-extraction of the new wires. The cause is the capture flop's place. The
+was touched by the ECO round. The round's worst setup was +0.102 ns, on
+another path; on this path the routing stage's wires, extracted and scaled
+by 1.11 as in the round, read +0.202 ns with 29.2 fF behind the
+``nand2_1``. The round then routed the whole block again. The new route
+kept the same wire, 179.5 um of Metal3 and 24.6 um of Metal4, but the
+tracks beside it filled, and the load rose to 51.5 fF; the path lost
+0.244 ns, where the other 19 SRAM read paths below 0.4 ns moved by at
+most 0.04 ns. The
+round's own scaled extraction of the final wires reads -0.037 ns on the
+path, 5 ps from sign-off's -0.042 ns, so the loss is in the new wires and
+not in the extraction. These figures are from scratch timing sessions on
+P11's routed and final databases, run after the release.
+The cause is the capture flop's place. The
 plan puts each bank's read-capture flops in front of its pins, and the
 trials that held them there saturated the rows in front of the west banks
 (``p10_p11_closure.rst``). The miss is listed in ``signoff/pending``.
