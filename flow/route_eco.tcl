@@ -84,8 +84,11 @@ foreach net [$block getNets] {
 }
 
 # EDITS
-# Design rules keep a 20% margin and setup 0.1 ns, for the cells' own
-# estimates of the nets that the edits make before they are routed.
+# Design rules keep a 20% margin, for the cells' own estimates of the nets
+# that the edits make before they are routed. Setup keeps 0.15 ns: on run
+# P11 the round read +0.102 ns on sample bank 4's read path, and sign-off
+# read -0.042 ns on the same path after the whole block's detailed route,
+# a loss of 0.144 ns that the former 0.1 ns did not cover.
 # scan_mode is freed for design-rule repair only, so that its net is
 # buffered. Held by case analysis in every session, it never was: run P10's
 # sign-off read 1.04 ns of slew on its 20 loads, 2.3 mm from the west edge.
@@ -96,7 +99,7 @@ unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_mode]
 record_route eco_rules
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -skip_last_gasp
+repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_buffer_removal -skip_last_gasp
 record_route eco_setup
 set before_hold [llength [$block getInsts]]
 repair_timing -hold -hold_margin 0.05
