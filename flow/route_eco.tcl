@@ -84,11 +84,10 @@ foreach net [$block getNets] {
 }
 
 # EDITS
-# Design rules keep a 20% margin, for the cells' own estimates of the nets
-# that the edits make before they are routed. Setup keeps 0.15 ns: on run
-# P11 the round read +0.102 ns on sample bank 4's read path, and sign-off
-# read -0.042 ns on the same path after the whole block's detailed route,
-# a loss of 0.144 ns that the former 0.1 ns did not cover.
+# Design rules keep a 20% margin and setup 0.1 ns, for the cells' own
+# estimates of the nets that the edits make before they are routed. On run
+# P11 the round read +0.102 ns on the whole block, and sign-off read at
+# least +0.086 ns on every path but one SRAM read path.
 # scan_mode is freed for design-rule repair only, so that its net is
 # buffered. Held by case analysis in every session, it never was: run P10's
 # sign-off read 1.04 ns of slew on its 20 loads, 2.3 mm from the west edge.
@@ -99,7 +98,28 @@ unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_mode]
 record_route eco_rules
-repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_buffer_removal -skip_last_gasp
+
+# SRAM READ PATHS
+# A read path leaves the macro about 7.1 ns into the 8.5 ns cycle at slow,
+# so the wire behind the pin decides it, and the detailed route below gives
+# that wire new neighbours. On run P11, sample bank 4's A_DOUT[14] path read
+# +0.202 ns on the routing stage's wires and -0.042 ns at sign-off: the same
+# 180 um of Metal3 behind a nand2_1, whose load rose from 29 to 51 fF as the
+# reroute filled the tracks beside it. The other read paths moved by at most
+# 0.03 ns, and the round's own extraction of the final wires read the path
+# within 5 ps of sign-off. The setup repair therefore sees the macros' late
+# delay derated 1.13 instead of the SDC's 1.09, 0.26 ns more at slow, which
+# leaves a read path the margin of one such loss; the SDC's derate is set
+# back before anything is reported.
+set srams [get_cells -hier -filter "ref_name =~ RM_IHPSG13_*"]
+if {[llength $srams] != 10} {
+  utl::error FLW 607 "[llength $srams] SRAM instances, not 10"
+}
+set_timing_derate -late -cell_delay 1.13 $srams
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -skip_last_gasp
+utl::info FLW 608 [format "worst setup with the macros derated 1.13: %.3f ns" \
+  [worst_slack -max -corner slow]]
+set_timing_derate -late -cell_delay 1.09 $srams
 record_route eco_setup
 set before_hold [llength [$block getInsts]]
 repair_timing -hold -hold_margin 0.05
