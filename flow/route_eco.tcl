@@ -1,5 +1,6 @@
 source flow/load.tcl
 source flow/checks.tcl
+source flow/sram_outputs.tcl
 
 # ECO ROUND
 # A session of its own on the routed database: extraction in a further
@@ -98,6 +99,14 @@ unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_mode]
 record_route eco_rules
+set srams [get_cells -hier -filter "ref_name =~ RM_IHPSG13_*"]
+if {[llength $srams] != 10} {
+  utl::error FLW 607 "[llength $srams] SRAM instances, not 10"
+}
+# The macros' Liberty limits each output to 64 fF at slow; the margin is the
+# design rules' 20%.
+utl::info FLW 624 "[buffer_sram_outputs $srams 0.064 20 sg13g2_buf_4] SRAM outputs buffered at their pins"
+record_route eco_sram_outputs
 
 # SRAM READ PATHS
 # A read path leaves the macro about 7.1 ns into the 8.5 ns cycle at slow,
@@ -111,10 +120,6 @@ record_route eco_rules
 # delay derated 1.13 instead of the SDC's 1.09, 0.26 ns more at slow, which
 # leaves a read path the margin of one such loss; the SDC's derate is set
 # back before anything is reported.
-set srams [get_cells -hier -filter "ref_name =~ RM_IHPSG13_*"]
-if {[llength $srams] != 10} {
-  utl::error FLW 607 "[llength $srams] SRAM instances, not 10"
-}
 set_timing_derate -late -cell_delay 1.13 $srams
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -skip_last_gasp
 utl::info FLW 608 [format "worst setup with the macros derated 1.13: %.3f ns" \

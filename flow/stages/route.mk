@@ -12,7 +12,7 @@ $(KEYS)/route: $(BUILD)/cts/4_cts.odb FORCE
 	$(call key,$< flow/load.tcl flow/checks.tcl flow/held_cells.tcl flow/layer_rc.tcl flow/route.tcl flow/clock_routing.tcl $(FUNC_SDC),NUM_CORES=$(NUM_CORES) $(shell openroad -version))
 
 $(KEYS)/eco: $(KEYS)/route FORCE
-	$(call key,$< flow/load.tcl flow/checks.tcl flow/layer_rc.tcl flow/route_eco.tcl flow/eco_extract.tcl flow/clock_routing.tcl $(FUNC_SDC),NUM_CORES=$(NUM_CORES))
+	$(call key,$< flow/load.tcl flow/checks.tcl flow/layer_rc.tcl flow/route_eco.tcl flow/sram_outputs.tcl flow/eco_extract.tcl flow/clock_routing.tcl $(FUNC_SDC),NUM_CORES=$(NUM_CORES))
 
 $(KEYS)/finish: $(KEYS)/eco FORCE
 	$(call key,$< flow/load.tcl flow/finish.tcl)
