@@ -1,5 +1,6 @@
 source flow/load.tcl
 source flow/checks.tcl
+source flow/sram_outputs.tcl
 
 # ECO ROUND
 # A session of its own on the routed database: extraction in a further
@@ -85,7 +86,9 @@ foreach net [$block getNets] {
 
 # EDITS
 # Design rules keep a 20% margin and setup 0.1 ns, for the cells' own
-# estimates of the nets that the edits make before they are routed.
+# estimates of the nets that the edits make before they are routed. On run
+# P11 the round read +0.102 ns on the whole block, and sign-off read at
+# least +0.086 ns on every path but one SRAM read path.
 # scan_mode is freed for design-rule repair only, so that its net is
 # buffered. Held by case analysis in every session, it never was: run P10's
 # sign-off read 1.04 ns of slew on its 20 loads, 2.3 mm from the west edge.
@@ -96,7 +99,32 @@ unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_mode]
 record_route eco_rules
+set srams [get_cells -hier -filter "ref_name =~ RM_IHPSG13_*"]
+if {[llength $srams] != 10} {
+  utl::error FLW 607 "[llength $srams] SRAM instances, not 10"
+}
+# The macros' Liberty limits each output to 64 fF at slow; the margin is the
+# design rules' 20%.
+utl::info FLW 624 "[buffer_sram_outputs $srams 0.064 20 sg13g2_buf_4] SRAM outputs buffered at their pins"
+record_route eco_sram_outputs
+
+# SRAM READ PATHS
+# A read path leaves the macro about 7.1 ns into the 8.5 ns cycle at slow,
+# so the wire behind the pin decides it, and the detailed route below gives
+# that wire new neighbours. On run P11, sample bank 4's A_DOUT[14] path read
+# +0.202 ns on the routing stage's wires and -0.042 ns at sign-off: the same
+# 180 um of Metal3 behind a nand2_1, whose load rose from 29 to 51 fF as the
+# reroute filled the tracks beside it. The other read paths moved by at most
+# 0.03 ns, and the round's own extraction of the final wires read the path
+# within 5 ps of sign-off. The setup repair therefore sees the macros' late
+# delay derated 1.13 instead of the SDC's 1.09, 0.26 ns more at slow, which
+# leaves a read path the margin of one such loss; the SDC's derate is set
+# back before anything is reported.
+set_timing_derate -late -cell_delay 1.13 $srams
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -skip_last_gasp
+utl::info FLW 608 [format "worst setup with the macros derated 1.13: %.3f ns" \
+  [worst_slack -max -corner slow]]
+set_timing_derate -late -cell_delay 1.09 $srams
 record_route eco_setup
 set before_hold [llength [$block getInsts]]
 repair_timing -hold -hold_margin 0.05
