@@ -114,12 +114,12 @@ record_route eco_sram_outputs
 # that wire new neighbours. On run P11, sample bank 4's A_DOUT[14] path read
 # +0.202 ns on the routing stage's wires and -0.042 ns at sign-off: the same
 # 180 um of Metal3 behind a nand2_1, whose load rose from 29 to 51 fF as the
-# reroute filled the tracks beside it. The other read paths moved by at most
-# 0.03 ns, and the round's own extraction of the final wires read the path
-# within 5 ps of sign-off. The setup repair therefore sees the macros' late
-# delay derated 1.13 instead of the SDC's 1.09, 0.26 ns more at slow, which
-# leaves a read path the margin of one such loss; the SDC's derate is set
-# back before anything is reported.
+# reroute filled the tracks beside it. The other 19 read paths below 0.4 ns
+# moved by at most 0.04 ns, and the round's own extraction of the final
+# wires read the path within 5 ps of sign-off. The setup repair therefore
+# sees the macros' late delay derated 1.13 instead of the SDC's 1.09,
+# 0.26 ns more at slow, which leaves a read path the margin of one such
+# loss; the SDC's derate is set back before anything is reported.
 set_timing_derate -late -cell_delay 1.13 $srams
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -skip_last_gasp
 utl::info FLW 608 [format "worst setup with the macros derated 1.13: %.3f ns" \
