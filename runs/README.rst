@@ -272,6 +272,48 @@ From P5 on, each run is made in a clean checkout of the commit named.
      - as above
      - 89,878 logic cells (signoff size)
      - 4,932.96 x 986.58
+   * - P12
+     - e9a0a32, flow of 8af0a47
+     - routed, before the ECO round (flow's extraction scaled to slow)
+     - +0.131
+     - 0.00
+     - +0.195 slow, +0.026 fast
+     - 0
+     - 0 detailed-route markers (49 minutes)
+     - not counted
+     - 4,932.96 x 986.58
+   * - P12
+     - e9a0a32, ECO round of 8f1bde0
+     - ECO round (setup margin 0.15 ns), sign-off run on its GDS
+     - +0.193
+     - 0.00
+     - +0.046 fast
+     - 0
+     - 0 markers; antenna passes; DRC main rules pass
+     - 90,140 logic cells (signoff size)
+     - 4,932.96 x 986.58
+   * - P12b
+     - e9a0a32, ECO round of f1a5512
+     - ECO round (SRAMs derated 1.13 in the setup repair), sign-off run on
+       its GDS
+     - +0.259
+     - 0.00
+     - +0.047 fast
+     - 0
+     - 0 markers; antenna passes; DRC main rules pass
+     - 90,140 logic cells (signoff size)
+     - 4,932.96 x 986.58
+   * - P12c
+     - e9a0a32, ECO round of 03d0b61
+     - ECO round (as P12b, and SRAM outputs buffered at their pins),
+       sign-off run on its GDS
+     - +0.227
+     - 0.00
+     - +0.048 fast
+     - 0
+     - 0 markers; antenna passes; DRC main rules pass; ``SIGNOFF PASS``
+     - 90,140 logic cells (signoff size)
+     - 4,932.96 x 986.58
 
 In P4 the worst setup paths were in the derotator (-2.46 ns, a multiply in one
 stage), the multiplier unit (-1.15 ns) and the forward filter (-1.01 ns, 641
@@ -348,3 +390,9 @@ Records
 - ``ff_sustained.rst``: the forward filter's cycles on a sustained stream of
   1,024-symbol bursts, and the ROM schedule that keeps up with it (e9a0a32,
   after release 1.0), measured on the bench with no layout.
+- ``p12_closure.rst``: the cause of P11's setup miss read again, the three
+  ECO rounds on P12's routed database (P12, P12b and P12c) and their
+  sign-off runs, the SRAM output that ``repair_design`` leaves unbuffered,
+  and the trunk nets routed alone. ``p12c_worst_paths.txt``,
+  ``p12c_final.png`` and ``p12c_route_use.png`` go with it; the scratch
+  sessions' scripts are in ``probes/``.

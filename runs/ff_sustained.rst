@@ -162,4 +162,5 @@ after the global-route repairs (P11: -0.112 ns), and its detailed route took
 routed database reads +0.131 ns of setup and +0.026 ns of hold at fast (P11:
 -0.010 and +0.034 ns). Its ECO round had made its repairs (+0.131 ns, hold
 +0.053 ns at fast) and was in its detailed route when this was written, so
-P12 has no sign-off run.
+P12 had no sign-off run then. Its ECO rounds and sign-off runs are in
+``p12_closure.rst``.
