@@ -20,7 +20,7 @@ Release 1.0 is run P11: the RTL of 8f0e640 on the frozen outline, placed, given 
 
 Release 1.0's layout is not signed off: setup at slow in `func` misses by 0.042 ns on one of 32,098 endpoints, the read-capture flop of one SRAM output that the placer put 330 um from its pin. In simulation the forward filter of the release RTL does not keep up with back-to-back 1,024-symbol bursts at the 32-symbol pilot period. Both are fixed on main, the first by the ECO round and the second in the RTL (`runs/ff_sustained.rst`).
 
-`make views` writes the hand-off views from the final database of a build (`make signoff` ends with them): GDS, LEF abstract, netlists, SPEF and functional Liberty at each corner, each mode's SDC, the derated timing reports, the clock report and the trunk report, under `build/bdm_channel/views`. They are built, not committed. The integration notes for the chip team are in `doc/integration.rst`.
+`make views` writes the hand-off views from the final database of a build (`make signoff` ends with them): GDS, LEF abstract, netlists, SPEF and functional Liberty at each corner, each mode's SDC, the derated timing reports, the clock report and the trunk report, under `build/bdm_channel/views`. They are built, not committed. The integration notes for the chip team are in `doc/integration.rst`; they are written from release 1.0's views (P11) and have not been refreshed for P12c.
 
 ## Targets and results
 
