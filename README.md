@@ -103,4 +103,4 @@ Each own check has a `test-` target that shows it failing on a damaged input. `N
 bash .ci/run
 ```
 
-The last CI run passed at 95794b9 in about 10 minutes (12 steps, the bench trace and its self-test among them), beside P12c's ECO round.
+The last CI run passed at 2a5f1da in about 18 minutes (12 steps, the bench trace and its self-test among them); at 95794b9, beside P12c's ECO round, it took about 10.
