@@ -1,6 +1,8 @@
 source flow/load.tcl
 source flow/checks.tcl
 source flow/sram_outputs.tcl
+source flow/trunk_wires.tcl
+source scripts/clock_tree.tcl
 
 # ECO ROUND
 # A session of its own on the routed database: extraction in a further
@@ -17,6 +19,11 @@ read_constraints constraints/func/bdm_channel.sdc
 source $platform_dir/setRC.tcl
 source flow/layer_rc.tcl
 set block [ord::get_db_block]
+set trunk [concat [trunk_nets core_clk] [trunk_nets ring_clk]]
+check_trunk_wires $trunk $build_dir/route/trunk_shapes.txt
+foreach net $trunk {
+  set trunk_pins($net) [llength [$net getITerms]]
+}
 
 # The flow frees scan_en, so that its net is buffered and shift paths get
 # hold repair with the rest. Its setup belongs to the shift mode at 40 ns, so
@@ -183,11 +190,20 @@ foreach net [$block getNets] {
 }
 utl::info FLW 602 "$edited nets touched by the edits"
 global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
+# Fixed wires are kept, so the trunk nets stay as the trunk stage drew them.
+# Runs P11 and P12c destroyed every wire, and the reroute from the guides
+# left 63 and 80 trunk nets with Metal2 and Metal3 wire.
+set kept 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+    if {[fixed_wire [$net getWire]]} {
+      incr kept
+    } else {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
 }
+utl::info FLW 609 "$kept nets keep their fixed wires"
 
 # DETAILED ROUTE, THEN ANTENNAS
 # One detailed route for the edits, then diodes and routes around them until
@@ -195,13 +211,51 @@ foreach net [$block getNets] {
 # the main route's wires too, since the routing stage runs none of its own.
 # Diodes are placed here, after the detailed route: placed before it in run
 # P9, they left the estimator with nets that no estimate cleared.
+# Each route and antenna round must leave the trunk nets as the trunk stage
+# wrote them, with no diode added.
+proc check_trunks {trunk} {
+  global build_dir trunk_pins
+  check_trunk_wires $trunk $build_dir/route/trunk_shapes.txt
+  foreach net $trunk {
+    if {[llength [$net getITerms]] != $trunk_pins($net)} {
+      utl::error FLW 610 "the ECO round changed the pins of trunk net [$net getName]"
+    }
+  }
+}
+# Keep-outs hold the other nets at the double spacing from the trunk wires.
+set keepouts [trunk_keepouts $trunk 0.42]
 set start [clock seconds]
 detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+check_trunks $trunk
+# The antenna repair legalises its own diodes. In a trial on run P13 its
+# first round, with 147 diodes and 6 cells moved, changed the wires of the
+# two trunk nets on either side of clkbuf_leaf_35_clock_tap_2_north, so every
+# cell on a trunk net is held while it runs.
+foreach net $trunk {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      set on_trunk($inst) 1
+    }
+  }
+}
+set trunk_cells [array names on_trunk]
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
+  foreach inst $trunk_cells {
+    $inst setPlacementStatus LOCKED
+  }
   repair_antennas sg13g2_antennanp -ratio_margin 10
+  foreach inst $trunk_cells {
+    $inst setPlacementStatus PLACED
+  }
+  check_trunks $trunk
   detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+  check_trunks $trunk
   incr rounds
+}
+foreach keepout $keepouts {
+  odb::dbObstruction_destroy $keepout
 }
 utl::info FLW 603 [format "ECO detailed route took %.0f minutes and %d antenna rounds" \
   [expr {([clock seconds] - $start) / 60.0}] $rounds]
