@@ -148,17 +148,3 @@ report_tns -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/route_global_design_rules.txt
 
 write_db $build_dir/route/5_1_global.odb
-
-# DETAILED ROUTE
-set start [clock seconds]
-detailed_route -output_drc $build_dir/reports/route_drc.rpt -drc_report_iter_step 10 -verbose 1
-utl::info FLW 501 [format "detailed route took %.0f minutes" [expr {([clock seconds] - $start) / 60.0}]]
-write_db $build_dir/route/5_2_route.odb
-
-# REPORTS
-set channel [open $build_dir/reports/route_drc.rpt]
-set markers [regexp -all {violation type} [read $channel]]
-close $channel
-utl::info FLW 502 "$markers detailed-route markers left"
-report_design_area
-

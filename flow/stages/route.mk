@@ -11,8 +11,14 @@ gds: $(BUILD)/final/6_final.gds
 $(KEYS)/route: $(BUILD)/cts/4_cts.odb FORCE
 	$(call key,$< flow/load.tcl flow/checks.tcl flow/held_cells.tcl flow/layer_rc.tcl flow/route.tcl flow/clock_routing.tcl $(FUNC_SDC),NUM_CORES=$(NUM_CORES) $(shell openroad -version))
 
-$(KEYS)/eco: $(KEYS)/route FORCE
-	$(call key,$< flow/load.tcl flow/checks.tcl flow/layer_rc.tcl flow/route_eco.tcl flow/sram_outputs.tcl flow/eco_extract.tcl flow/clock_routing.tcl $(FUNC_SDC),NUM_CORES=$(NUM_CORES))
+$(KEYS)/trunks: $(KEYS)/route FORCE
+	$(call key,$< flow/load.tcl flow/checks.tcl flow/layer_rc.tcl flow/trunks.tcl flow/trunk_wires.tcl scripts/clock_tree.tcl flow/clock_routing.tcl $(FUNC_SDC),NUM_CORES=$(NUM_CORES))
+
+$(KEYS)/detail: $(KEYS)/trunks FORCE
+	$(call key,$< flow/load.tcl flow/route_detail.tcl flow/trunk_wires.tcl scripts/clock_tree.tcl flow/clock_routing.tcl,NUM_CORES=$(NUM_CORES))
+
+$(KEYS)/eco: $(KEYS)/detail FORCE
+	$(call key,$< flow/load.tcl flow/checks.tcl flow/layer_rc.tcl flow/route_eco.tcl flow/sram_outputs.tcl flow/eco_extract.tcl flow/trunk_wires.tcl scripts/clock_tree.tcl flow/clock_routing.tcl $(FUNC_SDC),NUM_CORES=$(NUM_CORES))
 
 $(KEYS)/finish: $(KEYS)/eco FORCE
 	$(call key,$< flow/load.tcl flow/finish.tcl)
@@ -21,13 +27,31 @@ $(KEYS)/gds: $(KEYS)/finish FORCE
 	$(call key,$< flow/gds.py,$(shell klayout -v))
 
 # ROUTING AND ECO ROUND
-# Global route with repair and the detailed route (5_2_route.odb), then the
-# ECO round in a session of its own on that database's extraction, with the
-# antenna rounds (5_3_eco.odb).
-$(BUILD)/route/5_2_route.odb: $(KEYS)/route $(BUILD)/cts/4_cts.odb
+# Global route with repair (5_1_global.odb), then the trunk nets routed alone
+# and written as fixed wiring (5_1_trunks.odb), the detailed route of every
+# other net beside them (5_2_route.odb), and the ECO round in a session of its
+# own on that database's extraction, with the antenna rounds (5_3_eco.odb).
+$(BUILD)/route/5_1_global.odb: $(KEYS)/route $(BUILD)/cts/4_cts.odb
 	@mkdir -p $(dir $@)
-	$(call run,BUILD_DIR=$(BUILD) $(OPENROAD) flow/route.tcl,5_route)
-	@grep -E "FLW-050[12]" $(LOGS)/5_route.log
+	$(call run,BUILD_DIR=$(BUILD) $(OPENROAD) flow/route.tcl,5_1_global)
+	@grep -E "FLW-0510" $(LOGS)/5_1_global.log
+
+# A trunk gate over 0.9 of an antenna ratio stops the trunk stage with a
+# diode listed beside it, and the next pass places the listed diodes before
+# it routes, so the stage runs until it passes, at most three times.
+$(BUILD)/route/5_1_trunks.odb: $(KEYS)/trunks $(BUILD)/route/5_1_global.odb
+	@rm -f $(BUILD)/route/trunk_diodes.txt
+	@for pass in 1 2 3; do \
+	  echo "5_1_trunks pass $$pass"; \
+	  if BUILD_DIR=$(BUILD) $(OPENROAD) flow/trunks.tcl > $(LOGS)/5_1_trunks_$$pass.log 2>&1; then \
+	    cp $(LOGS)/5_1_trunks_$$pass.log $(LOGS)/5_1_trunks.log; exit 0; fi; \
+	  grep -q "FLW-0867" $(LOGS)/5_1_trunks_$$pass.log || { tail -n 40 $(LOGS)/5_1_trunks_$$pass.log; exit 1; }; \
+	done; echo "the trunk stage still lists diodes after three passes"; exit 1
+	@grep -E "FLW-086[2346]|FLW-0869" $(LOGS)/5_1_trunks.log
+
+$(BUILD)/route/5_2_route.odb: $(KEYS)/detail $(BUILD)/route/5_1_trunks.odb
+	$(call run,BUILD_DIR=$(BUILD) $(OPENROAD) flow/route_detail.tcl,5_2_route)
+	@grep -E "FLW-050[12]|FLW-0520" $(LOGS)/5_2_route.log
 
 $(BUILD)/route/5_3_eco.odb: $(KEYS)/eco $(BUILD)/route/5_2_route.odb
 	$(call run,BUILD_DIR=$(BUILD) $(OPENROAD) flow/route_eco.tcl,5_3_eco)
