@@ -71,7 +71,7 @@ proc fixed_wire {wire} {
 # points, extensions, vias, rule marks, patches and pin marks. The net's own
 # wire type stays as it is: a fixed net type stops the global router of a
 # later round on the existing wire.
-proc write_fixed {net} {
+proc write_fixed {net {type FIXED}} {
   set wire [$net getWire]
   set ops [wire_ops $wire]
   set encoder [odb::dbWireEncoder]
@@ -88,10 +88,10 @@ proc write_fixed {net} {
       }
     }
     switch $kind {
-      path { $encoder newPath $value FIXED {*}$rule }
-      junction { $encoder newPath $new_index($value) FIXED {*}$rule }
-      short { $encoder newPathShort $new_index($value) [lindex $op 3] FIXED {*}$rule }
-      vwire { $encoder newPathVirtualWire $new_index($value) [lindex $op 3] FIXED {*}$rule }
+      path { $encoder newPath $value $type {*}$rule }
+      junction { $encoder newPath $new_index($value) $type {*}$rule }
+      short { $encoder newPathShort $new_index($value) [lindex $op 3] $type {*}$rule }
+      vwire { $encoder newPathVirtualWire $new_index($value) [lindex $op 3] $type {*}$rule }
       point { set new_index($index) [$encoder addPoint {*}[lrange $op 2 3]] }
       point_ext { set new_index($index) [$encoder addPoint {*}[lrange $op 2 4]] }
       via { set new_index($index) [$encoder addVia $value] }
@@ -223,4 +223,78 @@ proc check_trunk_wires {nets shapes_file} {
     utl::error FLW 852 "$faults of [llength $nets] trunk nets differ from the trunk stage's wires"
   }
   return [llength $nets]
+}
+
+# SPACING
+# Edge distance from each trunk shape on Metal4 and Metal5 to the metal of
+# every other net on its layer, supply straps included. Rule-width wire must
+# keep the double spacing, tapered pieces and via pads the kit's own.
+# Returns {shapes nearest_rule nearest_taper failures}, distances in dbu.
+proc trunk_spacing {nets rule_width rule_spacing base_spacing} {
+  set block [ord::get_db_block]
+  set layers {Metal4 Metal5}
+  set tile 5000
+  foreach net $nets {
+    set is_trunk($net) 1
+  }
+  foreach net [$block getNets] {
+    if {[info exists is_trunk($net)]} {
+      continue
+    }
+    set shapes {}
+    if {[$net isSpecial]} {
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          if {![$box isVia] && [[$box getTechLayer] getName] in $layers} {
+            lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
+        }
+      }
+    } else {
+      set shapes [wire_metal $net $layers]
+    }
+    foreach shape $shapes {
+      lassign $shape layer x0 y0 x1 y1
+      for {set tx [expr {$x0 / $tile}]} {$tx <= $x1 / $tile} {incr tx} {
+        for {set ty [expr {$y0 / $tile}]} {$ty <= $y1 / $tile} {incr ty} {
+          lappend others($layer,$tx,$ty) [list $x0 $y0 $x1 $y1 [$net getName]]
+        }
+      }
+    }
+  }
+  set count 0
+  set nearest_rule 1e9
+  set nearest_taper 1e9
+  set failures {}
+  foreach net $nets {
+    foreach shape [wire_metal $net $layers] {
+      lassign $shape layer x0 y0 x1 y1 width
+      set rule [expr {$width ne "via" && $width >= $rule_width}]
+      set need [expr {$rule ? $rule_spacing : $base_spacing}]
+      incr count
+      for {set tx [expr {($x0 - $tile) / $tile}]} {$tx <= ($x1 + $tile) / $tile} {incr tx} {
+        for {set ty [expr {($y0 - $tile) / $tile}]} {$ty <= ($y1 + $tile) / $tile} {incr ty} {
+          if {![info exists others($layer,$tx,$ty)]} {
+            continue
+          }
+          foreach other $others($layer,$tx,$ty) {
+            lassign $other ox0 oy0 ox1 oy1 name
+            set dx [expr {max(0, $ox0 - $x1, $x0 - $ox1)}]
+            set dy [expr {max(0, $oy0 - $y1, $y0 - $oy1)}]
+            set distance [expr {$dx > 0 && $dy > 0 ? hypot($dx, $dy) : max($dx, $dy)}]
+            if {$rule} {
+              set nearest_rule [expr {min($nearest_rule, $distance)}]
+            } else {
+              set nearest_taper [expr {min($nearest_taper, $distance)}]
+            }
+            set failure "[$net getName] $layer ($x0 $y0 $x1 $y1) to $name ($ox0 $oy0 $ox1 $oy1): [expr {round($distance)}] < $need"
+            if {$distance < $need && $failure ni $failures} {
+              lappend failures $failure
+            }
+          }
+        }
+      }
+    }
+  }
+  return [list $count $nearest_rule $nearest_taper $failures]
 }

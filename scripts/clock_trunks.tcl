@@ -1,5 +1,6 @@
 source flow/load.tcl
 source scripts/clock_tree.tcl
+source flow/trunk_wires.tcl
 
 if {![info exists ::env(CLOCK_DB)]} {
   utl::error CLK 11 "CLOCK_DB is not set"
@@ -120,6 +121,53 @@ foreach port {core_clk ring_clk} {
 set failed [expr {$nets == 0 || $rule_exceptions + $layer_exceptions > 0}]
 puts [format "%-4s  trunks  %d clock nets above the leaf level, %d off the %s rule, %d off %s (limit 0)" \
   [expr {$failed ? "FAIL" : "PASS"}] $nets $rule_exceptions $rule $layer_exceptions [join $trunk_layers " and "]]
+
+# TRUNK STAGE WIRES
+# Each trunk net must still hold, as fixed wiring, exactly the shapes that
+# the trunk stage wrote.
+if {![info exists ::env(CLOCK_TRUNK_SHAPES)]} {
+  utl::error CLK 12 "CLOCK_TRUNK_SHAPES is not set"
+}
+set channel [open $::env(CLOCK_TRUNK_SHAPES)]
+foreach line [split [string trim [read $channel]] \n] {
+  lappend written([lindex $line 0]) [join [lrange $line 1 end]]
+}
+close $channel
+set trunk [concat [trunk_nets core_clk] [trunk_nets ring_clk]]
+set wire_exceptions 0
+foreach net $trunk {
+  set types {}
+  if {[$net getWire] ne "NULL"} {
+    foreach op [wire_ops [$net getWire]] {
+      if {[lindex $op 0] in {path junction short vwire}} {
+        lappend types [lindex $op end]
+      }
+    }
+  }
+  set expected [expr {[info exists written([$net getName])] ? $written([$net getName]) : {}}]
+  if {[lsort -unique $types] ne "FIXED" || [wire_shapes $net] ne $expected} {
+    puts "  wire     [$net getName] is not the trunk stage's fixed wire"
+    incr wire_exceptions
+  }
+}
+set wire_failed [expr {[array size written] == 0 || $wire_exceptions > 0}]
+puts [format "%-4s  trunk wires  %d of %d trunk nets off the trunk stage's fixed wires (limit 0)" \
+  [expr {$wire_failed ? "FAIL" : "PASS"}] $wire_exceptions [llength $trunk]]
+
+# TRUNK SPACING
+# The router reads a fixed wire at the layer's default width, so the spacing
+# of the double rule is measured here: 0.42 um from rule-width wire (0.40 um
+# and wider), and the kit's 0.21 um from tapered pieces and via pads.
+lassign [trunk_spacing $trunk [expr {round(0.40 * $dbu)}] [expr {round(0.42 * $dbu)}] [expr {round(0.21 * $dbu)}]] \
+  shapes nearest_rule nearest_taper spacing_failures
+foreach failure $spacing_failures {
+  puts "  spacing  $failure"
+}
+set spacing_failed [expr {$shapes == 0 || [llength $spacing_failures] > 0}]
+puts [format "%-4s  trunk spacing  %d trunk shapes, %d below their spacing; nearest other metal %.3f um to rule-width wire, %.3f um to tapered wire and via pads" \
+  [expr {$spacing_failed ? "FAIL" : "PASS"}] $shapes [llength $spacing_failures] \
+  [expr {$nearest_rule / double($dbu)}] [expr {$nearest_taper / double($dbu)}]]
+set failed [expr {$failed || $wire_failed || $spacing_failed}]
 if {$failed} {
   puts "FAIL"
   exit 1

@@ -25,6 +25,7 @@ $(BUILD)/cts/4_cts.odb: $(KEYS)/repair $(BUILD)/cts/4_1_cts.odb
 # routed database.
 CLOCK_DB ?= $(BUILD)/cts/4_cts.odb
 CLOCK_ROUTED_DB ?= $(BUILD)/final/6_final.odb
+TRUNK_SHAPES ?= $(BUILD)/route/trunk_shapes.txt
 
 clock-checks:
 	@mkdir -p $(REPORTS)
@@ -36,7 +37,8 @@ clock-checks:
 	    grep -E "^(PASS|FAIL)|ERROR" $(REPORTS)/clock_$${check}_$$mode.txt; \
 	  done; \
 	done; \
-	CLOCK_DB=$(CLOCK_ROUTED_DB) $(OPENROAD) scripts/clock_trunks.tcl > $(REPORTS)/clock_trunks.txt 2>&1 || failed=1; \
+	CLOCK_DB=$(CLOCK_ROUTED_DB) CLOCK_TRUNK_SHAPES=$(TRUNK_SHAPES) $(OPENROAD) scripts/clock_trunks.tcl \
+	  > $(REPORTS)/clock_trunks.txt 2>&1 || failed=1; \
 	grep -E "^(PASS|FAIL)|ERROR" $(REPORTS)/clock_trunks.txt; \
 	exit $$failed
 
@@ -54,6 +56,17 @@ test-clock-checks: $(CLOCK_DB) $(CLOCK_ROUTED_DB)
 	@grep -E "^FAIL  insertion  func  core_clk slow" $(REPORTS)/late_branch.txt
 	@grep -E "^FAIL  skew       func  core_clk slow" $(REPORTS)/late_branch.txt
 	CLOCK_DB=$(CLOCK_ROUTED_DB) CLOCK_CASE_OUT=$(REPORTS)/plain_spine.odb $(OPENROAD) $(CLOCK_CASES)/plain_spine.tcl
-	@! CLOCK_DB=$(REPORTS)/plain_spine.odb $(OPENROAD) scripts/clock_trunks.tcl > $(REPORTS)/plain_spine.txt 2>&1
+	@! CLOCK_DB=$(REPORTS)/plain_spine.odb CLOCK_TRUNK_SHAPES=$(TRUNK_SHAPES) $(OPENROAD) scripts/clock_trunks.tcl \
+	  > $(REPORTS)/plain_spine.txt 2>&1
 	@grep -E "^FAIL  trunks .* 1 off the clock_double rule," $(REPORTS)/plain_spine.txt
-	@echo "the clock checks fail on a weak spine driver, a late branch and a spine without its rule, as they must"
+	CLOCK_DB=$(CLOCK_ROUTED_DB) CLOCK_CASE_OUT=$(REPORTS)/rerouted_trunk.odb $(OPENROAD) $(CLOCK_CASES)/rerouted_trunk.tcl
+	@! CLOCK_DB=$(REPORTS)/rerouted_trunk.odb CLOCK_TRUNK_SHAPES=$(TRUNK_SHAPES) $(OPENROAD) scripts/clock_trunks.tcl \
+	  > $(REPORTS)/rerouted_trunk.txt 2>&1
+	@grep -E "^FAIL  trunk wires  2 of [0-9]+ trunk nets off" $(REPORTS)/rerouted_trunk.txt
+	@grep -E "^  wire     clock_spine is not" $(REPORTS)/rerouted_trunk.txt
+	CLOCK_DB=$(CLOCK_ROUTED_DB) CLOCK_CASE_OUT=$(REPORTS)/crowded_trunk.odb $(OPENROAD) $(CLOCK_CASES)/crowded_trunk.tcl
+	@! CLOCK_DB=$(REPORTS)/crowded_trunk.odb CLOCK_TRUNK_SHAPES=$(TRUNK_SHAPES) $(OPENROAD) scripts/clock_trunks.tcl \
+	  > $(REPORTS)/crowded_trunk.txt 2>&1
+	@grep -E "^  spacing  .* to crowding_signal .*: 120 < 420" $(REPORTS)/crowded_trunk.txt
+	@grep -E "^FAIL  trunk spacing .* [1-9][0-9]* below their spacing" $(REPORTS)/crowded_trunk.txt
+	@echo "the clock checks fail on a weak spine driver, a late branch, a spine without its rule, rerouted trunk wires and a signal too close to a trunk, as they must"
