@@ -91,6 +91,22 @@ foreach net [$block getNets] {
   }
 }
 
+# TRUNK CELLS THROUGH THE EDITS
+# The repairs must not resize or rebuffer a cell on a trunk net, since its
+# fixed wires were drawn for the cell as it stands. Two trials of the round
+# on run P13's trunk layout changed two trunk nets in the first antenna
+# repair, after edits that resized 44 cells.
+set held_names {}
+foreach net $trunk {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set trunk_master($inst) [[$inst getMaster] getName]
+  }
+}
+set_dont_touch [get_nets [lmap net $trunk {$net getName}]]
+set_dont_touch [get_cells [lmap inst [array names trunk_master] {$inst getName}]]
+utl::info FLW 611 "[llength $trunk] trunk nets and [array size trunk_master] trunk cells held through the edits"
+
 # EDITS
 # Design rules keep a 20% margin and setup 0.1 ns, for the cells' own
 # estimates of the nets that the edits make before they are routed. On run
@@ -222,6 +238,14 @@ proc check_trunks {trunk} {
     }
   }
 }
+set changed 0
+foreach inst [array names trunk_master] {
+  if {[[$inst getMaster] getName] ne $trunk_master($inst)} {
+    utl::warn FLW 612 "[$inst getName] changed from $trunk_master($inst) to [[$inst getMaster] getName]"
+    incr changed
+  }
+}
+utl::info FLW 613 "$changed trunk cells changed by the edits"
 # Keep-outs hold the other nets at the double spacing from the trunk wires.
 set keepouts [trunk_keepouts $trunk 0.42]
 set start [clock seconds]
