@@ -19,10 +19,21 @@ read_constraints constraints/func/bdm_channel.sdc
 source $platform_dir/setRC.tcl
 source flow/layer_rc.tcl
 set block [ord::get_db_block]
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
 set trunk [concat [trunk_nets core_clk] [trunk_nets ring_clk]]
 check_trunk_wires $trunk $build_dir/route/trunk_shapes.txt
+# Each trunk net's pins and wire as the trunk stage wrote them, to check the
+# nets after each route and to write back a wire that the antenna repair
+# drops.
 foreach net $trunk {
-  set trunk_pins($net) [llength [$net getITerms]]
+  set trunk_pins($net) [net_pins $net]
+  set trunk_ops($net) [wire_ops [$net getWire]]
 }
 
 # The flow frees scan_en, so that its net is buffered and shift paths get
@@ -77,13 +88,6 @@ report_tns -digits 3
 # edits touch.
 foreach inst [$block getInsts] {
   set eco_before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  return [lsort $pins]
 }
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
@@ -231,12 +235,35 @@ utl::info FLW 609 "$kept nets keep their fixed wires"
 # wrote them, with no diode added.
 proc check_trunks {trunk} {
   global build_dir trunk_pins
-  check_trunk_wires $trunk $build_dir/route/trunk_shapes.txt
   foreach net $trunk {
-    if {[llength [$net getITerms]] != $trunk_pins($net)} {
+    if {[net_pins $net] ne $trunk_pins($net)} {
       utl::error FLW 610 "the ECO round changed the pins of trunk net [$net getName]"
     }
   }
+  check_trunk_wires $trunk $build_dir/route/trunk_shapes.txt
+}
+# The antenna repair ends with an incremental global route, which drops the
+# detailed wire of each net that it routes again. In a trial of this round on
+# run P13's trunk layout, the first repair dropped the wires of three trunk
+# nets (clknet_4_13_0 and clknet_leaf_35, which meet at
+# clkbuf_leaf_35_clock_tap_2_north, and clknet_leaf_57) with their pins and
+# cells unchanged; the same repair on the same database in a new session
+# dropped none. Such a wire is written back from the trunk stage's record,
+# and a trunk net whose pins changed stops the round.
+proc restore_trunks {trunk} {
+  global trunk_pins trunk_ops
+  set restored {}
+  foreach net $trunk {
+    if {[net_pins $net] ne $trunk_pins($net)} {
+      utl::error FLW 610 "the ECO round changed the pins of trunk net [$net getName]"
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [ops_text [wire_ops $wire] 1] ne [ops_text $trunk_ops($net) 1]} {
+      encode_wire $net $trunk_ops($net) {}
+      lappend restored [$net getName]
+    }
+  }
+  utl::info FLW 614 "[llength $restored] trunk wires written back after the antenna repair: $restored"
 }
 set changed 0
 foreach inst [array names trunk_master] {
@@ -251,10 +278,8 @@ set keepouts [trunk_keepouts $trunk 0.42]
 set start [clock seconds]
 detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
 check_trunks $trunk
-# The antenna repair legalises its own diodes. In a trial on run P13 its
-# first round, with 147 diodes and 6 cells moved, changed the wires of the
-# two trunk nets on either side of clkbuf_leaf_35_clock_tap_2_north, so every
-# cell on a trunk net is held while it runs.
+# The antenna repair legalises its own diodes, and no trunk cell may move
+# under its fixed wires, so every cell on a trunk net is held while it runs.
 foreach net $trunk {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
@@ -269,10 +294,24 @@ while {[check_antennas] && $rounds < 3} {
   foreach inst $trunk_cells {
     $inst setPlacementStatus LOCKED
   }
+  set wired {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      lappend wired $net [net_pins $net]
+    }
+  }
   repair_antennas sg13g2_antennanp -ratio_margin 10
   foreach inst $trunk_cells {
     $inst setPlacementStatus PLACED
   }
+  set dropped 0
+  foreach {net pins} $wired {
+    if {[$net getWire] eq "NULL" && [net_pins $net] eq $pins} {
+      incr dropped
+    }
+  }
+  utl::info FLW 615 "the antenna repair dropped the wires of $dropped nets whose pins it left unchanged"
+  restore_trunks $trunk
   check_trunks $trunk
   detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
   check_trunks $trunk

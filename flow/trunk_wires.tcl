@@ -72,8 +72,16 @@ proc fixed_wire {wire} {
 # wire type stays as it is: a fixed net type stops the global router of a
 # later round on the existing wire.
 proc write_fixed {net {type FIXED}} {
+  encode_wire $net [wire_ops [$net getWire]] $type
+}
+
+# Encodes decoded wire entries (wire_ops) as the net's wire, creating the
+# wire if the net has none. With an empty type each path keeps its own.
+proc encode_wire {net ops type} {
   set wire [$net getWire]
-  set ops [wire_ops $wire]
+  if {$wire eq "NULL"} {
+    set wire [odb::dbWire_create $net]
+  }
   set encoder [odb::dbWireEncoder]
   $encoder begin $wire
   set count [llength $ops]
@@ -81,17 +89,21 @@ proc write_fixed {net {type FIXED}} {
     set op [lindex $ops $i]
     lassign $op kind index value
     set rule {}
+    set path_type $type
     if {$kind in {path junction short vwire}} {
       set next [lindex $ops [expr {$i + 1}]]
       if {[lindex $next 0] eq "rule"} {
         set rule [list [lindex $next 2]]
       }
+      if {$path_type eq ""} {
+        set path_type [lindex $op end]
+      }
     }
     switch $kind {
-      path { $encoder newPath $value $type {*}$rule }
-      junction { $encoder newPath $new_index($value) $type {*}$rule }
-      short { $encoder newPathShort $new_index($value) [lindex $op 3] $type {*}$rule }
-      vwire { $encoder newPathVirtualWire $new_index($value) [lindex $op 3] $type {*}$rule }
+      path { $encoder newPath $value $path_type {*}$rule }
+      junction { $encoder newPath $new_index($value) $path_type {*}$rule }
+      short { $encoder newPathShort $new_index($value) [lindex $op 3] $path_type {*}$rule }
+      vwire { $encoder newPathVirtualWire $new_index($value) [lindex $op 3] $path_type {*}$rule }
       point { set new_index($index) [$encoder addPoint {*}[lrange $op 2 3]] }
       point_ext { set new_index($index) [$encoder addPoint {*}[lrange $op 2 4]] }
       via { set new_index($index) [$encoder addVia $value] }

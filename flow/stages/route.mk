@@ -55,7 +55,7 @@ $(BUILD)/route/5_2_route.odb: $(KEYS)/detail $(BUILD)/route/5_1_trunks.odb
 
 $(BUILD)/route/5_3_eco.odb: $(KEYS)/eco $(BUILD)/route/5_2_route.odb
 	$(call run,BUILD_DIR=$(BUILD) $(OPENROAD) flow/route_eco.tcl,5_3_eco)
-	@grep -E "FLW-0510|FLW-060[2356]" $(LOGS)/5_3_eco.log
+	@grep -E "FLW-0510|FLW-060[2356]|FLW-061[345]" $(LOGS)/5_3_eco.log
 
 # FILL AND FINAL VIEWS
 $(BUILD)/final/6_final.odb: $(KEYS)/finish $(BUILD)/route/5_3_eco.odb
