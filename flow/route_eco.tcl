@@ -1,6 +1,8 @@
 source flow/load.tcl
 source flow/checks.tcl
 source flow/sram_outputs.tcl
+source flow/trunk_wires.tcl
+source scripts/clock_tree.tcl
 
 # ECO ROUND
 # A session of its own on the routed database: extraction in a further
@@ -17,6 +19,22 @@ read_constraints constraints/func/bdm_channel.sdc
 source $platform_dir/setRC.tcl
 source flow/layer_rc.tcl
 set block [ord::get_db_block]
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+set trunk [concat [trunk_nets core_clk] [trunk_nets ring_clk]]
+check_trunk_wires $trunk $build_dir/route/trunk_shapes.txt
+# Each trunk net's pins and wire as the trunk stage wrote them, to check the
+# nets after each route and to write back a wire that the antenna repair
+# drops.
+foreach net $trunk {
+  set trunk_pins($net) [net_pins $net]
+  set trunk_ops($net) [wire_ops [$net getWire]]
+}
 
 # The flow frees scan_en, so that its net is buffered and shift paths get
 # hold repair with the rest. Its setup belongs to the shift mode at 40 ns, so
@@ -71,18 +89,27 @@ report_tns -digits 3
 foreach inst [$block getInsts] {
   set eco_before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  return [lsort $pins]
-}
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
     set eco_pins([$net getName]) [net_pins $net]
   }
 }
+
+# TRUNK CELLS THROUGH THE EDITS
+# The repairs must not resize or rebuffer a cell on a trunk net, since its
+# fixed wires were drawn for the cell as it stands. Two trials of the round
+# on run P13's trunk layout changed two trunk nets in the first antenna
+# repair, after edits that resized 44 cells.
+set held_names {}
+foreach net $trunk {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set trunk_master($inst) [[$inst getMaster] getName]
+  }
+}
+set_dont_touch [get_nets [lmap net $trunk {$net getName}]]
+set_dont_touch [get_cells [lmap inst [array names trunk_master] {$inst getName}]]
+utl::info FLW 611 "[llength $trunk] trunk nets and [array size trunk_master] trunk cells held through the edits"
 
 # EDITS
 # Design rules keep a 20% margin and setup 0.1 ns, for the cells' own
@@ -183,11 +210,20 @@ foreach net [$block getNets] {
 }
 utl::info FLW 602 "$edited nets touched by the edits"
 global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
+# Fixed wires are kept, so the trunk nets stay as the trunk stage drew them.
+# Runs P11 and P12c destroyed every wire, and the reroute from the guides
+# left 63 and 80 trunk nets with Metal2 and Metal3 wire.
+set kept 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+    if {[fixed_wire [$net getWire]]} {
+      incr kept
+    } else {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
 }
+utl::info FLW 609 "$kept nets keep their fixed wires"
 
 # DETAILED ROUTE, THEN ANTENNAS
 # One detailed route for the edits, then diodes and routes around them until
@@ -195,13 +231,94 @@ foreach net [$block getNets] {
 # the main route's wires too, since the routing stage runs none of its own.
 # Diodes are placed here, after the detailed route: placed before it in run
 # P9, they left the estimator with nets that no estimate cleared.
+# Each route and antenna round must leave the trunk nets as the trunk stage
+# wrote them, with no diode added.
+proc check_trunks {trunk} {
+  global build_dir trunk_pins
+  foreach net $trunk {
+    if {[net_pins $net] ne $trunk_pins($net)} {
+      utl::error FLW 610 "the ECO round changed the pins of trunk net [$net getName]"
+    }
+  }
+  check_trunk_wires $trunk $build_dir/route/trunk_shapes.txt
+}
+# The antenna repair ends with an incremental global route, which drops the
+# detailed wire of each net that it routes again. In a trial of this round on
+# run P13's trunk layout, the first repair dropped the wires of three trunk
+# nets (clknet_4_13_0 and clknet_leaf_35, which meet at
+# clkbuf_leaf_35_clock_tap_2_north, and clknet_leaf_57) with their pins and
+# cells unchanged; the same repair on the same database in a new session
+# dropped none. Such a wire is written back from the trunk stage's record,
+# and a trunk net whose pins changed stops the round.
+proc restore_trunks {trunk} {
+  global trunk_pins trunk_ops
+  set restored {}
+  foreach net $trunk {
+    if {[net_pins $net] ne $trunk_pins($net)} {
+      utl::error FLW 610 "the ECO round changed the pins of trunk net [$net getName]"
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [ops_text [wire_ops $wire] 1] ne [ops_text $trunk_ops($net) 1]} {
+      encode_wire $net $trunk_ops($net) {}
+      lappend restored [$net getName]
+    }
+  }
+  utl::info FLW 614 "[llength $restored] trunk wires written back after the antenna repair: $restored"
+}
+set changed 0
+foreach inst [array names trunk_master] {
+  if {[[$inst getMaster] getName] ne $trunk_master($inst)} {
+    utl::warn FLW 612 "[$inst getName] changed from $trunk_master($inst) to [[$inst getMaster] getName]"
+    incr changed
+  }
+}
+utl::info FLW 613 "$changed trunk cells changed by the edits"
+# Keep-outs hold the other nets at the double spacing from the trunk wires.
+set keepouts [trunk_keepouts $trunk 0.42]
 set start [clock seconds]
 detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+check_trunks $trunk
+# The antenna repair legalises its own diodes, and no trunk cell may move
+# under its fixed wires, so every cell on a trunk net is held while it runs.
+foreach net $trunk {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      set on_trunk($inst) 1
+    }
+  }
+}
+set trunk_cells [array names on_trunk]
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
+  foreach inst $trunk_cells {
+    $inst setPlacementStatus LOCKED
+  }
+  set wired {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      lappend wired $net [net_pins $net]
+    }
+  }
   repair_antennas sg13g2_antennanp -ratio_margin 10
+  foreach inst $trunk_cells {
+    $inst setPlacementStatus PLACED
+  }
+  set dropped 0
+  foreach {net pins} $wired {
+    if {[$net getWire] eq "NULL" && [net_pins $net] eq $pins} {
+      incr dropped
+    }
+  }
+  utl::info FLW 615 "the antenna repair dropped the wires of $dropped nets whose pins it left unchanged"
+  restore_trunks $trunk
+  check_trunks $trunk
   detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+  check_trunks $trunk
   incr rounds
+}
+foreach keepout $keepouts {
+  odb::dbObstruction_destroy $keepout
 }
 utl::info FLW 603 [format "ECO detailed route took %.0f minutes and %d antenna rounds" \
   [expr {([clock seconds] - $start) / 60.0}] $rounds]
