@@ -276,15 +276,23 @@ the flow, so no row is covered by a full run.
      - high
      - The trunk stage holds each trunk net to 0.9 of every ratio, places any
        diode before the trunk route with a window over its pin, and each
-       later antenna round must leave the trunk nets untouched.
+       later antenna round must leave the trunk nets untouched: the ECO
+       round writes back any trunk wire that its repair drops, from the
+       trunk stage's record, and stops on a trunk net whose pins changed.
      - the trunk stage's antenna check; a check after each ECO antenna round
      - trunk stage on P13: 3 gates over 0.9 in the first pass (worst 1.347),
        0 after 3 diodes were placed first (worst 0.896). ECO trial: the first
        antenna round changed two trunk nets, which meet at one buffer, and
-       the round's check stopped it. Two more trials, with every trunk cell
-       held during the repair and then also through the round's edits,
-       changed the same two nets, so the cause is still open and T3 is not
-       met
+       the round's check stopped it; two more trials with every trunk cell
+       held changed the same two. The cause: in the round's session the
+       repair's incremental global route drops the wire of each net it
+       routes again, 218 nets besides those given diodes, three trunk nets
+       among them, with their pins and cells unchanged (none in a new
+       session on the same database). The round now writes such a trunk
+       wire back from the trunk stage's record and checks pins and shapes
+       after each repair and route. ECO trial with that change: 3 wires
+       written back in the first of 3 antenna rounds, 0 markers, 0 antenna
+       nets, trunk report passes on its database
    * - T4
      - Setting only the net's wire type to fixed leaves the first path
        routed, so the router may rip the trunks up. Writing the net type as

@@ -302,6 +302,115 @@ held and no trunk cell edited. The two nets' antenna
 ratios in the trunk stage are far below the limit (0.012 and 0.080 of it),
 so the repair does not aim at them.
 
+Cause: the repair's incremental global route drops the wires
+------------------------------------------------------------
+
+``probes/trunk_antenna_repair.tcl`` sets up the router as the ECO round does
+(layers, the clock nets' layer range, adjustments, keep-outs over the trunk
+wires, every trunk cell locked), runs one ``repair_antennas``, and lists the
+diodes, the moved cells, the nets whose pins changed, every net that lost its
+wire with its pins unchanged, and for each trunk net that changed its wire
+before and after. It ran in three ways, each in a new session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database and session
+     - nets given diodes
+     - diodes
+     - other nets that lost their wire
+     - trunk nets changed
+   * - the detail stage's ``5_2_route.odb`` (build under make, 4 threads)
+     - 104
+     - 166
+     - not counted
+     - 0
+   * - the same, with an incremental global route opened and closed first
+       (3 threads)
+     - 104
+     - 166
+     - not counted
+     - 0
+   * - the ECO round's own state just before its first repair, written by a
+       copy of the round that stops there (``pre_antenna.odb``), read in a
+       new session (4 threads)
+     - 102
+     - 147
+     - 0
+     - 0
+
+A fourth way, with the trunk nets set special during the repair, crashed
+the router (signal 11) in its antenna check, so it was left.
+
+The copy of the round that wrote ``pre_antenna.odb`` (8 threads, 30
+minutes) ran the repair in its own session, as the round does, and there
+the repair changed three trunk nets. Each lost its whole wire (37, 42 and 19
+shapes, no wire left, net type still routed) with its pins and cells
+unchanged and no diode on it: ``clknet_4_13_0_clock_tap_2_north``,
+``clknet_leaf_35_clock_tap_2_north`` (the two of the earlier trials) and
+``clknet_leaf_57_clock_tap_2_north``. Diodes were placed in the same rows
+as the leaf buffers of the last two, 12 um and 11.5 um from them, and only
+one diode's outline lies under a trunk shape on Metal2 or Metal3 (Metal3
+of ``clknet_4_13_0``), so the diodes do not overlap the wires they displace.
+
+So the repair, when it runs in the session of the round's edits and
+detailed route, ends with an incremental global route that routes more nets
+again than those given diodes, and it drops the detailed wire of each net
+it routes again, trunk nets among them. The same repair on the same
+database in a new session dropped none. Why the session's router state
+routes these nets again was not traced in the router's code. A repair in a
+new session is no way round, since a detailed route in a new session does
+not take the database's other wires as finished (record "Runs P10 and P11:
+the ECO round, and the causes of P9a's misses", section "The ECO round").
+
+The round therefore writes a dropped trunk wire back from the trunk stage's
+record, kept in the session as decoded entries, once the repair is done,
+and checks the trunk nets' pins (a trunk net whose pins changed stops the
+round) and their shapes against the trunk stage's file before and after
+each detailed route. ``encode_wire`` in ``flow/trunk_wires.tcl`` does the
+writing; in a check on the detail stage's database it destroyed and wrote
+again all 1,460 trunk wires, and every decoded entry, shape and fixed mark
+came back the same. The round also counts every net whose wire the repair
+dropped with its pins unchanged (FLW-0615).
+
+The round with this change (0f9f740 on the branch ``trunk-stage``, 8
+threads, 54 minutes, 11.8 GB) ran on the make build's detail-stage
+database::
+
+  [INFO FLW-0609] 1460 nets keep their fixed wires
+  [INFO FLW-0613] 0 trunk cells changed by the edits
+  [INFO DRT-0199]   Number of violations = 35923.   (then 3,264, 2,240, 42, 3, 3, 0)
+  [INFO ANT-0002] Found 102 net violations.
+  [INFO GRT-0015] Inserted 147 diodes.
+  [INFO FLW-0615] the antenna repair dropped the wires of 218 nets whose pins it left unchanged
+  [INFO FLW-0614] 3 trunk wires written back after the antenna repair: clknet_4_13_0_clock_tap_2_north clknet_leaf_35_clock_tap_2_north clknet_leaf_57_clock_tap_2_north
+  [INFO DRT-0199]   Number of violations = 1026.   (then 90, 62, 0)
+  [INFO ANT-0002] Found 2 net violations.
+  [INFO GRT-0015] Inserted 2 diodes.
+  [INFO FLW-0615] the antenna repair dropped the wires of 7 nets whose pins it left unchanged
+  [INFO FLW-0614] 0 trunk wires written back after the antenna repair:
+  [INFO DRT-0199]   Number of violations = 129.   (then 6, 1, 0)
+  [INFO ANT-0002] Found 1 net violations.
+  [INFO GRT-0015] Inserted 1 diodes.
+  [INFO FLW-0615] the antenna repair dropped the wires of 2 nets whose pins it left unchanged
+  [INFO FLW-0614] 0 trunk wires written back after the antenna repair:
+  [INFO ANT-0002] Found 0 net violations.
+  [INFO FLW-0603] ECO detailed route took 51 minutes and 3 antenna rounds
+  [INFO FLW-0605] 0 detailed-route markers left after the round
+
+Each detailed route, including the ones after the three trunk wires were
+written back, left the trunk nets as the trunk stage wrote them. The three
+antenna rounds are the most the round allows; the third ended clean.
+The trunk report (``scripts/clock_trunks.tcl`` at 0f9f740, 2 threads) on
+the round's ``5_3_eco.odb`` with the trunk stage's shapes reads::
+
+  PASS  trunks  1460 clock nets above the leaf level, 0 off the clock_double rule, 0 off Metal4 and Metal5 (limit 0)
+  PASS  trunk wires  0 of 1460 trunk nets off the trunk stage's fixed wires (limit 0)
+  PASS  trunk spacing  35822 trunk shapes, 0 below their spacing; nearest other metal 0.443 um to rule-width wire, 0.530 um to tapered wire and via pads
+
+No fill, GDS or sign-off ran on this scratch round; run P14 is the full
+build of the merged flow.
+
 Draft stage
 -----------
 
@@ -322,8 +431,10 @@ same three gates (worst 1.347), listed three diodes at the places that
 Stages under make
 -----------------
 
-The branch ``trunk-stage`` puts the scheme into the flow, and main's
-Makefile is unchanged until a clean build has run it. The routing stage ends
+The branch ``trunk-stage`` puts the scheme into the flow. It was merged
+into main at cfbfa39, after the ECO trial with the written-back wires
+(section "Cause: the repair's incremental global route drops the wires"),
+and run P14 is main's first clean build with it. The routing stage ends
 at its global route (``5_1_global.odb``). The trunk stage (``5_1_trunks.odb``)
 runs ``flow/trunks.tcl`` until no trunk gate needs a diode, at most three
 passes. The detailed route of the other nets runs in a stage of its own with
