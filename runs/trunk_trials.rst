@@ -342,7 +342,8 @@ before and after. It ran in three ways, each in a new session:
 A fourth way, with the trunk nets set special during the repair, crashed
 the router (signal 11) in its antenna check, so it was left.
 
-The copy of the round that wrote ``pre_antenna.odb`` (8 threads, 30
+The copy of the round that wrote ``pre_antenna.odb`` (made by
+``probes/eco_stop_before_antennas.py``; 8 threads, 30
 minutes) ran the repair in its own session, as the round does, and there
 the repair changed three trunk nets. Each lost its whole wire (37, 42 and 19
 shapes, no wire left, net type still routed) with its pins and cells

@@ -11,6 +11,10 @@
 #   special  the trunk nets are set special during the repair
 #   incremental  an incremental global route is opened and closed first, as
 #            the ECO round does around its edits
+# Run from the checkout's top folder:
+#   BUILD_DIR=... [PROBE_DB=...] PROBE_MODE=plain openroad -no_init -threads 4 -exit runs/probes/trunk_antenna_repair.tcl
+# eco_stop_before_antennas.py makes the copy of the ECO round that wrote the
+# PROBE_DB of the record's third row.
 source flow/load.tcl
 source flow/trunk_wires.tcl
 source scripts/clock_tree.tcl
