@@ -7,6 +7,8 @@ set block [ord::get_db_block]
 set driver [$block findInst clock_group_0_buffer]
 set input [$driver findITerm A]
 set net [$input getNet]
+$driver setDoNotTouch 0
+$net setDoNotTouch 0
 foreach index {0 1 2} {
   set delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] late_branch_$index]
   $delay setLocation {*}[$driver getLocation]

@@ -2,6 +2,8 @@ source flow/load.tcl
 read_db $::env(CLOCK_DB)
 
 # The spine loses its double-width rule.
-[[ord::get_db_block] findNet clock_spine] setNonDefaultRule NULL
+set spine [[ord::get_db_block] findNet clock_spine]
+$spine setDoNotTouch 0
+$spine setNonDefaultRule NULL
 
 write_db $::env(CLOCK_CASE_OUT)

@@ -7,7 +7,10 @@ read_db $::env(CLOCK_DB)
 # wire.
 set trunk [trunk_nets core_clk]
 set net [lindex $trunk 10]
+set spine [[ord::get_db_block] findNet clock_spine]
+$net setDoNotTouch 0
+$spine setDoNotTouch 0
 write_fixed $net ROUTED
-odb::dbWire_destroy [[[ord::get_db_block] findNet clock_spine] getWire]
+odb::dbWire_destroy [$spine getWire]
 
 write_db $::env(CLOCK_CASE_OUT)
