@@ -9,11 +9,12 @@ describes the fixed design. A later change to the architecture is reviewed the
 same way and adds its rows here.
 
 The result column names the commit or run that produced it. The bench
-results are those of run P13's sign-off run, the layout of release 1.1, whose
+results are those of run P14's sign-off run, the layout of release 1.2, whose
 RTL (e9a0a32) and testbench (16f006d) are those of the release. Its bench
 check passed 16 of 16 items on the RTL, and its gate-level runs passed on
 both netlists (24 of 24 items). The sequences quoted below were read in that
-run's bench logs. Release 1.0's run P11 (RTL 8f0e640) passed the same 16
+run's bench logs, which equal those of run P13 (release 1.1) line for line
+but for the checkout's path and the wall time. Release 1.0's run P11 (RTL 8f0e640) passed the same 16
 items, and so did the earlier runs of ``signoff run --only
 lock,design,bench`` at 8d91105 and 516b223.
 
@@ -42,7 +43,7 @@ First review
        replay still needs.
      - ``+test=workload`` (no drop, sample rate), ``+test=stall`` (exactly one
        counted drop)
-     - passes in run P13: no drop, 58.8 Msample/s; the stall run drops bursts 2 and 12 and passes
+     - passes in run P14: no drop, 58.8 Msample/s; the stall run drops bursts 2 and 12 and passes
    * - R2
      - ``dec_ready`` is registered like the other inputs. The decoder lowers it
        for one cycle while a beat is valid, the block sees this a cycle late,
@@ -51,7 +52,7 @@ First review
      - ``dec_ready`` drives the output and skid register enables directly within
        its 3.4 ns budget, and the pipeline stalls on the registered copy.
      - ``+test=ready``
-     - passes in run P13
+     - passes in run P14
    * - R3
      - With one shared configuration, a change of pilot period from 32 to 64
        while one burst replays and the next is written gives the replaying
@@ -62,7 +63,7 @@ First review
        into its own context at ``chn_sob``, and every unit reads the context of
        its burst.
      - ``+test=ringcfg``
-     - passes in run P13
+     - passes in run P14
    * - R4
      - With a toggle crossing for the configuration, a ring reset alone clears
        the toggle and the core copies reset values on the false edge. After an
@@ -75,7 +76,7 @@ First review
        reset the core asks for a full copy and opens no side until it arrives.
      - ``+test=reset_core``, ``+test=reset_ring``, ``+test=reset_both``,
        ``+test=reset_sweep``
-     - all four pass in run P13
+     - all four pass in run P14
    * - R5
      - The first symbol at an instant of 0.4 sample needs sample -1, which wraps
        to an older burst's sample in bank 3. The last symbol of a 1,024-symbol
@@ -84,7 +85,7 @@ First review
      - Farrow taps outside the burst's samples read as zero, in the RTL and in
        the model.
      - ``+test=edges``
-     - passes in run P13
+     - passes in run P14
    * - R6
      - A ``chn_sob`` followed by 600 samples and another ``chn_sob`` without
        ``chn_eob`` leaves the side in writing for ever, and after two such
@@ -97,7 +98,7 @@ First review
        are ignored and counted. The ring clamps the period and the length
        limit.
      - ``+test=errors``
-     - passes in run P13, counters exact
+     - passes in run P14, counters exact
    * - R7
      - SRAM input hold at slow is 0.85 to 1.04 ns at sharp slews. A flop at the
        bank launches in about 0.39 ns, which leaves about -0.6 ns on each of the
@@ -108,7 +109,7 @@ First review
        room for them is kept in front of the pins.
      - routed timing, hold at slow and fast on every SRAM input, with the
        delay-cell count in the run record
-     - met at sign-off on run P13: hold passes at slow, typical and fast (+0.227, +0.120 and +0.048 ns), with no SRAM input among the worst. The tree stage put 398 delay cells in front of the SRAM inputs and 95 hold buffers elsewhere, the routing stage 277 delay cells at SRAM inputs and reset synchronisers and 3 hold buffers, and the ECO round 3 hold buffers. Run P6, with the tree stage's cells only, missed by up to 0.158 ns at banks 6 and 7 after routing
+     - met at sign-off on run P14: hold passes at slow, typical and fast (+0.232, +0.123 and +0.052 ns), with no SRAM input among the worst. The tree stage put 398 delay cells in front of the SRAM inputs and 95 hold buffers elsewhere, the routing stage 277 delay cells at SRAM inputs and reset synchronisers and 3 hold buffers, and the ECO round 4 hold buffers. Run P6, with the tree stage's cells only, missed by up to 0.158 ns at banks 6 and 7 after routing
    * - R8
      - The band between the two state stores is about 0.25 mm2, and the Kalman
        unit, multipliers, smoother, reciprocal, ring and state-store interface
@@ -117,7 +118,7 @@ First review
      - The Kalman group takes the band from the west edge to about x = 1,300 um
        at about 65% density.
      - first placement, density map and layout picture in the run record
-     - closed with a different fix, since the Kalman group's cells are about three times the plan's: the corrected plan lets the group fill about half of the strip, and the routing stage estimates with layer RC fitted to the extraction and repairs slew with a margin, and the ECO round repairs on the extraction. Run P13's routing-use map has 97.0% of the 20 um tiles under 40% of their Metal2 to Metal5 tracks, 8 tiles from 55 to 70% and none above, and its sign-off run finds no slew, capacitance or setup miss anywhere
+     - closed with a different fix, since the Kalman group's cells are about three times the plan's: the corrected plan lets the group fill about half of the strip, and the routing stage estimates with layer RC fitted to the extraction and repairs slew with a margin, and the ECO round repairs on the extraction. Run P14's routing-use map has 96.9% of the 20 um tiles under 40% of their Metal2 to Metal5 tracks, 8 tiles from 55 to 70% and none above, and its sign-off run finds no slew, capacitance or setup miss anywhere
 
 Second review
 -------------
@@ -148,7 +149,7 @@ Second review
        ``dec_ready`` holds that replay until 2,000 cycles after the newer
        burst has closed. The testbench derives the sides from the port events
        and fails the run when the sequence is not reached.
-     - both pass in run P13 and report the sequence (ringcfg bursts 17 and
+     - both pass in run P14 and report the sequence (ringcfg bursts 17 and
        19, stall bursts 13 and 15, every beat of both right). The bench trace
        finds the same reopenings in the burst controller and, in stall, the
        newer smoother held from edge 28,897 until the replay ended at 31,340
@@ -166,7 +167,7 @@ Second review
        burst reopens the side under a replay and is malformed, once too short
        and once cut by the next ``chn_sob``, and the next burst reopens the
        side again. Both runs fail when the sequence is not reached.
-     - both pass in run P13 and report the sequence. Stall drops burst 12 as
+     - both pass in run P14 and report the sequence. Stall drops burst 12 as
        DROP_NO_SIDE while bursts 9 and 11 share a side and 10 waits. Errors
        drops bursts 20 and 24 and delivers 21 and 25 on the same side, and
        the replays of 18 and 22 beneath them come out whole. The bench trace
@@ -180,7 +181,7 @@ Second review
        the sign-off timing reads that SDC. Its setup check thus includes the
        aging term.
      - sign-off timing run, setup in ``func`` and ``shift`` at slow
-     - SDC carries 1.09 in both modes; sign-off's sdc check passes in run P13 (23 of 23 items), and its setup at slow, with the aging term, passes with +0.227 ns
+     - SDC carries 1.09 in both modes; sign-off's sdc check passes in run P14 (23 of 23 items), and its setup at slow, with the aging term, passes with +0.088 ns
    * - S4
      - A legal burst of 1,024 symbols at period 32 has 32 pilot blocks. A close
        at the 32nd block comes at symbol 999 at the latest, before its
@@ -191,7 +192,7 @@ Second review
        clamps make a 33rd block impossible.
      - ``+test=latency`` (a 1,024-symbol burst at period 32 closed by
        ``chn_eob``), ``+test=errors`` (an overlong burst)
-     - latency passes in run P13 with 32-block bursts delivered
+     - latency passes in run P14 with 32-block bursts delivered
    * - S5
      - A ring reset during the copy that follows a core reset makes the core
        discard the copy and clears the ring's record of the request. Both sides
@@ -201,7 +202,7 @@ Second review
      - The core holds its copy request until a copy is committed, and the ring
        serves a request that is pending when its reset ends.
      - ``+test=reset_sweep``, ``+test=reset_both``
-     - both pass in run P13
+     - both pass in run P14
    * - S6
      - One clock gate drives some 400 flops through two or three buffer levels.
        Its clock pin counts as a skew sink and leads its flops by the gate and
@@ -225,8 +226,9 @@ first through windows in Metal2 and Metal3, then held as fixed wiring) was
 reviewed by reading the flow scripts, the kit's LEF and the router's source.
 T1, T3 and T4 rested on reading alone, so each was tried on run P13's
 global-routed database before any change to the flow. The trials and their
-figures are in ``runs/trunk_trials.rst``. The scheme is not yet a stage of
-the flow, so no row is covered by a full run.
+figures are in ``runs/trunk_trials.rst``. The scheme became a stage of the
+flow at cfbfa39, and run P14, a clean build of that commit, covers every
+row (``runs/p14_release.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -252,8 +254,11 @@ the flow, so no row is covered by a full run.
      - trial on P13: the signal route with 0.42 um keep-outs left 0
        markers, the nearest metal is 0.443 um from a rule-width trunk wire
        and 0.530 um from a tapered piece, and the kit's main rules find 0
-       markers inside a 400 um window with fill. The case itself, a route
-       without keep-outs, was not reproduced
+       markers inside a 400 um window with fill. P14: the detailed route
+       with 35,822 keep-outs left 0 markers, the trunk report's spacing
+       check passes on the final layout (nearest 0.443 and 0.530 um), and
+       sign-off's DRC (the kit's main rules) passes on the whole GDS. The
+       case itself, a route without keep-outs, was not reproduced
    * - T2
      - The ECO round destroys the wire of every net that is not special, so
        the fixed trunks are lost and rerouted from their guides, as in runs
@@ -266,7 +271,9 @@ the flow, so no row is covered by a full run.
      - ECO trial on P13: exactly the 1,460 trunk nets kept their wires, and
        its detailed route left them unchanged. The trunk report on the
        branch ``trunk-stage`` compares the wires with the trunk stage's
-       shapes and fails on a rerouted copy; no final layout has it yet
+       shapes and fails on a rerouted copy. P14: the round kept exactly the
+       1,460 fixed wires, and the report reads 0 of 1,460 trunk nets off the
+       trunk stage's wires on the final layout
    * - T3
      - A group driver's input with 81 to 90 um of Metal4 passes the antenna
        limit in the trunk stage, but the ECO round's antenna repair, with its
@@ -292,7 +299,10 @@ the flow, so no row is covered by a full run.
        wire back from the trunk stage's record and checks pins and shapes
        after each repair and route. ECO trial with that change: 3 wires
        written back in the first of 3 antenna rounds, 0 markers, 0 antenna
-       nets, trunk report passes on its database
+       nets, trunk report passes on its database. P14: the same 3 wires
+       written back in the first of 3 antenna rounds, 0 markers, sign-off's
+       antenna check passes, and every trunk net keeps the trunk stage's
+       pins and shapes
    * - T4
      - Setting only the net's wire type to fixed leaves the first path
        routed, so the router may rip the trunks up. Writing the net type as
@@ -305,8 +315,9 @@ the flow, so no row is covered by a full run.
      - the trunk stage's own comparison; DRC at sign-off
      - trial on P13: the 46,309 shapes and every decoded entry of the 1,460
        nets equal the router's, and the comparison fails on a damaged copy.
-       After the signal route all 64,407 paths are still fixed. DRC at
-       sign-off not yet run
+       After the signal route all 64,407 paths are still fixed. P14: the
+       trunk stage's comparison passed in its second pass, and sign-off's
+       DRC (the kit's main rules) passes on the whole GDS
    * - T5
      - The ``ring_clk`` pin lies outside the core, a window serves any trunk
        net that passes, the router tapers rule wires near pins, and the
@@ -317,7 +328,8 @@ the flow, so no row is covered by a full run.
      - the trunk report on the final layout
      - the report and the trunk stage select the nets with one procedure,
        and both read 1,460 on P13. The trunk report passes with 0 of 1,460
-       after the trial's signal route. The branch's trunk report holds
-       tapered pieces to the kit's 0.21 um and rule-width wire to 0.42 um
-       (nearest 0.530 and 0.443 um), and fails on a signal 0.12 um from a
-       trunk
+       after the trial's signal route. The trunk report holds tapered
+       pieces to the kit's 0.21 um and rule-width wire to 0.42 um, and
+       fails on a signal 0.12 um from a trunk. P14: 1,460 nets selected,
+       0 off Metal4 and Metal5, nearest metal 0.530 and 0.443 um on the
+       final layout

@@ -9,8 +9,8 @@ the north edge, and the register ring and scan connect on the west edge.
 
 Port meanings are in Interface, section Ports, and the timing budgets in
 Specification, section Timing budgets. The figures below come from the
-hand-off views of run P13 (RTL e9a0a32), the layout of release 1.1. It passes
-sign-off, and one of the project's own checks is open (see Open items). The
+hand-off views of run P14 (RTL e9a0a32), the layout of release 1.2. It passes
+sign-off and the project's own checks, the trunk report among them. The
 full tables, with every pin, are in Integration tables, which is generated
 from the same views.
 
@@ -51,7 +51,7 @@ Every signal pin is a 0.26 x 1.00 um rectangle that touches the block's edge.
 The south and north pins are on Metal4 at a pitch of 4.80 um, and the west
 pins on Metal3 at 4.62 to 5.04 um. Integration tables, section Pins, lists every
 pin with its edge, layer and centre, written by
-``scripts/integration_tables.py`` from the LEF of run P13.
+``scripts/integration_tables.py`` from the LEF of run P14.
 
 .. list-table::
    :header-rows: 1
@@ -110,9 +110,9 @@ load.
 
 The port budgets of the specification count from the mean clock arrival at
 the block's registers. The boundary slack below is the worst slack of each
-port group against its budget with the sign-off SDC, run P13.
+port group against its budget with the sign-off SDC, run P14.
 
-.. list-table:: Boundary slack of run P13 (ns, ``func``)
+.. list-table:: Boundary slack of run P14 (ns, ``func``)
    :header-rows: 1
 
    * - ports
@@ -123,45 +123,45 @@ port group against its budget with the sign-off SDC, run P13.
      - hold, fast
    * - ``chn_*``
      - in 3.8 of 8.50
-     - 2.967
-     - 0.475
-     - 0.261
-     - 0.149
+     - 2.973
+     - 0.478
+     - 0.270
+     - 0.161
    * - ``dec_ready``
      - in 3.4 of 8.50
-     - 1.970
-     - 0.337
+     - 2.037
+     - 0.333
      - 0.179
      - 0.084
    * - ``dec_*`` outputs
      - out 3.4 of 8.50
-     - 3.909
-     - 0.490
+     - 3.915
+     - 0.492
      - 0.283
      - 0.167
    * - ``ring_in_*``
      - in 20 of 40
-     - 16.115
-     - 0.852
-     - 0.497
-     - 0.297
+     - 16.001
+     - 0.932
+     - 0.542
+     - 0.327
    * - ``ring_out_*``
      - out 20 of 40
-     - 17.541
-     - 1.220
-     - 0.740
-     - 0.478
+     - 17.508
+     - 1.200
+     - 0.726
+     - 0.467
    * - ``core_rst_n``, ``scan_in[6:0]``
      - in 3.8 of 8.50
-     - 2.932
-     - 0.537
-     - 0.312
+     - 2.934
+     - 0.530
+     - 0.309
      - 0.179
 
-The same ports seen from the chip, as the timing views of run P13 give them
+The same ports seen from the chip, as the timing views of run P14 give them
 at the block's pins (worst of each group):
 
-.. list-table:: Port arcs of run P13 (ns, ``func``)
+.. list-table:: Port arcs of run P14 (ns, ``func``)
    :header-rows: 1
 
    * - ports
@@ -171,33 +171,33 @@ at the block's pins (worst of each group):
      - fast
    * - ``chn_*``
      - setup / hold
-     - -0.605 / 1.268
-     - -0.431 / 0.866
-     - -0.339 / 0.631
+     - -0.571 / 1.229
+     - -0.410 / 0.834
+     - -0.325 / 0.604
    * - ``dec_ready``
      - setup / hold
-     - 0.793 / 1.408
-     - 0.396 / 0.948
-     - 0.154 / 0.697
+     - 0.766 / 1.375
+     - 0.386 / 0.926
+     - 0.152 / 0.682
    * - ``dec_*`` outputs
      - clock to output, 20 fF
-     - 2.979
-     - 1.908
-     - 1.297
+     - 2.933
+     - 1.878
+     - 1.277
    * - ``ring_in_*``
      - setup / hold
-     - 2.041 / 0.476
-     - 1.141 / 0.375
-     - 0.643 / 0.316
+     - 2.181 / 0.377
+     - 1.217 / 0.318
+     - 0.692 / 0.281
    * - ``ring_out_*``
      - clock to output, 20 fF
-     - 3.748
-     - 2.372
-     - 1.579
+     - 3.756
+     - 2.374
+     - 1.582
 
 The setup arcs of the registered inputs are negative because the block's clock
 tree delays the capturing flop by about 2 ns at slow. The hold arcs are
-large for the same reason, so a chip driver must hold ``chn_*`` for 1.27 ns
+large for the same reason, so a chip driver must hold ``chn_*`` for 1.23 ns
 after the edge at the block's ``core_clk`` pin at slow. Note that the views
 carry only the latest clock to output. The earliest change of an output
 follows from the hold slack above, which counts from a minimum output delay
@@ -212,7 +212,7 @@ Clocks
 edge, runs at 25 MHz and is asynchronous to the core. Its tree has 1,169
 sinks. In scan shift both clocks run at 25 MHz.
 
-.. list-table:: Clock insertion of run P13 (ns)
+.. list-table:: Clock insertion of run P14 (ns)
    :header-rows: 1
 
    * - clock
@@ -223,44 +223,44 @@ sinks. In scan shift both clocks run at 25 MHz.
      - timing views, earliest to latest
    * - ``core_clk``
      - slow
-     - 2.170
-     - 0.510
-     - 0.247
-     - 1.428 to 2.174
+     - 2.137
+     - 0.502
+     - 0.224
+     - 1.400 to 2.134
    * - ``core_clk``
      - typical
-     - 1.412
-     - 0.338
-     - 0.189
-     - 0.938 to 1.437
+     - 1.395
+     - 0.337
+     - 0.172
+     - 0.920 to 1.418
    * - ``core_clk``
      - fast
-     - 0.982
-     - 0.239
-     - 0.154
-     - 0.666 to 1.011
+     - 0.970
+     - 0.237
+     - 0.140
+     - 0.654 to 0.997
    * - ``ring_clk``
      - slow
-     - 1.534
-     - 0.381
-     - 0.319
-     - 1.185 to 1.607
+     - 1.512
+     - 0.383
+     - 0.304
+     - 1.161 to 1.585
    * - ``ring_clk``
      - typical
-     - 1.024
-     - 0.244
-     - 0.269
-     - 0.799 to 1.082
+     - 1.009
+     - 0.245
+     - 0.257
+     - 0.782 to 1.067
    * - ``ring_clk``
      - fast
-     - 0.733
+     - 0.723
      - 0.165
-     - 0.232
-     - 0.575 to 0.772
+     - 0.222
+     - 0.567 to 0.761
 
 The first three columns are taken without derates from a clock port driven by
 ``sg13g2_buf_4``, as the block's clock checks take them. That driver adds
-0.115 ns at slow in the functional timing report, with the late derates. The last column is the clock tree path of the timing views,
+0.118 ns at slow in the functional timing report, with the late derates. The last column is the clock tree path of the timing views,
 from the pin itself and with the derates. The chip balances its clock to each
 copy's pin with that insertion in mind.
 
@@ -285,8 +285,8 @@ supply joins ``VDD`` inside the block.
   crossings needs a new IR run of the block.
 - The specification gives the block 3% of 1.20 V (36 mV) on each rail,
   measured from the feed points. The chip's drop from its bumps to the feed
-  points adds to it and must be budgeted by the chip. Run P13 measured
-  0.087% (1.04 mV) on ``VSS``, the worse rail, at 91.8 mW (sign-off, typical
+  points adds to it and must be budgeted by the chip. Run P14 measured
+  0.086% (1.03 mV) on ``VSS``, the worse rail, at 91.4 mW (sign-off, typical
   corner, workload activity).
 - The block draws nothing on TopMetal2. The chip's straps over the block run
   side by side for its whole length of 4,956 um, so the kit's rule TM2.bR
@@ -334,8 +334,8 @@ count h is served by the h-th node after the sender, counting from 0, and
 each node adds two ring cycles.
 
 - Each budget is 20 ns of the 40 ns ring period on either side of the link.
-  In run P13 a ring output changes at most 3.75 ns after the edge at the
-  block's ``ring_clk`` pin at slow, and a ring input needs at most 2.04 ns of
+  In run P14 a ring output changes at most 3.76 ns after the edge at the
+  block's ``ring_clk`` pin at slow, and a ring input needs at most 2.18 ns of
   setup before it. The link between two copies therefore has about 34 ns for
   wire and for the skew between the copies' ``ring_clk`` pins.
 - While a node's ring reset is asserted, its ``ring_out_valid`` is low, so
@@ -350,7 +350,7 @@ location. ``scan_en`` selects shift and opens every clock gate, and
 in functional operation. For shift both are high and both clocks run at
 25 MHz (40 ns).
 
-.. list-table:: Chains of run P13
+.. list-table:: Chains of run P14
    :header-rows: 1
 
    * - chain
@@ -366,9 +366,9 @@ in functional operation. For shift both are high and both clocks run at
      - ``ring_clk``
      - 965
 
-In shift every port has 20 ns of the 40 ns period. Run P13 has at least
-13.36 ns of setup slack at slow and 0.084 ns of hold slack at fast on the
-ports, and 0.179 ns of hold slack at fast on the scan inputs. The chains are
+In shift every port has 20 ns of the 40 ns period. Run P14 has at least
+13.355 ns of setup slack at slow and 0.084 ns of hold slack at fast on the
+ports, and 0.161 ns of hold slack at fast on the scan inputs. The chains are
 independent, and how the chip joins or selects them is the chip's choice.
 
 The chip times shift through the shift views (``bdm_channel_shift_CORNER.lib``),
@@ -446,10 +446,10 @@ The session therefore writes the derated delays of the layout as SDF and
 annotates them before the model is built, so that each arc carries the same
 derates as sign-off. Each mode's SDC is read without its port drivers,
 since the model would count the driver of the clock port into every arc.
-The views of run P13 agree with the block's own port timing within 9.4 ps
-at slow, 5.9 ps at typical and 3.9 ps at fast on every arc, in 1,592
+The views of run P14 agree with the block's own port timing within 9.4 ps
+at slow, 5.9 ps at typical and 3.8 ps at fast on every arc, in 1,592
 comparisons of ``make check-views`` without a fault. The widest gap in each
-view is the clock-to-output arc of ``ring_out_data[5]`` at 20 fF.
+view is the clock-to-output arc of ``ring_out_data[2]`` at 20 fF.
 
 Reading the views in the strip
 ------------------------------
@@ -495,9 +495,9 @@ hold through the model is therefore optimistic, and the session holds an
 output's hold to the block's own slack instead. The report gives the widest
 gap between each kind of margin and the block's own slack.
 
-On the views of run P13 all six sessions pass, with 96 ports timed in each.
-An input's margin through the model is within 0.051 ns of the block's own
-slack, and an output's setup margin within 0.251 ns, both at slow.
+On the views of run P14 all six sessions pass, with 96 ports timed in each.
+An input's margin through the model is within 0.049 ns of the block's own
+slack, and an output's setup margin within 0.247 ns, both at slow.
 
 Four channels
 -------------
@@ -513,15 +513,13 @@ Four channels
 Open items
 ----------
 
-Run P13 is the layout of release 1.1. ``signoff`` passes on it with 29
-checks, at 0.227 ns of setup slack at slow and 0.048 ns of hold slack at
-fast. One of the project's own checks is open, and it stands in the project's
-list of open sign-off items.
+Run P14 is the layout of release 1.2. ``signoff`` passes on it with 29
+checks, at 0.088 ns of setup slack at slow and 0.052 ns of hold slack at
+fast. The project's own checks pass on it too, so no sign-off item is open.
 
-- The trunk report finds 80 of the 1,460 clock nets above the leaves with
-  short pieces of Metal2 or Metal3 wire more than 5 um from their pins, all
-  within the block. The block is not signed off by the project's own
-  definition until that check passes.
+- The trunk report passes. All 1,460 clock nets above the leaves run on
+  Metal4 and Metal5 at the double rule from their drivers to within 5 um of
+  their pins, and each holds the fixed wires of the trunk stage.
 
 Release 1.0's setup miss is closed on this layout, and the forward filter of
 this RTL keeps up with back-to-back 1,024-symbol bursts at the 32-symbol pilot

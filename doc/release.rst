@@ -1,6 +1,107 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 of ``bdm_channel`` is the layout of run P14: main at cfbfa39
+(RTL e9a0a32 on the outline frozen at a650069, with the trunk stage in the
+flow) built by ``make signoff NUM_CORES=8`` in a clean clone whose build
+folder started empty. The block signs off with ``signoff``, and every one of
+the project's own checks passes, the trunk report among them, so ``make
+signoff`` ends without an error for the first time.
+
+Contents
+~~~~~~~~
+
+As in release 1.1, with these changes:
+
+- The routing stage ends at its global route. The trunk stage routes the
+  1,460 clock nets above the leaves alone, through windows in Metal2 and
+  Metal3 over their pins, and writes them again as fixed wiring; the
+  detailed route of the other nets and the ECO round keep them, with
+  keep-outs at the double spacing over their Metal4 and Metal5 wires.
+- The trunk report also checks that each trunk net holds the trunk stage's
+  wires, and the spacing from every trunk shape to other metal.
+- ``signoff/pending`` is empty.
+
+Changes since 1.1
+~~~~~~~~~~~~~~~~~
+
+- The clock nets above the leaves run on Metal4 and Metal5 with the double
+  rule from their drivers to within 5 um of their pins: the trunk report
+  reads 0 of 1,460, where release 1.1 had 80.
+- The ECO round destroys only wires that are not fixed, holds every trunk
+  cell during its antenna repairs, writes back a trunk wire that the
+  repair's incremental global route drops (three in P14's first antenna
+  round), and checks the trunk nets' pins and shapes after each repair and
+  route.
+- The RTL, the outline, the synthesis and the clock tree are those of
+  release 1.1.
+
+Figures
+~~~~~~~
+
+The README's table of targets gives every figure of run P14 with its source.
+In short, from ``signoff run`` on P14's GDS:
+
+- ``SIGNOFF PASS bdm_channel: 29 passed``.
+- Setup at slow in ``func`` passes with +0.088 ns on the replay unit's read
+  pointer to the trajectory unit (release 1.1: +0.227 ns), and ``shift``
+  with +7.067 ns. Hold passes at slow, typical and fast (+0.232, +0.123 and
+  +0.052 ns).
+- Slew, capacitance and fanout pass at every corner. The worst SRAM output
+  load is 45.11 fF of 64, and clock-pin slew at typical is 118.8 ps of 150.
+- Antenna, DRC (the kit's main rules), LVS, routing and parasitics pass.
+- IR drop is 0.086% on the worse rail at 91.4 mW.
+- The bench passes on RTL and on both netlists. Coverage is 100% of lines
+  and branches, and the mutants score 26 of 30 and 17 of 20. The netlist is
+  proved equal to the RTL.
+- The die is 4,956.00 x 1,009.26 um with 90,140 logic cells.
+- The project's own checks pass. The trunk report reads 0 of 1,460 clock
+  nets above the leaves off Metal4 and Metal5, 0 off the trunk stage's
+  fixed wires, and the nearest other metal 0.443 um from a rule-width trunk
+  wire. ``core_clk`` has 2.137 ns of insertion and 0.502 ns of skew at slow
+  over 16,452 sinks, and ``ring_clk`` 1.512 and 0.383 ns over 1,169.
+
+Setup lost 0.139 ns against release 1.1 on the same pair of registers: the
+data path is 0.144 ns longer after the new detailed route beside the trunks
+and the ECO round's repairs on it (``runs/p14_release.rst``).
+
+Open items
+~~~~~~~~~~
+
+None in ``signoff/pending``. The items below were not run.
+
+Not run
+~~~~~~~
+
+- The kit's extra DRC rules on P14's GDS. Sign-off leaves them out in a
+  design of this size. On release 1.1's GDS (run P13) the kit's maximal
+  deck found 0 errors in 2 hours 27 minutes. A run of it on P14's GDS was
+  started as the release was recorded and had not ended.
+- The flow's own ``make lvs``, which fails as installed. Sign-off's LVS
+  stands for it, with the SRAMs as black boxes.
+- Density checks (sign-off notes that density was not checked).
+- A chip-level route over the block's LEF. The chip read places the block
+  and times its ports, but routes nothing.
+
+Release run
+~~~~~~~~~~~
+
+Run P14 is the release run: ``make signoff`` in a clean clone of cfbfa39
+with an empty build folder. ``signoff run --release`` on its build then read
+``SIGNOFF PASS bdm_channel: 30 passed``, with the note that the kit's extra
+rules were not run in a release of over 10,000 cells. ``make signoff`` on
+P14 ended with an error on the clock checks' self-test, whose damaged
+copies could not change the trunk cells that the ECO round leaves
+``dont_touch``. The copies clear that flag at b7edb2f, and ``make signoff`` at b7edb2f on
+P14's build rebuilt no stage and ended without an error. The release commit adds the
+records, the integration notes and tables from P14's views, and the
+release notes, and changes no input of a flow stage or of sign-off's
+configuration. The verdict lines are in ``runs/p14_release.rst``, section
+Release run.
+
 Release 1.1
 -----------
 
@@ -87,11 +188,12 @@ passes with it.
 Not run
 ~~~~~~~
 
-- The kit's extra DRC rules. Sign-off leaves them out in a design of this
-  size. A run of the kit's deck with them on P13's GDS was started as the
-  GDS was written and stopped after 38 minutes, before it reached the extra
-  rules, since the five hours that they took on run P6's GDS would have
-  ended after the release was recorded. They remain to be run on the release GDS.
+- The kit's extra DRC rules, before the release. Sign-off leaves them out
+  in a design of this size. A run of the kit's deck with them on P13's GDS
+  was stopped after 38 minutes, before it reached the extra rules. The kit's
+  maximal deck ran on the release GDS afterwards and found 0 errors (record
+  "Run P13: main built from a clean checkout", section "Extra DRC rules,
+  after the release").
 - The flow's own ``make lvs``, which fails as installed. Sign-off's LVS
   stands for it, with the SRAMs as black boxes.
 - Density checks (sign-off notes that density was not checked).

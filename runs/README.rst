@@ -325,6 +325,18 @@ From P5 on, each run is made in a clean checkout of the commit named.
      - 0 markers; antenna passes; DRC main rules pass; ``SIGNOFF PASS``
      - 90,140 logic cells (signoff size)
      - 4,932.96 x 986.58
+   * - P14
+     - e9a0a32, main at cfbfa39
+     - ``make signoff`` from a clean clone and an empty build folder, with
+       the trunk stage (release 1.2)
+     - +0.088
+     - 0.00
+     - +0.052 fast
+     - 0
+     - 0 markers; antenna passes; DRC main rules pass; ``SIGNOFF PASS``;
+       trunk report 0 of 1,460
+     - 90,140 logic cells (signoff size)
+     - 4,932.96 x 986.58
 
 In P4 the worst setup paths were in the derotator (-2.46 ns, a multiply in one
 stage), the multiplier unit (-1.15 ns) and the forward filter (-1.01 ns, 641
@@ -416,5 +428,11 @@ Records
 - ``trunk_trials.rst``: the fourth attempt at the trunk report, tried on
   P13's global-routed database in scratch sessions: the trunk nets routed
   alone through pin windows, written again as fixed wiring, a signal route
-  beside them with keep-outs, a DRC window and an ECO round. Its scripts are
-  ``probes/trunk_*``, and the draft stage is ``flow/trunks.tcl``.
+  beside them with keep-outs, a DRC window, ECO rounds, and the cause of the
+  trunk wires that the round's antenna repair dropped. Its scripts are
+  ``probes/trunk_*`` and ``probes/eco_stop_before_antennas.py``; the stage
+  is ``flow/trunks.tcl``.
+- ``p14_release.rst``: run P14, the first clean build with the trunk stage
+  (release 1.2), compared with P13, the clock checks' self-test and the
+  release run. ``p14_worst_paths.txt``, ``p14_final.png`` and
+  ``p14_route_use.png`` go with it.

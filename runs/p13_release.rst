@@ -217,14 +217,33 @@ in ``signoff/pending``. The release commit adds the shift views, the chip
 read and the records, and changes no input of a flow stage or of sign-off's
 configuration.
 
+Extra DRC rules, after the release
+----------------------------------
+
+The kit's extra rules ran on P13's GDS (``final/6_final.gds``, the views'
+GDS, sha256 9dfa6df8...) in the session after the release, as the kit's
+maximal deck alone, in deep mode with 3 threads::
+
+  klayout -b -r $PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_maximal.drc \
+    -rd input=6_final.gds -rd topcell=bdm_channel -rd report=maximal.lyrdb -rd log=maximal.log \
+    -rd run_mode=deep -rd threads=3 -rd no_recommended=false
+
+It took 2 hours 27 minutes (8,801 s, 5.0 GB) and reads::
+
+  Number of DRC errors for maximum rule set: 0
+
+Each of its 292 rule lines reports 0 errors, and the report database holds
+no marker.
+
 Not run
 -------
 
-- The kit's extra DRC rules. A run of the kit's deck with the extra rules on
-  P13's GDS (the main tables' FEOL and BEOL switched off, 3 threads, deep
-  mode) was started when the GDS was written and stopped after 38 minutes,
-  still in the main deck's angle checks and before the extra rules began,
-  since the five hours that the rules took on P6's GDS would have ended
-  after the release was recorded.
+- The kit's extra DRC rules before the release. A run of the kit's deck
+  with the extra rules on P13's GDS (the main tables' FEOL and BEOL switched
+  off, 3 threads, deep mode) was started when the GDS was written and
+  stopped after 38 minutes, still in the main deck's angle checks and before
+  the extra rules began, since the five hours that the rules took on P6's
+  GDS would have ended after the release was recorded. They ran after the
+  release (section "Extra DRC rules, after the release").
 - The flow's own ``make lvs``, which fails as installed. Sign-off's LVS
   stands for it, with the SRAMs as black boxes.

@@ -320,7 +320,8 @@ before and after. It ran in three ways, each in a new session:
      - diodes
      - other nets that lost their wire
      - trunk nets changed
-   * - the detail stage's ``5_2_route.odb`` (build under make, 4 threads)
+   * - ``5_2_route.odb`` of the build folder of section "Stages under make"
+       (4 threads)
      - 104
      - 166
      - not counted
@@ -375,8 +376,7 @@ came back the same. The round also counts every net whose wire the repair
 dropped with its pins unchanged (FLW-0615).
 
 The round with this change (0f9f740 on the branch ``trunk-stage``, 8
-threads, 54 minutes, 11.8 GB) ran on the make build's detail-stage
-database::
+threads, 54 minutes, 11.8 GB) ran on that build folder's ``5_2_route.odb``::
 
   [INFO FLW-0609] 1460 nets keep their fixed wires
   [INFO FLW-0613] 0 trunk cells changed by the edits
