@@ -8,8 +8,9 @@ Release 1.2 of ``bdm_channel`` is the layout of run P14: main at cfbfa39
 (RTL e9a0a32 on the outline frozen at a650069, with the trunk stage in the
 flow) built by ``make signoff NUM_CORES=8`` in a clean clone whose build
 folder started empty. The block signs off with ``signoff``, and every one of
-the project's own checks passes, the trunk report among them, so ``make
-signoff`` ends without an error for the first time.
+the project's own checks passes on its build, the trunk report among them.
+With the clock checks' self-test of b7edb2f, ``make signoff`` on that build
+ends without an error, the first build of main to do so.
 
 Contents
 ~~~~~~~~

@@ -94,11 +94,11 @@ among them, for the first time in a build of main::
   PASS  trunk wires  0 of 1460 trunk nets off the trunk stage's fixed wires (limit 0)
   PASS  trunk spacing  35822 trunk shapes, 0 below their spacing; nearest other metal 0.443 um to rule-width wire, 0.530 um to tapered wire and via pads
 
-Every other own check passed as well (floorplan, TopMetal2, scan flush,
-reset X check, views with 0 faults in 1,592 comparisons, chip read with 96
-ports in each of six sessions, and their self-tests), except the clock
-checks' self-test, so ``make signoff`` exited with an error after 2 hours
-34 minutes. The self-test's first damaged copy stopped before it could
+The other own checks and their self-tests passed too (floorplan, TopMetal2,
+scan flush, reset X check, views with 0 faults in 1,592 comparisons, chip
+read with 96 ports in each of six sessions), but the clock checks'
+self-test failed, so ``make signoff`` exited with an error after 2 hours 34
+minutes. The self-test's first damaged copy stopped before it could
 damage anything::
 
   [ERROR ODB-0368] Attempt to change master of dont_touch instance clock_spine_pair_0_buffer
@@ -195,8 +195,9 @@ for line, so the difference comes from the new detailed route beside the
 trunks and the ECO round's repairs on its wires. The round's own estimate
 was +0.139 ns, and sign-off reads +0.088 ns, 0.051 ns less. Hold, slew and
 the SRAM output loads improved. The clock-pin slew at typical rose by
-1.0 ps to 118.8 ps of 150, and the ``core_clk`` port registers' mean clock
-arrival at slow fell from 2.087 to 2.052 ns.
+1.0 ps to 118.8 ps of 150 and the ``ring_clk`` skew at slow by 2 ps to
+0.383 ns of 0.6; ``core_clk`` insertion, skew and transition fell, and its
+port registers' mean clock arrival at slow went from 2.087 to 2.052 ns.
 
 The layout picture (``p14_final.png``) and the routing-use map
 (``p14_route_use.png``, 12,261 of 12,640 tiles under 40%, 8 at 55% or over
