@@ -258,7 +258,9 @@ row (``runs/p14_release.rst``).
        with 35,822 keep-outs left 0 markers, the trunk report's spacing
        check passes on the final layout (nearest 0.443 and 0.530 um), and
        sign-off's DRC (the kit's main rules) passes on the whole GDS. The
-       case itself, a route without keep-outs, was not reproduced
+       same route without keep-outs, on P14's trunk database, left 0 router
+       markers and 63 trunk shapes below their spacing, signals 0.120 um
+       from a trunk on Metal5 and 0.180 um on Metal4
    * - T2
      - The ECO round destroys the wire of every net that is not special, so
        the fixed trunks are lost and rerouted from their guides, as in runs
@@ -269,9 +271,9 @@ row (``runs/p14_release.rst``).
      - the ECO round on the trunk layout; the trunk report on the final
        layout
      - ECO trial on P13: exactly the 1,460 trunk nets kept their wires, and
-       its detailed route left them unchanged. The trunk report on the
-       branch ``trunk-stage`` compares the wires with the trunk stage's
-       shapes and fails on a rerouted copy. P14: the round kept exactly the
+       its detailed route left them unchanged. The trunk report compares
+       the wires with the trunk stage's shapes and fails on a rerouted
+       copy. P14: the round kept exactly the
        1,460 fixed wires, and the report reads 0 of 1,460 trunk nets off the
        trunk stage's wires on the final layout
    * - T3

@@ -12,7 +12,7 @@ over their pins, and then holds them as fixed wiring. The review of that
 change (T1 to T5 in the design review) rests on reading, so we tried the
 scheme on run P13's global-routed database (``5_1_global.odb``, copied once
 its detailed route had started) before putting it into the flow. The
-scripts are in ``probes/``; each says how it was run. The draft stage is
+scripts are in ``probes/``; each says how it was run. The stage is
 ``flow/trunks.tcl`` with its procedures in ``flow/trunk_wires.tcl``.
 
 Trunk route through pin windows
@@ -428,6 +428,29 @@ same three gates (worst 1.347), listed three diodes at the places that
 ``trunk_diodes.tcl`` had found, and stopped::
 
   [ERROR FLW-0817] 3 trunk gates over 0.9 of an antenna ratio get a diode: route the trunks again
+
+Signal route without keep-outs (T1's case)
+------------------------------------------
+
+``probes/trunk_no_keepouts.tcl`` is the detailed route of the other nets as
+``flow/route_detail.tcl`` runs it, without the keep-outs. It ran on run
+P14's ``5_1_trunks.odb`` at 8 threads (25 minutes; 33,362, 3,104, 2,216,
+47, 2, 2, 0 violations), and the router reported nothing amiss::
+
+  [INFO FLW-0502] 0 detailed-route markers left
+
+The trunk report on its database reads::
+
+  PASS  trunks  1460 clock nets above the leaf level, 0 off the clock_double rule, 0 off Metal4 and Metal5 (limit 0)
+  PASS  trunk wires  0 of 1460 trunk nets off the trunk stage's fixed wires (limit 0)
+  FAIL  trunk spacing  35822 trunk shapes, 63 below their spacing; nearest other metal 0.120 um to rule-width wire, 0.220 um to tapered wire and via pads
+
+The nearest pieces are the ones that the review expected: signals on the
+next track, 0.120 um from a rule-width trunk on Metal5 (for example
+``u_kalman/net34932`` beside ``clknet_leaf_56_clock_tap_3_south``) and
+0.180 um on Metal4, both under the kit's 0.21 um, with no router marker. P14's
+route of the same database with the 0.42 um keep-outs reads 0 below their
+spacing, nearest 0.443 um.
 
 Stages under make
 -----------------
