@@ -104,4 +104,4 @@ Each own check has a `test-` target that shows it failing on a damaged input. `N
 bash .ci/run
 ```
 
-CI passed at 8a64e83 in about 8 minutes and at 8e80c27, the release 1.1 commit, in about 9 (12 steps, beside routing sessions).
+CI passed at 8e80c27, the release 1.1 commit, in about 9 minutes and at 888f7e0, the release 1.2 commit, in about 7 (12 steps, beside other runs).
