@@ -77,10 +77,13 @@ None in ``signoff/pending``. The items below were not run.
 Not run
 ~~~~~~~
 
-- The kit's extra DRC rules on P14's GDS. Sign-off leaves them out in a
-  design of this size. On release 1.1's GDS (run P13) the kit's maximal
-  deck found 0 errors in 2 hours 27 minutes. A run of it on P14's GDS was
-  started as the release was recorded and had not ended.
+- The kit's extra DRC rules before the release. Sign-off leaves them out
+  in a design of this size. On release 1.1's GDS (run P13) the kit's
+  maximal deck found 0 errors in 2 hours 27 minutes. A run of it on P14's
+  GDS was started as the release was recorded and had not ended when the
+  release commit was made. It ended after the release: 0 errors on all
+  292 rule lines (``runs/p14_release.rst``, section "Extra DRC rules,
+  after the release").
 - The flow's own ``make lvs``, which fails as installed. Sign-off's LVS
   stands for it, with the SRAMs as black boxes.
 - Density checks (sign-off notes that density was not checked).

@@ -222,13 +222,35 @@ it, the records, the release notes and the integration notes and tables
 from P14's views. It changes no input of a flow stage or of sign-off's
 configuration.
 
+Extra DRC rules, after the release
+----------------------------------
+
+The kit's extra rules ran on P14's GDS (``final/6_final.gds``, sha256
+ead13ccf03cc79b746f5f53b2382b0b0d34e06eda684ff94c67e999524c99346, the
+checksum taken when the run started and equal to the GDS's at the time of
+this record), as the kit's maximal deck alone, in deep mode with 4
+threads::
+
+  klayout -b -r $PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_maximal.drc \
+    -rd input=6_final.gds -rd topcell=bdm_channel -rd report=maximal.lyrdb -rd log=maximal.log \
+    -rd run_mode=deep -rd threads=4 -rd no_recommended=false
+
+It started at 20:14 and ended at 22:43, after the release commit (8,948 s,
+5.8 GB in use at its end by its log), and reads::
+
+  Number of DRC errors for maximum rule set: 0
+
+Each of its 292 rule lines reports 0 errors, and the report database holds
+no marker.
+
 Not run
 -------
 
-- The kit's extra DRC rules on P14's GDS. The kit's maximal deck, which
-  found 0 errors on P13's GDS in 2 hours 27 minutes (record "Run P13: main
-  built from a clean checkout", section "Extra DRC rules, after the
+- The kit's extra DRC rules before the release. The kit's maximal deck,
+  which found 0 errors on P13's GDS in 2 hours 27 minutes (record "Run P13:
+  main built from a clean checkout", section "Extra DRC rules, after the
   release"), was started on P14's GDS at 4 threads as the release was
-  recorded and had not ended.
+  recorded and had not ended at the release commit. Its result is in
+  section "Extra DRC rules, after the release" above.
 - The flow's own ``make lvs``, which fails as installed. Sign-off's LVS
   stands for it, with the SRAMs as black boxes.

@@ -38,7 +38,7 @@ Every figure is from run P14 (RTL e9a0a32, flow, trunk stage, ECO round and sign
 | static IR drop per rail | at most 3% | 0.086% on `VSS`, 0.073% on `VDD`, at 91.4 mW, with feed points where the chip's TopMetal2 straps cross | signoff ir and power |
 | nothing drawn on TopMetal2 | none | passes | `scripts/check_topmetal2.py` on the GDS |
 | antenna | no violation | passes (3 diodes in the trunk stage, three antenna rounds in the ECO round: 150 diodes) | signoff antenna |
-| DRC | kit deck clean | main rules pass (590 rules); the kit's extra rules (its maximal deck) find 0 errors on release 1.1's GDS (run P13) and were still running on P14's at the release (see the release notes) | signoff drc |
+| DRC | kit deck clean | main rules pass (590 rules); the kit's extra rules (its maximal deck) find 0 errors on release 1.1's GDS (run P13) and on release 1.2's (run P14), both run after their release (see the release notes) | signoff drc |
 | LVS, routing, parasitics | clean | pass: 0 opens, 0 shorts, 0 rule violations, every loaded net extracted (SRAMs as black boxes) | signoff lvs, routing and parasitics |
 | cells | about 32,000 (estimate); at most 96,000 logic cells by the specification's limit | 90,140 logic cells (passes) | signoff size |
 | core, 5:1 at 53% utilisation | about 3,860 x 772 um in the plan | 4,932.96 x 986.58 um, frozen at a650069; die 4,956.00 x 1,009.26 um (5,001,893 um2 against the 5,002,000 goal) | `flow/floorplan.tcl`, signoff goals |
