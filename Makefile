@@ -89,7 +89,7 @@ $(BUILD)/place/3_2_placed.odb: $(KEYS)/placed $(BUILD)/place/3_1_global.odb
 
 # LATER STAGES
 # The clock tree, routing and finishing stages have their own rule files.
-include flow/stages/cts.mk flow/stages/route.mk flow/stages/scan.mk
+include flow/stages/cts.mk flow/stages/route.mk flow/stages/scan.mk flow/stages/power.mk
 
 # CHECKS
 check-floorplan: place
