@@ -77,3 +77,9 @@ reason = "every RCP of the microprogram names an exponent register from E[1] to 
 # ones took under one; each run prints that they were left out.
 [decks]
 extra_rules = false
+
+# POWER
+# At most 73.0 mW in sign-off's power check, 20% under release 1.2's 91.41 mW.
+[[goal]]
+figure = "power_mw"
+max = 73.0
