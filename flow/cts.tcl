@@ -285,19 +285,72 @@ for {set pair 0} {$pair < $ribs / 2} {incr pair} {
 # The tree builder sees the group drivers and macro clock pins as sinks and
 # balances them within each tap. Its flags stand in for the flow's CTS_ARGS,
 # which would otherwise drop the cluster size that IHP's fanout limit of 8
-# needs.
+# needs. Left to choose, it took buf_16 for every level and 744 dummy loads,
+# 38 mW of release 1.2's 91 mW. The leaf drivers now drive at most eight
+# clock pins within 60 um, which a buf_4 holds, and the upper levels a buf_8
+# every 200 um.
 set_wire_rc -clock -layers {Metal4 Metal5}
 clock_tree_synthesis -clk_nets $tap_nets \
-  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 -tree_buf sg13g2_buf_8 \
+  -sink_clustering_buffer sg13g2_buf_4 -dont_use_dummy_load \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -macro_clustering_size 8 -macro_clustering_max_diameter 200 \
-  -distance_between_buffers 100 -apply_ndr none
+  -distance_between_buffers 200 -apply_ndr none
 set_propagated_clock [all_clocks]
 
+# LEAF LEVEL
+# The tree builder hangs some clones and group drivers on upper nets beside
+# the macro clock pins, one or two levels ahead of the rest. On a trial of
+# release 1.2's placement they led the median sink by up to 0.2 ns at slow,
+# which set the skew and the worst scan hold. Each group of up to eight of
+# them gets a leaf driver of its own. The macro pins keep their early clock,
+# which their read paths need.
+set upper_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set name [[$iterm getInst] getName]
+      if {[string match clkbuf_* $name] && ![string match clkbuf_leaf_* $name]} {
+        lappend upper_nets $net
+      }
+    }
+  }
+}
+set leaf_count 0
+foreach net $upper_nets {
+  set items {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && ([string match sg13g2_slgcp* [[$inst getMaster] getName]] ||
+        [string match clock_group_*_buffer [$inst getName]])} {
+      lappend items [item_of $iterm]
+    }
+  }
+  if {![llength $items]} {
+    continue
+  }
+  foreach item $items {
+    [lindex $item 2] disconnect
+  }
+  foreach group [split_groups $items 8 60.0] {
+    lassign [centroid $group] x y
+    set leaf_net [new_clock_net clock_leaf_$leaf_count]
+    add_buffer clock_leaf_$leaf_count sg13g2_buf_4 $x $y $net $leaf_net
+    foreach item $group {
+      [lindex $item 2] connect $leaf_net
+    }
+    incr leaf_count
+  }
+}
+utl::info FLW 508 "$leaf_count leaf drivers added below upper tree nets"
+
 # TAP BALANCE
-# Tap trees differ in depth by up to three levels, about 0.1 ns each at slow.
-# Buffers in front of the earlier taps bring the mean arrival at each tap's
-# loads to within half a level of the latest tap.
+# Tap trees differ in depth by up to three levels. Delay pads in front of
+# the earlier taps and the size of each tap driver bring the mean arrival at
+# each tap's loads to that of the latest tap.
 proc slow_arrival {iterm} {
   set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   set vertex [lindex [[sta::find_pin $name] vertices] 0]
@@ -328,25 +381,108 @@ proc tap_means {} {
   return $means
 }
 
-set level_delay 0.10
-set means [tap_means]
-set latest [tcl::mathfunc::max {*}[dict values $means]]
+# The pads are buf_4, which give about 0.14 ns at slow in front of a tap
+# driver. The first round assumes 0.16 ns a pad, so that no tap passes the
+# latest, and measures what its pads gave. The last step picks, for each tap,
+# more pads and a size of its tap driver, whose smaller sizes add 0.02 to
+# 0.08 ns, so that the means meet within about 0.02 ns.
+set pad_master sg13g2_buf_4
 foreach key $tap_keys {
-  set pads [expr {int(($latest - [dict get $means $key]) / $level_delay + 0.5)}]
+  set pad_count($key) 0
+}
+proc add_pads {key count} {
+  global tap_inst pad_master pad_count dbu
   set tap $tap_inst($key)
   lassign [$tap getLocation] x y
-  for {set pad 0} {$pad < $pads} {incr pad} {
+  for {set pad 0} {$pad < $count} {incr pad} {
+    set index [incr pad_count($key)]
     set input [[$tap findITerm A] getNet]
-    set net [new_clock_net "[$tap getName]_pad_$pad"]
-    add_buffer "[$tap getName]_pad_$pad" sg13g2_buf_16 [expr {$x / double($dbu)}] \
+    set net [new_clock_net "[$tap getName]_pad_$index"]
+    add_buffer "[$tap getName]_pad_$index" $pad_master [expr {$x / double($dbu)}] \
       [expr {$y / double($dbu)}] $input $net
     [$tap findITerm A] disconnect
     [$tap findITerm A] connect $net
   }
-  utl::info FLW 506 [format "tap %s at %.3f ns, %d buffers ahead" $key [dict get $means $key] $pads]
+}
+
+proc set_tap_master {key master} {
+  global tap_inst
+  $tap_inst($key) swapMaster [[ord::get_db] findMaster $master]
+}
+
+set before [tap_means]
+set latest [tcl::mathfunc::max {*}[dict values $before]]
+foreach key $tap_keys {
+  set count [expr {int(($latest - [dict get $before $key]) / 0.16 + 0.5)}]
+  dict set added $key $count
+  add_pads $key $count
+}
+set means [tap_means]
+set delays {}
+foreach key $tap_keys {
+  if {[dict get $added $key] > 0} {
+    lappend delays [expr {([dict get $means $key] - [dict get $before $key]) / [dict get $added $key]}]
+  }
+}
+set pad_delay 0.14
+if {[llength $delays]} {
+  set pad_delay [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+}
+
+# Tap driver sizes, each measured on every tap at once
+set sizes {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+foreach master [lrange $sizes 1 end] {
+  foreach key $tap_keys {
+    set_tap_master $key $master
+  }
+  set sized [tap_means]
+  foreach key $tap_keys {
+    set size_delay($key,$master) [expr {[dict get $sized $key] - [dict get $means $key]}]
+  }
+}
+foreach key $tap_keys {
+  set size_delay($key,sg13g2_buf_16) 0.0
+  set_tap_master $key sg13g2_buf_16
+}
+
+# Target above the latest tap in 5 ps steps, the one with the smallest worst
+# deviation wins
+proc best_choice {key target} {
+  global means pad_delay sizes size_delay
+  set best {}
+  foreach master $sizes {
+    set base [expr {[dict get $means $key] + $size_delay($key,$master)}]
+    set count [expr {max(0, int(($target - $base) / $pad_delay + 0.5))}]
+    set deviation [expr {abs($base + $count * $pad_delay - $target)}]
+    if {![llength $best] || $deviation < [lindex $best 0]} {
+      set best [list $deviation $count $master]
+    }
+  }
+  return $best
+}
+set latest [tcl::mathfunc::max {*}[dict values $means]]
+set best_target $latest
+set best_worst 1e9
+for {set step 0} {$step <= 30} {incr step} {
+  set target [expr {$latest + 0.005 * $step}]
+  set worst 0.0
+  foreach key $tap_keys {
+    set worst [expr {max($worst, [lindex [best_choice $key $target] 0])}]
+  }
+  if {$worst < $best_worst - 1e-6} {
+    set best_worst $worst
+    set best_target $target
+  }
+}
+foreach key $tap_keys {
+  lassign [best_choice $key $best_target] deviation count master
+  add_pads $key $count
+  set_tap_master $key $master
+  utl::info FLW 506 [format "tap %s at %.3f ns: %d pads of %.3f ns, tap driver %s" $key \
+    [dict get $before $key] $pad_count($key) $pad_delay $master]
 }
 dict for {key mean} [tap_means] {
-  utl::info FLW 507 [format "tap %s balanced at %.3f ns" $key $mean]
+  utl::info FLW 507 [format "tap %s balanced at %.3f ns (target %.3f)" $key $mean $best_target]
 }
 
 # NON-DEFAULT RULE
