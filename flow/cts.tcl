@@ -448,11 +448,14 @@ foreach key $tap_keys {
 # Target above the latest tap in 5 ps steps, the one with the smallest worst
 # deviation wins
 proc best_choice {key target} {
-  global means pad_delay sizes size_delay
+  global means pad_delay sizes size_delay pad_count
   set best {}
   foreach master $sizes {
     set base [expr {[dict get $means $key] + $size_delay($key,$master)}]
     set count [expr {max(0, int(($target - $base) / $pad_delay + 0.5))}]
+    if {$master ne "sg13g2_buf_16" && $pad_count($key) + $count == 0} {
+      continue
+    }
     set deviation [expr {abs($base + $count * $pad_delay - $target)}]
     if {![llength $best] || $deviation < [lindex $best 0]} {
       set best [list $deviation $count $master]
@@ -480,6 +483,15 @@ foreach key $tap_keys {
   set_tap_master $key $master
   utl::info FLW 506 [format "tap %s at %.3f ns: %d pads of %.3f ns, tap driver %s" $key \
     [dict get $before $key] $pad_count($key) $pad_delay $master]
+}
+# The rib drives the first pad of each tap across up to 350 um of Metal4. A
+# buf_4 there broke the antenna ratio even with two diodes on trial tE, so
+# the first pad is a buf_16, which every tap has, and a tap without pads
+# keeps its buf_16 driver. The first pad's shorter delay moves every tap alike.
+foreach key $tap_keys {
+  if {$pad_count($key) > 0} {
+    [$block findInst "[$tap_inst($key) getName]_pad_1_buffer"] swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+  }
 }
 dict for {key mean} [tap_means] {
   utl::info FLW 507 [format "tap %s balanced at %.3f ns (target %.3f)" $key $mean $best_target]

@@ -181,6 +181,9 @@ while {[gets $channel line] >= 0} {
         set over_pin($pin) $net_name
         lappend over $pin
       }
+      if {$share > 0.9} {
+        set over_share($pin) [expr {max($share, [info exists over_share($pin)] ? $over_share($pin) : 0.0)}]
+      }
     }
     set ratio ""
   }
@@ -196,13 +199,18 @@ if {[llength $over] > 0} {
     }
   }
   set diodes {}
+  # One diode took 0.2 to 0.3 of the limit off a buf_4 input on trial tE, so
+  # a gate gets one for each 0.15 over 0.9 and the passes converge.
   foreach pin $over {
     set gate [$block findInst [file dirname $pin]]
-    set diode [odb::dbInst_create $block $diode_master trunk_diode_[expr {$diode_count + [llength $diodes]}]]
-    $diode setLocation {*}[$gate getLocation]
-    $diode setOrient [$gate getOrient]
-    $diode setPlacementStatus PLACED
-    lappend diodes [list $diode $over_pin($pin)]
+    set count [expr {1 + int(($over_share($pin) - 0.9) / 0.15)}]
+    for {set index 0} {$index < $count} {incr index} {
+      set diode [odb::dbInst_create $block $diode_master trunk_diode_[expr {$diode_count + [llength $diodes]}]]
+      $diode setLocation {*}[$gate getLocation]
+      $diode setOrient [$gate getOrient]
+      $diode setPlacementStatus PLACED
+      lappend diodes [list $diode $over_pin($pin)]
+    }
   }
   detailed_placement
   set channel [open $diode_list a]
@@ -211,7 +219,7 @@ if {[llength $over] > 0} {
     puts $channel [list [$diode getName] $net_name {*}[$diode getLocation] [$diode getOrient]]
   }
   close $channel
-  utl::error FLW 867 "[llength $over] trunk gates over 0.9 of an antenna ratio get a diode: route the trunks again"
+  utl::error FLW 867 "[llength $over] trunk gates over 0.9 of an antenna ratio get [llength $diodes] diodes: route the trunks again"
 }
 
 # FIXED WIRING

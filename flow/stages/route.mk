@@ -36,17 +36,17 @@ $(BUILD)/route/5_1_global.odb: $(KEYS)/route $(BUILD)/cts/4_cts.odb
 	$(call run,BUILD_DIR=$(BUILD) $(OPENROAD) flow/route.tcl,5_1_global)
 	@grep -E "FLW-0510" $(LOGS)/5_1_global.log
 
-# A trunk gate over 0.9 of an antenna ratio stops the trunk stage with a
-# diode listed beside it, and the next pass places the listed diodes before
-# it routes, so the stage runs until it passes, at most three times.
+# A trunk gate over 0.9 of an antenna ratio stops the trunk stage with
+# diodes listed beside it, and the next pass places the listed diodes before
+# it routes, so the stage runs until it passes, at most five times.
 $(BUILD)/route/5_1_trunks.odb: $(KEYS)/trunks $(BUILD)/route/5_1_global.odb
 	@rm -f $(BUILD)/route/trunk_diodes.txt
-	@for pass in 1 2 3; do \
+	@for pass in 1 2 3 4 5; do \
 	  echo "5_1_trunks pass $$pass"; \
 	  if BUILD_DIR=$(BUILD) $(OPENROAD) flow/trunks.tcl > $(LOGS)/5_1_trunks_$$pass.log 2>&1; then \
 	    cp $(LOGS)/5_1_trunks_$$pass.log $(LOGS)/5_1_trunks.log; exit 0; fi; \
 	  grep -q "FLW-0867" $(LOGS)/5_1_trunks_$$pass.log || { tail -n 40 $(LOGS)/5_1_trunks_$$pass.log; exit 1; }; \
-	done; echo "the trunk stage still lists diodes after three passes"; exit 1
+	done; echo "the trunk stage still lists diodes after five passes"; exit 1
 	@grep -E "FLW-086[2346]|FLW-0869" $(LOGS)/5_1_trunks.log
 
 $(BUILD)/route/5_2_route.odb: $(KEYS)/detail $(BUILD)/route/5_1_trunks.odb
