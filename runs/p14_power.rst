@@ -166,6 +166,70 @@ upper buffers drive 453 gates, group drivers and SRAM clock pins directly,
 and all ten SRAM clock pins hang on upper buffers. No leaf buffer drives
 another buffer.
 
+The way to 73 mW
+----------------
+
+The goal takes 18.4 mW off. The items below are ranked by their estimated
+saving, each from the table above and the kit's typical Liberty as the
+basis column gives it. The list was written down after the first tree
+trials (record "Run C2") had run, so it is not a prediction made ahead of
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - now (mW)
+     - estimate (mW)
+     - basis
+   * - tree builder leaf buffers to ``buf_4``
+     - 19.81
+     - 12
+     - a ``buf_4`` takes about 0.04 pJ a cycle against 0.138 pJ, and its
+       input is 3.7 fF against 17 fF, which also lowers the switching of
+       the level above; the loads (17 to 61 fF) stay far under a
+       ``buf_4``'s rating
+   * - upper tree builder buffers to ``buf_8``, fewer of them
+     - 14.66
+     - 7
+     - same basis, with buffers every 200 um instead of 100 um on the
+       loads of 17 to 172 fF
+   * - dummy loads dropped
+     - 3.55
+     - 3.5
+     - they drive nothing and only take internal power at their inputs
+   * - delay pads to ``buf_4``
+     - 0.63
+     - 0.4
+     - same basis; the tap drivers (0.33 mW) change little
+   * - clock gates for registers behind wide enables
+     - part of 21.58 and 14.46
+     - up to 14.5
+     - a scratch analysis of P14's netlist and activity found 120 enable
+       groups (5,359 flops) whose own gate, a sibling of the unit gates,
+       would be closed most of the cycles that the unit gate is open; it is
+       an RTL change with new gates in the tree stage and the mutant check
+       ahead of it
+   * - SRAM reads whose data is not used
+     - 1.67
+     - 0
+     - every one of the 17,098 reads is used (record "SRAM reads in the
+       workload"); skipping reads of the word already read saves about
+       0.63 mW in sign-off's figure, for an RTL change
+   * - power recovery on cells with positive slack
+     - 7.56 (repeaters and other logic)
+     - under 1
+     - downsizing only touches cells off the clock, a tenth of the total
+   * - gate clones
+     - 11.46
+     - 0
+     - one clone per four flops holds the clock-pin slew, and a closed
+       clone still takes about 0.021 pJ a cycle
+
+The clock tree items alone come to about 23 mW, more than the 18.4 mW
+needed, so they go first and alone. The clock gates are the next item if the
+tree misses, and they stay open beside the SRAM and recovery items.
+
 Clock drivers
 -------------
 
