@@ -55,6 +55,22 @@ if {[file exists $diode_list]} {
   check_placement -verbose
   utl::info FLW 869 "$diode_count diodes placed from earlier passes"
 }
+set size_list $build_dir/route/trunk_sizes.txt
+set resized 0
+if {[file exists $size_list]} {
+  set channel [open $size_list]
+  foreach line [split [string trim [read $channel]] \n] {
+    lassign $line name master x y orient
+    set gate [$block findInst $name]
+    $gate swapMaster [[ord::get_db] findMaster $master]
+    $gate setOrient $orient
+    $gate setLocation $x $y
+    incr resized
+  }
+  close $channel
+  check_placement -verbose
+  utl::info FLW 870 "$resized trunk gates resized from earlier passes"
+}
 
 # OTHER NETS
 # The detailed router routes only nets with guides, so the guides of every
@@ -181,7 +197,7 @@ while {[gets $channel line] >= 0} {
         set over_pin($pin) $net_name
         lappend over $pin
       }
-      if {$share > 0.9} {
+      if {$share > 0.7} {
         set over_share($pin) [expr {max($share, [info exists over_share($pin)] ? $over_share($pin) : 0.0)}]
       }
     }
@@ -199,10 +215,31 @@ if {[llength $over] > 0} {
     }
   }
   set diodes {}
-  # One diode took 0.2 to 0.3 of the limit off a buf_4 input on trial tE, so
-  # a gate gets one for each 0.15 over 0.9 and the passes converge.
+  # A buffer under buf_16 takes the next size, whose gate is twice as large,
+  # since a diode beside a buf_4 leaf driver on trial tF left it at 0.907 of
+  # the limit pass after pass. Any other gate gets one diode for each 0.15
+  # over 0.9. The next pass routes some nets anew, and on tF a gate first
+  # seen then came in at 1.095, so buffers over 0.7 take the next size too.
+  set sizes {}
+  set upsize {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+  foreach pin [array names over_share] {
+    set gate [$block findInst [file dirname $pin]]
+    set master [[$gate getMaster] getName]
+    if {[lsearch -exact $over $pin] < 0 && [dict exists $upsize $master] && [lsearch -exact $sizes $gate] < 0} {
+      $gate swapMaster [[ord::get_db] findMaster [dict get $upsize $master]]
+      $gate setPlacementStatus PLACED
+      lappend sizes $gate
+    }
+  }
   foreach pin $over {
     set gate [$block findInst [file dirname $pin]]
+    set master [[$gate getMaster] getName]
+    if {[dict exists $upsize $master]} {
+      $gate swapMaster [[ord::get_db] findMaster [dict get $upsize $master]]
+      $gate setPlacementStatus PLACED
+      lappend sizes $gate
+      continue
+    }
     set count [expr {1 + int(($over_share($pin) - 0.9) / 0.15)}]
     for {set index 0} {$index < $count} {incr index} {
       set diode [odb::dbInst_create $block $diode_master trunk_diode_[expr {$diode_count + [llength $diodes]}]]
@@ -219,7 +256,12 @@ if {[llength $over] > 0} {
     puts $channel [list [$diode getName] $net_name {*}[$diode getLocation] [$diode getOrient]]
   }
   close $channel
-  utl::error FLW 867 "[llength $over] trunk gates over 0.9 of an antenna ratio get [llength $diodes] diodes: route the trunks again"
+  set channel [open $size_list a]
+  foreach gate $sizes {
+    puts $channel [list [$gate getName] [[$gate getMaster] getName] {*}[$gate getLocation] [$gate getOrient]]
+  }
+  close $channel
+  utl::error FLW 867 "[llength $over] trunk gates over 0.9 of an antenna ratio get [llength $diodes] diodes and [llength $sizes] larger sizes: route the trunks again"
 }
 
 # FIXED WIRING

@@ -40,7 +40,7 @@ $(BUILD)/route/5_1_global.odb: $(KEYS)/route $(BUILD)/cts/4_cts.odb
 # diodes listed beside it, and the next pass places the listed diodes before
 # it routes, so the stage runs until it passes, at most five times.
 $(BUILD)/route/5_1_trunks.odb: $(KEYS)/trunks $(BUILD)/route/5_1_global.odb
-	@rm -f $(BUILD)/route/trunk_diodes.txt
+	@rm -f $(BUILD)/route/trunk_diodes.txt $(BUILD)/route/trunk_sizes.txt
 	@for pass in 1 2 3 4 5; do \
 	  echo "5_1_trunks pass $$pass"; \
 	  if BUILD_DIR=$(BUILD) $(OPENROAD) flow/trunks.tcl > $(LOGS)/5_1_trunks_$$pass.log 2>&1; then \
