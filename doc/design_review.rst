@@ -335,3 +335,113 @@ row (``runs/p14_release.rst``).
        fails on a signal 0.12 um from a trunk. P14: 1,460 nets selected,
        0 off Metal4 and Metal5, nearest metal 0.530 and 0.443 um on the
        final layout
+
+Review of the power recovery plan
+---------------------------------
+
+The plan to bring release 1.2's 91.4 mW to at most 73 mW was reviewed by
+reading the tree stage, both modes' constraints, the release 1.2 records and
+the kit's Liberty, without running anything. Each row was then covered by the
+run or trial that it names. The breakdown is in ``runs/p14_power.rst``, the
+tree trials in ``runs/c2_clock_power_trials.rst``, and the clean build of
+the result in the release record of run P17.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - P1
+     - The plan counted 2,000 to 2,500 ``buf_16`` clock drivers and 40 to
+       50 mW for them. The 1,460 nets above the leaves have one driver each,
+       about 30 mW, and a change of every driver to ``buf_4`` saves at most
+       about 22 mW against the 18.4 mW needed. The SRAM item as written saves
+       nothing, since the wrappers read in every enabled cycle without a
+       write and the enable alone costs nothing.
+     - high
+     - The breakdown comes first, and the target is derived item by item
+       from it, with the clones' fixed cost, the flops' clock pins and SRAM
+       reads whose data is not used beside the drivers.
+     - the breakdown of release 1.2's power by role, adding up to the total;
+       the item-by-item plan in the record
+     - P14's 335,190 instances fall into 60 groups that add up to sign-off's
+       91.4055 mW within 1e-6 mW and reproduce its clock, sequential,
+       combinational and macro figures. The tree builder's 1,412 buffers
+       (all ``buf_16``) take 34.5 mW and its 744 dummy loads 3.5 mW; the
+       flops' clock pins 21.6 mW and the clones 11.5 mW. All 17,098 SRAM
+       reads of the workload are used. The plan in the record puts the tree
+       items at about 23 mW and the clock gates for enable groups at up to
+       14.5 mW, and it was written after the first tree trials. P17, with the
+       tree items alone, reads 68.22 mW: the tree builder's buffers and
+       dummy loads give 24.08 mW and the added leaf drivers cost 1.47 mW
+   * - P2
+     - The macros' hold on address and data at slow grows with the clock
+       slew at their pins (0.88 ns at a sharp clock, 1.00 ns at 0.17 ns,
+       1.14 ns at 0.33 ns). A small driver on a macro's clock passes the
+       0.4 ns bar and adds 0.12 to 0.26 ns of hold on all 504 SRAM inputs.
+     - medium
+     - The clock slew at each SRAM clock pin stays at or below release
+       1.2's, or the SRAM input delay cells are derived again.
+     - SRAM clock-pin slew and SRAM input hold at slow, in the tree trial
+       and the clean run
+     - tree trial tE: worst SRAM clock-pin slew 0.104 ns at slow against
+       0.113 ns for P14's tree at the same stage, so the delay cells were
+       not derived again; the tree's repair placed 327 of them (398) and
+       SRAM input hold at slow reads +0.093 ns (+0.123). P17: hold at
+       slow +0.219 ns in sign-off (P14 +0.232), SRAM clock-pin slew
+       0.105 ns at slow on the routed layout with sign-off's extraction (P14
+       0.115 ns)
+   * - P3
+     - The worst hold path (+0.052 ns at fast) is a scan link from a
+       register on tap 4 to one on tap 3, with the capture clock 0.174 ns
+       late, and the plan let the fast skew rise to 0.6 ns. The same links
+       are timed in ``shift``.
+     - medium
+     - Hold at every corner in both modes is a bar for the tree; the skew
+       between neighbouring taps at fast stays near release 1.2's, taps are
+       balanced at fast as well as slow, and hold cells count in the power.
+     - hold at slow, typical and fast in both modes and the neighbouring-tap
+       skew at fast, in the tree trial and the clean run
+     - tree trial tE: neighbouring taps at fast 0.024 ns at worst (P14's
+       tree 0.032), taps 3 and 4 within 0.005 ns; hold after the tree's
+       repair +0.093, +0.078 and +0.050 ns at slow, typical and fast in both
+       modes (P14's tree +0.123, +0.081, +0.039), with 53 hold buffers (95).
+       P17: sign-off's hold +0.219, +0.122 and +0.050 ns at slow, typical
+       and fast in both modes (P14 +0.232, +0.123, +0.052), with 52, 6 and
+       5 hold buffers from the tree, the global route and the ECO round;
+       on the routed layout with sign-off's extraction, neighbouring taps at
+       fast differ by 0.049 ns at worst, taps 3 and 4 north (P14 0.038 ns,
+       the same pair), 11 ps more than release 1.2's, and hold at fast
+       fell by 1 ps
+   * - P4
+     - The tree stage stops unless it finds exactly 15 unit gates. A new gate
+       clocked by a unit gate's output would be grouped as one of that
+       unit's flops, and a buffer below a clone makes a net with no register
+       pin, which the trunk report counts as a trunk net.
+     - medium
+     - New gates are siblings of the unit gates on the ungated clock, with
+       the unit and group enables combined; the tree stage's count and tap
+       assignment follow; no buffer below a clone.
+     - tree stage and trunk report on the first layout with a new gate
+     - not reached: no clock gate was added in this release, since the tree
+       alone meets the goal. The leaf drivers that the tree stage adds sit
+       above clones and group drivers, never below a clone. P17's tree stage
+       found its 15 unit gates, and its trunk report selected 1,591 nets
+       above the leaves (one over, a pin-access piece of Metal3 at 5.04 um
+       from its pin, ``runs/p17_signoff.rst``)
+   * - P5
+     - Release 1.2 catches 26 of 30 mutants against a bar of 26. New or
+       edited expressions are drawn again, and one new survivor fails the
+       check, while the locked bench cannot take a better test.
+     - medium
+     - The mutant check runs on each RTL change before it enters the flow;
+       a change whose survivors take a count below its bar stays out of the
+       release, with its survivors and the tests they need recorded.
+     - mutant check on each RTL change, before its layout
+     - not reached: the release changes no RTL. P17's mutant check, on the
+       released RTL, catches 26 of 30 and 17 of 20, as in P14

@@ -1,6 +1,249 @@
 Releases
 ========
 
+Release 1.3 candidate
+---------------------
+
+The candidate for release 1.3 of ``bdm_channel`` is the layout of run P17:
+main at 29f5ffb (RTL e9a0a32 on the outline frozen at a650069) built by
+``make signoff NUM_CORES=8`` in a clean clone whose build folder started
+empty. It keeps release 1.2's function, outline and every limit, and brings
+the block's power in sign-off's check from 91.41 to 68.22 mW, under the new
+goal of 73.0 mW. The block signs off with ``signoff``. One of the project's
+own checks fails on its build, so release 1.3 is not cut from it and
+release 1.2 stays the current release: the trunk report finds one clock net
+above the leaves, ``clknet_leaf_9_clock_tap_5_south``, with 2.6 um of Metal3
+whose far end lies 5.04 um from the nearest of its pins (``u_writer_cg/u_cell_58``'s
+clock pin), against the report's reach of 5 um. The piece is part of the
+trunk stage's own route to that pin, and the trunk stage does not check its
+routes against the report's reach.
+
+Contents
+~~~~~~~~
+
+As in release 1.2, with these changes:
+
+- The tree builder below the taps takes ``buf_4`` leaf drivers and ``buf_8``
+  upper buffers every 200 um, without dummy loads. It had taken ``buf_16``
+  throughout and 744 dummy loads.
+- Clones and group drivers that the tree builder hangs on its upper nets get
+  a ``buf_4`` leaf driver for each group of up to eight.
+- Taps are balanced by ``buf_4`` delay pads, counted from the delay that a
+  first round measured, and by the size of each tap driver. The first pad of
+  each tap, which the rib drives, is a ``buf_16``.
+- The trunk stage gives a trunk buffer over 0.9 of an antenna ratio the next
+  size instead of a diode, with every trunk buffer over 0.7, and runs up to
+  five passes.
+- ``signoff/bdm_channel.toml`` has a goal on ``power_mw`` of at most 73.0.
+- ``make power-groups`` groups sign-off's per-instance power by role, and
+  ``scripts/sram_reads.py`` counts the SRAM reads of the workload.
+
+Power
+~~~~~
+
+From sign-off's power check (typical corner, ``func`` mode, the workload
+run's activity), grouped by ``make power-groups``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - P14 cells
+     - P14 (mW)
+     - P17 cells
+     - P17 (mW)
+     - change (mW)
+   * - spine, halves, pairs, taps, ring root and tap
+     - 25
+     - 0.721
+     - 25
+     - 0.569
+     - -0.152
+   * - delay pads
+     - 31
+     - 0.628
+     - 33
+     - 0.382
+     - -0.246
+   * - tree builder upper levels
+     - 517
+     - 14.664
+     - 399
+     - 6.078
+     - -8.586
+   * - tree builder leaf
+     - 895
+     - 19.807
+     - 895
+     - 7.858
+     - -11.949
+   * - leaf drivers below upper nets
+     - 0
+     - 0.000
+     - 247
+     - 1.468
+     - +1.468
+   * - dummy loads
+     - 744
+     - 3.545
+     - 0
+     - 0.000
+     - -3.545
+   * - unit gates and gate clones
+     - 3,591
+     - 11.508
+     - 3,591
+     - 11.421
+     - -0.087
+   * - group drivers
+     - 672
+     - 2.499
+     - 672
+     - 2.473
+     - -0.026
+   * - flop clock pins
+     - 14,020
+     - 21.575
+     - 14,020
+     - 21.577
+     - +0.002
+   * - flops (rest)
+     - 14,020
+     - 7.034
+     - 14,020
+     - 7.030
+     - -0.004
+   * - SRAMs
+     - 10
+     - 1.666
+     - 10
+     - 1.665
+     - -0.001
+   * - hold and SRAM input delay cells
+     - 777
+     - 0.199
+     - 662
+     - 0.172
+     - -0.027
+   * - repeaters
+     - 17,327
+     - 3.316
+     - 17,324
+     - 3.303
+     - -0.013
+   * - other logic
+     - 75,776
+     - 4.243
+     - 75,776
+     - 4.221
+     - -0.022
+   * - diodes, ties, fill
+     - 220,805
+     - 0.000
+     - 224,465
+     - 0.000
+     - +0.000
+   * - total
+     - 
+     - 91.406
+     - 
+     - 68.217
+     - -23.189
+
+Flops are counted once in each of their two groups. Release 1.2's groups
+are from ``runs/p14_power.rst`` and the candidate's from run P17's sign-off
+(``runs/p17_signoff.rst``).
+
+The clock tree below the taps gives almost all of the saving. The flops, the
+gate clones, the SRAMs and the logic are those of release 1.2, and their
+power moved only with the tree's arrival times and the repairs.
+
+Figures
+~~~~~~~
+
+The README's table of targets gives every figure of run P17 with its source.
+In short, from ``signoff run`` on P17's GDS (``runs/p17_signoff.rst``):
+
+- ``SIGNOFF PASS bdm_channel: 29 passed``, the power goal among the goals.
+- Power 68.22 mW (release 1.2: 91.41 mW).
+- Setup at slow in ``func`` passes with +0.225 ns on the trajectory unit's
+  ``symbol[1]`` to its ``current[66]`` (release 1.2: +0.088 ns on another
+  pair), and ``shift`` with +7.081 ns. Hold passes at slow, typical and fast
+  in both modes (+0.219, +0.122 and +0.050 ns).
+- Slew, capacitance and fanout pass at every corner. The worst SRAM output
+  load is 51.48 fF of 64, and clock-pin slew at typical is 116.8 ps of 150.
+- Antenna, DRC (the kit's main rules), LVS, routing and parasitics pass.
+- IR drop is 0.058% on the worse rail.
+- The bench passes on RTL and on both netlists, coverage is 100% of lines
+  and branches, the mutants score 26 of 30 and 17 of 20, and the netlist is
+  proved equal to the RTL.
+- The own checks pass but for the trunk report (1 of 1,591 nets, above).
+  ``core_clk`` has 2.231 ns of insertion and 0.581 ns of skew at slow over
+  16,452 sinks (release 1.2: 2.137 and 0.502 ns), and ``ring_clk`` 1.508 and
+  0.329 ns over 1,169.
+
+The skew at slow keeps 19 ps of its 0.6 ns limit. The earliest sink is an
+SRAM clock pin and the latest a flop behind a clone, as the tree stage
+intends, but the routed tree spread 0.114 ns more than its estimate at the
+tree stage (0.053 ns in release 1.2).
+
+Open items
+~~~~~~~~~~
+
+None in ``signoff/pending``. The trunk report's one net stops the release.
+These were looked at and left for a later release:
+
+- Clock gates for registers behind wide enables. A scratch analysis of
+  release 1.2's netlist and activity put up to 14.5 mW in 120 enable groups
+  behind gates of their own, as siblings of the unit gates. It needs an RTL
+  change, new gates in the tree stage and the mutant check.
+- SRAM reads of the word already read. Every read of the workload is used,
+  but half the sample-bank reads fetch the word of the previous symbol
+  again. Skipping them saves about 0.6 mW in sign-off's figure, for an RTL
+  change (``runs/p14_sram_reads.rst``).
+- Power recovery on cells with positive slack in the ECO round, estimated
+  under 1 mW.
+
+Not run
+~~~~~~~
+
+- The kit's extra DRC rules. Sign-off leaves them out in a design of this
+  size. The kit's maximal deck was started on P17's GDS
+  (sha256 ca20e7e4...) at 4 threads when the GDS was written, and had not
+  ended when these notes were written; on releases 1.1 and 1.2 it took
+  about two and a half hours and found 0 errors.
+- The integration notes and tables, which stay at release 1.2's views,
+  since no release was cut. P17's views pass the views check and the chip
+  read.
+- The flow's own ``make lvs``, which fails as installed. Sign-off's LVS
+  stands for it, with the SRAMs as black boxes.
+- Density checks (sign-off notes that density was not checked).
+- A chip-level route over the block's LEF. The chip read places the block
+  and times its ports, but routes nothing.
+- Power at any corner but typical, or with another activity than the
+  workload run's. Sign-off's power check reads the typical corner and the
+  workload, and its activity comes from a run without cell delays, so
+  glitch power is left out.
+
+Release bars
+~~~~~~~~~~~~
+
+``signoff run --release`` on P17's build, in its checkout at 29f5ffb with
+the figures that its ``--record`` wrote, read ``SIGNOFF PASS bdm_channel:
+30 passed``, with the note that the kit's extra rules were not run in a
+release of over 10,000 cells (``runs/p17_signoff.rst``). Sign-off's release
+bars are met; the release waits on the trunk report.
+
+Building release 1.2
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 stays buildable from its release commit, 888f7e0: clone the
+repository, check out 888f7e0, link ``build/`` to an empty folder and run
+``make signoff NUM_CORES=8``. Its figures are in ``runs/p14_release.rst``
+and its power by role in ``runs/p14_power.rst``. The tree stage, the trunk
+stage and sign-off's configuration of that commit are those of release 1.2,
+without the power goal.
+
 Release 1.2
 -----------
 

@@ -337,6 +337,42 @@ From P5 on, each run is made in a clean checkout of the commit named.
        trunk report 0 of 1,460
      - 90,140 logic cells (signoff size)
      - 4,932.96 x 986.58
+   * - P15
+     - e9a0a32, main at 61c3b62
+     - ``make signoff`` from a clean clone, the sized clock tree; stopped by
+       hand in its global route, before a trunk stage that trial tE had
+       shown would not converge
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not routed
+     - not reached
+     - 4,932.96 x 986.58
+   * - P16
+     - e9a0a32, main at a6edd21
+     - ``make signoff`` from a clean clone; stopped by hand in the second
+       pass of its trunk stage, whose diodes trial tF had shown would not
+       converge
+     - +0.072 at global route
+     - 0.00
+     - +0.054 fast at global route
+     - 0
+     - not routed
+     - not reached
+     - 4,932.96 x 986.58
+   * - P17
+     - e9a0a32, main at 29f5ffb
+     - ``make signoff`` from a clean clone and an empty build folder, with
+       the sized clock tree (release 1.3 candidate, not released)
+     - +0.225
+     - 0.00
+     - +0.050 fast
+     - 0
+     - 0 markers; antenna passes; DRC main rules pass; ``SIGNOFF PASS``;
+       trunk report 1 of 1,591 (fails); 68.22 mW
+     - 90,140 logic cells (signoff size)
+     - 4,932.96 x 986.58
 
 In P4 the worst setup paths were in the derotator (-2.46 ns, a multiply in one
 stage), the multiplier unit (-1.15 ns) and the forward filter (-1.01 ns, 641
@@ -436,3 +472,21 @@ Records
   (release 1.2), compared with P13, the clock checks' self-test and the
   release run. ``p14_worst_paths.txt``, ``p14_final.png`` and
   ``p14_route_use.png`` go with it.
+- ``p14_power.rst``: release 1.2's power by role from sign-off's
+  per-instance power (``make power-groups``), sign-off's own figures beside
+  it, the clock drivers by role, level and cell, and the way to 73 mW item
+  by item.
+- ``p14_sram_reads.rst``: the SRAM reads of the workload by macro, from a
+  probe bound into the block (``scripts/sram_reads.py``), and how sign-off's
+  power check arrives at its macro figure.
+- ``c2_clock_power_trials.rst``: the clock tree below the taps sized to its
+  loads, trials tA to tF on P14's placement judged at the tree stage with
+  the clock checks and a power estimate, then at global route and in the
+  trunk stage. Its scripts are ``scripts/clock_power.tcl`` and
+  ``scripts/tree_figures.tcl``.
+- ``p17_signoff.rst``: runs P15 and P16, stopped in their global route and
+  trunk stage, and run P17, the clean build of the sized tree (the release
+  1.3 candidate), compared with P14, the power by role against P14's, the
+  trunk report's one net, and the release bars.
+  ``p17_worst_paths.txt``, ``p17_final.png`` and ``p17_route_use.png`` go
+  with it.

@@ -196,7 +196,7 @@ def other_parts(name, cell, power):
 
 
 FIXED_ORDER = ["spine", "spine halves", "pair drivers", "tap drivers", "delay pads", "ring root and tap"]
-MIDDLE_ORDER = ["tree builder leaf", "dummy loads", "unit gates", "gate clones", "group drivers",
+MIDDLE_ORDER = ["tree builder leaf", "leaf drivers below upper nets", "dummy loads", "unit gates", "gate clones", "group drivers",
                 "flop clock pins", "flops (rest)", "SRAM 512x32 (sample banks)", "SRAM 512x64 (state stores)",
                 "hold cells", "SRAM input delay cells"]
 LAST_ORDER = ["antenna diodes", "ties", "fill and decap"]

@@ -2,43 +2,44 @@
 
 Brambling-BDM is one channel of the burst demodulator in an MF-TDMA gateway ASIC for a LEO constellation, hardened as the flat block `bdm_channel` on IHP SG13G2 at 117.6 MHz for a 15-year ground-station grade. It stores each burst from the channelizer, estimates phase, frequency, Doppler rate and timing with a forward Kalman filter and a backward smoother over the pilot blocks, and replays the burst through a cubic Farrow resampler and a derotator to the LDPC decoder as 10-bit soft symbols.
 
-![Final layout, run P14](runs/p14_final.png)
+![Final layout, run P17](runs/p17_final.png)
 
-Final layout of run P14, release 1.2 (RTL e9a0a32, flow, trunk stage and ECO round of main at cfbfa39; `make final-picture`'s boxes drawn at 1,600 pixels): macros grey, halos and the hold-cell reserve tan, the Kalman group red, other flops green, other cells blue, pins dark red. Fill cells are left out.
+Final layout of run P17, the release 1.3 candidate (RTL e9a0a32, flow, tree stage, trunk stage and ECO round of main at 29f5ffb; `make final-picture`'s boxes drawn at 1,600 pixels): macros grey, halos and the hold-cell reserve tan, the Kalman group red, other flops green, other cells blue, pins dark red. Fill cells are left out.
 
 ## Sign-off
 
-Run P14 reads `SIGNOFF PASS bdm_channel: 29 passed` (`runs/p14_release.rst`). It is main at cfbfa39 built by `make signoff NUM_CORES=8` in a clean clone whose build folder started empty, with nothing copied into it. Setup at slow reads +0.088 ns and hold +0.232, +0.123 and +0.052 ns at slow, typical and fast; slew, capacitance, clock-pin slew, antenna, DRC (main rules), LVS, IR and every function check pass.
+Run P17 reads `SIGNOFF PASS bdm_channel: 29 passed` (`runs/p17_signoff.rst`). It is main at 29f5ffb built by `make signoff NUM_CORES=8` in a clean clone whose build folder started empty, with nothing copied into it. Sign-off's power check reads 68.22 mW, under the goal of 73.0 mW in `signoff/bdm_channel.toml`. Setup at slow reads +0.225 ns and hold +0.219, +0.122 and +0.050 ns at slow, typical and fast; slew, capacitance, clock-pin slew, antenna, DRC (main rules), LVS, IR and every function check pass. `signoff/pending` is empty.
 
-Every one of the project's own checks passes on P14's build, the trunk report among them: all 1,460 clock nets above the leaves run on Metal4 and Metal5 with the double rule to within 5 um of their pins, hold the wires that the trunk stage wrote, and keep the double spacing to other metal. The trunk stage routes those nets alone through windows in Metal2 and Metal3 over their pins and holds them as fixed wiring, and the ECO round writes back any trunk wire that its antenna repair drops (`runs/trunk_trials.rst`). In P14 itself `make signoff` ended with an error on the clock checks' self-test, whose damaged copies could not change the trunk cells that the ECO round leaves dont_touch; the copies clear that flag at b7edb2f, and `make signoff` at b7edb2f on P14's build rebuilt nothing and ended without an error. `signoff/pending` is empty.
+Every own check passes on P17's build but one: the trunk report finds 1 of the 1,591 clock nets above the leaves, `clknet_leaf_9_clock_tap_5_south`, with 2.6 um of Metal3 whose far end lies 5.04 um from the nearest of its pins, against the report's 5 um reach. It is part of the trunk stage's own route to a clone's clock pin (`u_writer_cg/u_cell_58`). `make signoff` on P17 therefore ended with an error, and release 1.3 is not cut from it. Release 1.2 remains the current release.
 
-## Release 1.2
+## Release 1.3 candidate
 
-Release 1.2 is run P14 with the records and integration notes of the release commit. `signoff run --release` on P14's build reads `SIGNOFF PASS bdm_channel: 30 passed`, with the note that the kit's extra DRC rules were not run for a release of over 10,000 cells. Against release 1.1 the trunk report goes from 80 of 1,460 nets to 0, the clock trees are slightly faster (`core_clk` insertion 2.137 ns for 2.170), and setup at slow drops from +0.227 to +0.088 ns on the same pair of registers, whose data path is 0.144 ns longer after the new detailed route and the ECO round's repairs on it. The release notes are in `doc/release.rst`.
+Run P17 is the candidate for release 1.3. Against release 1.2 the block's power falls from 91.41 to 68.22 mW (25%), 22.6 mW of it in the clock tree below the taps: the tree builder now takes `buf_4` leaf drivers and `buf_8` upper buffers every 200 um without dummy loads, where it had taken `buf_16` throughout, and the taps are balanced by `buf_4` pads and tap-driver sizes (`runs/c2_clock_power_trials.rst`, `runs/p14_power.rst`). The RTL, the outline and the function are release 1.2's. Setup at slow rose from +0.088 to +0.225 ns, and `core_clk` skew at slow from 0.502 to 0.581 ns of 0.6. `signoff run --release` on P17's build reads `SIGNOFF PASS bdm_channel: 30 passed`, with the note that the kit's extra DRC rules were not run for a design of over 10,000 cells. What stands between P17 and the release is the trunk report's one net, and the notes in `doc/release.rst` list what was not run.
 
-Release 1.1 (run P13, 5d5f3c3) signs off with `signoff`, with the trunk report open (80 of 1,460). Since release 1.0 (run P11) the RTL has the forward filter's ROM schedule of e9a0a32, which keeps up with back-to-back 1,024-symbol bursts at the 32-symbol pilot period (`runs/ff_sustained.rst`), and the ECO round repairs the SRAM read paths with the macros derated 1.13 and buffers SRAM outputs above 51.2 fF at their pins (`runs/p12_closure.rst`). Release 1.0 (run P11, release commit 12097fd) is not signed off: setup at slow missed by 0.042 ns on a read path behind a macro pin, and its forward filter fell behind in the sustained stream.
+Release 1.2 (run P14, cfbfa39, release commit 888f7e0) signs off at 91.41 mW with every own check passing, the trunk report among them; its records are `runs/p14_release.rst` and `runs/p14_worst_paths.txt`, and its integration notes are `doc/integration.rst`. Release 1.1 (run P13, 5d5f3c3) signs off with the trunk report open (80 of 1,460). Since release 1.0 (run P11) the RTL has the forward filter's ROM schedule of e9a0a32, which keeps up with back-to-back 1,024-symbol bursts at the 32-symbol pilot period (`runs/ff_sustained.rst`), and the ECO round repairs the SRAM read paths with the macros derated 1.13 and buffers SRAM outputs above 51.2 fF at their pins (`runs/p12_closure.rst`). Release 1.0 (run P11, release commit 12097fd) is not signed off: setup at slow missed by 0.042 ns on a read path behind a macro pin, and its forward filter fell behind in the sustained stream.
 
-`make views` writes the hand-off views from the final database of a build (`make signoff` builds them among its own checks): GDS, LEF abstract, netlists, SPEF at each corner, Liberty for each mode (functional and scan shift) at each corner, each mode's SDC, the derated timing reports, the clock report and the trunk report, under `build/bdm_channel/views`. They are built, not committed. `make chip-read` reads them as the chip does, with the block placed in an outline of its strip, and times its ports through each view against the port budgets. The integration notes for the chip team are in `doc/integration.rst`, written from P14's views.
+`make views` writes the hand-off views from the final database of a build (`make signoff` builds them among its own checks): GDS, LEF abstract, netlists, SPEF at each corner, Liberty for each mode (functional and scan shift) at each corner, each mode's SDC, the derated timing reports, the clock report and the trunk report, under `build/bdm_channel/views`. They are built, not committed. `make chip-read` reads them as the chip does, with the block placed in an outline of its strip, and times its ports through each view against the port budgets. The integration notes for the chip team are in `doc/integration.rst`, written from P14's views (release 1.2).
 
 ## Targets and results
 
-Every figure is from run P14 (RTL e9a0a32, flow, trunk stage, ECO round and sign-off of main at cfbfa39) unless the source names another run or commit.
+Every figure is from run P17, the release 1.3 candidate (RTL e9a0a32, flow, tree stage, trunk stage, ECO round and sign-off of main at 29f5ffb), unless the source names another run or commit.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at slow with 5% OCV and 4% aging | 8.50 ns | +0.088 ns (the replay unit's read pointer to the trajectory unit's `out_theta[2]`); shift mode +7.067 ns (passes) | signoff slack |
-| hold at slow, typical and fast | no negative slack | +0.232, +0.123 and +0.052 ns (passes); 398 delay cells at SRAM inputs and 95 hold buffers after the tree, 277 delay cells and 3 hold buffers at global route, 4 hold buffers in the ECO round | signoff slack; flow logs |
-| slew, capacitance and fanout | 0.8 ns (less at SRAM inputs), Liberty's capacitance, fanout 8 | 0 pins over; worst slew 0.760 ns at slow, worst SRAM output 45.11 fF against 64 (bank 1's `A_DOUT[11]`; four outputs buffered at their pins by the ECO round) (passes) | signoff electrical |
+| core clock, setup at slow with 5% OCV and 4% aging | 8.50 ns | +0.225 ns (the trajectory unit's `symbol[1]` to its `current[66]`); shift mode +7.081 ns (passes) | signoff slack |
+| hold at slow, typical and fast | no negative slack | +0.219, +0.122 and +0.050 ns in both modes (passes); 327 delay cells at SRAM inputs and 52 hold buffers after the tree, 272 delay cells and 6 hold buffers at global route, 5 hold buffers in the ECO round | signoff slack; flow logs |
+| slew, capacitance and fanout | 0.8 ns (less at SRAM inputs), Liberty's capacitance, fanout 8 | 0 pins over; worst slew at slow 0.542 ns against its 0.595 ns (bank 6's `A_MEN`), worst SRAM output 51.48 fF against 64 (bank 1's `A_DOUT[11]`; five outputs buffered at their pins by the ECO round) (passes) | signoff electrical |
 | input rate | at least 58.8 Msample/s | 58.8 Msample/s in the workload (a 1,024-symbol burst, then 256-symbol bursts); 24 back-to-back 1,024-symbol bursts at the 32-symbol pilot period keep up, the forward filter's queue at most 4 of 8 (passes) | signoff bench; `scripts/bench_trace.py --sustained 24` at e9a0a32 |
 | last sample to first soft symbol, 2 multipliers | at most 640 cycles | 594 cycles | signoff bench and goals |
 | smoother step | at most 16 cycles | 14.0 cycles (32-block less 16-block latency over 16; every step 14 cycles in the bench trace) | signoff bench and goals |
-| clocks: clock-pin slew at typical, port-register arrivals | 150 ps; sign-off's port rule | 118.8 ps, 0 of 14,020 pins over; port-register skew 0.088 ns at slow (passes) | signoff clocks |
-| clock insertion, skew and transition at slow and fast, both modes | 3.0 ns, 0.6 ns, 0.4 ns | `core_clk` insertion 2.137 ns, skew 0.502 ns, transition 0.224 ns at slow, skew 0.237 ns at fast; `ring_clk` insertion 1.512 ns, skew 0.383 ns, transition 0.304 ns at slow (pass) | own clock checks on sign-off's extraction |
-| clock nets above the leaves on Metal4 and Metal5 with the double rule | no exception | all 1,460 on the double rule and on Metal4 and Metal5 beyond 5 um of their pins; 0 of 1,460 off the trunk stage's fixed wires; nearest other metal 0.443 um to rule-width wire (passes; 80 of 1,460 in release 1.1) | own trunk report |
-| static IR drop per rail | at most 3% | 0.086% on `VSS`, 0.073% on `VDD`, at 91.4 mW, with feed points where the chip's TopMetal2 straps cross | signoff ir and power |
+| clocks: clock-pin slew at typical, port-register arrivals | 150 ps; sign-off's port rule | 116.8 ps, 0 of 14,020 pins over; port-register skew 0.128 ns at slow (passes) | signoff clocks |
+| clock insertion, skew and transition at slow and fast, both modes | 3.0 ns, 0.6 ns, 0.4 ns | `core_clk` insertion 2.231 ns, skew 0.581 ns, transition 0.224 ns at slow, skew 0.249 ns at fast; `ring_clk` insertion 1.508 ns, skew 0.329 ns, transition 0.362 ns at slow (pass) | own clock checks on sign-off's extraction |
+| clock nets above the leaves on Metal4 and Metal5 with the double rule | no exception | all 1,591 on the double rule; 1,590 on Metal4 and Metal5 beyond 5 um of their pins, and `clknet_leaf_9_clock_tap_5_south` with 2.6 um of Metal3 at 5.04 um (fails); 0 of 1,591 off the trunk stage's fixed wires; nearest other metal 0.435 um to rule-width wire (release 1.2: 0 of 1,460) | own trunk report |
+| power, typical corner, `func` mode, the workload | at most 73.0 mW (goal) | 68.22 mW: clock network 30.25, flops 28.61, other logic 7.69, SRAMs 1.67 mW (passes; 91.41 mW in release 1.2) | signoff power and goals; `make power-groups` |
+| static IR drop per rail | at most 3% | 0.057% on `VSS`, 0.058% on `VDD`, at 68.2 mW, with feed points where the chip's TopMetal2 straps cross | signoff ir and power |
 | nothing drawn on TopMetal2 | none | passes | `scripts/check_topmetal2.py` on the GDS |
-| antenna | no violation | passes (3 diodes in the trunk stage, three antenna rounds in the ECO round: 150 diodes) | signoff antenna |
-| DRC | kit deck clean | main rules pass (590 rules); the kit's extra rules (its maximal deck) find 0 errors on release 1.1's GDS (run P13) and on release 1.2's (run P14), both run after their release (see the release notes) | signoff drc |
+| antenna | no violation | passes (9 trunk buffers resized in the trunk stage, two antenna rounds in the ECO round: 132 diodes) | signoff antenna |
+| DRC | kit deck clean | main rules pass (590 rules); the kit's extra rules (its maximal deck) find 0 errors on release 1.1's GDS (run P13) and on release 1.2's (run P14), both run after their release, and were still running on release 1.3's at its release (see the release notes) | signoff drc |
 | LVS, routing, parasitics | clean | pass: 0 opens, 0 shorts, 0 rule violations, every loaded net extracted (SRAMs as black boxes) | signoff lvs, routing and parasitics |
 | cells | about 32,000 (estimate); at most 96,000 logic cells by the specification's limit | 90,140 logic cells (passes) | signoff size |
 | core, 5:1 at 53% utilisation | about 3,860 x 772 um in the plan | 4,932.96 x 986.58 um, frozen at a650069; die 4,956.00 x 1,009.26 um (5,001,893 um2 against the 5,002,000 goal) | `flow/floorplan.tcl`, signoff goals |
@@ -48,11 +49,11 @@ Every figure is from run P14 (RTL e9a0a32, flow, trunk stage, ECO round and sign
 | gate-level simulation, equivalence | bench passes on both netlists; proved equal | pass | signoff gatesim, equiv and rtl |
 | line and branch coverage | at least 90% | 100% and 100% (five listed exclusions) | signoff coverage |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 26 of 30, 17 of 20; each survivor has a written reason (`runs/bench_review_cases.rst`, `runs/ff_sustained.rst`) | signoff mutants |
-| hand-off views | LEF against the DEF, timing views of both modes against the block's port timing; the views read in the strip | 0 view faults in 1,592 comparisons over both modes, widest arc gap 9.4 ps; the chip read passes in all six sessions, 96 ports each; the self-tests fail a moved pin, a scaled arc in each mode, crossed modes, a moved block, a flipped block and a broken budget (pass; P14's own checks) | `make check-views`, `make test-check-views`, `make chip-read`, `make test-chip-read` |
+| hand-off views | LEF against the DEF, timing views of both modes against the block's port timing; the views read in the strip | 0 view faults in 1,592 comparisons over both modes, widest arc gap 9.6 ps; the chip read passes in all six sessions, 96 ports each; the self-tests fail a moved pin, a scaled arc in each mode, crossed modes, a moved block, a flipped block and a broken budget (pass; P17's own checks) | `make check-views`, `make test-check-views`, `make chip-read`, `make test-chip-read` |
 
 The smoother-step figure comes from bursts of 16 and 32 blocks, whose forward filters start their last update as its measurement arrives, and the bench trace (`scripts/bench_trace.py`, the testbench with a probe bound into the block) shows every step at 14 cycles. With the ROM schedule of e9a0a32 the same trace puts the forward filter's queue at 4 of its 8 entries in the contention run at period 32 (7 with release 1.0's RTL), and a sustained stream of 24 such bursts keeps up with no growth from burst to burst (`runs/ff_sustained.rst`).
 
-The worst paths are in `runs/p14_worst_paths.txt`, the run's record in `runs/p14_release.rst`, and `runs/signoff.csv` holds the figures that `signoff run --record` wrote in run P14's whole run. Earlier runs and their records are listed in `runs/README.rst`.
+The worst paths are in `runs/p17_worst_paths.txt`, the run's record in `runs/p17_signoff.rst`, and `runs/signoff.csv` holds the figures that `signoff run --record` wrote in run P17's whole run. Earlier runs and their records are listed in `runs/README.rst`.
 
 ## Design history
 
@@ -80,12 +81,14 @@ The clock plan wants the clock nets above the leaves on Metal4 and Metal5 with t
 | `make clock-checks`, `make test-clock-checks` | clock slew, insertion and skew in both modes, and the trunk layers and rule |
 | `make scan-flush`, `make check-topmetal2` | the shift flush of every chain, and no drawing on TopMetal2 |
 | `make picture`, `make final-picture`, `make congestion` | the placed and the final layout picture, and a global route for congestion |
+| `make power-groups`, `make test-power-groups` | sign-off's per-instance power of a finished run grouped by role (`POWER_DIR`, `POWER_DB`, `POWER_REPORTS` point it at another build), and the grouping's own test on damaged copies |
+| `python3 scripts/sram_reads.py` | the SRAM reads of the workload by macro, from a probe bound into the block |
 | `python3 model/check.py`, `python3 model/gen_cases.py` | the reference model's self-checks and the bench's case files |
 | `scripts/xcheck.sh NETLIST` | the four-state reset check in Icarus |
 | `scripts/unit_timing.sh MODULE` | one unit through the block's synthesis settings and its setup paths |
 | `signoff run signoff/bdm_channel.toml` | sign-off; open items are in `signoff/pending` |
 
-Each own check has a `test-` target that shows it failing on a damaged input. `NUM_CORES` (default 8) is part of each placement and routing stage's key, so a run keeps one thread count from start to end. A detailed route of this block takes 26 to 79 minutes at 8 threads and up to 10.4 GB, the trunk stage 3 minutes a pass, the ECO round's route of the whole block with its antenna rounds 48 to 85 minutes, and a whole `signoff run` at 8 jobs 21 to 48 minutes (runs P10 to P14, mostly beside other runs). A whole `make signoff` from an empty build folder took 2 hours 34 minutes in run P14 and 3 hours 43 minutes in run P13, both beside other runs.
+Each own check has a `test-` target that shows it failing on a damaged input. `NUM_CORES` (default 8) is part of each placement and routing stage's key, so a run keeps one thread count from start to end. A detailed route of this block takes 26 to 79 minutes at 8 threads and up to 10.4 GB, the trunk stage 3 to 5 minutes a pass, the ECO round's route of the whole block with its antenna rounds 48 to 85 minutes, and a whole `signoff run` at 8 jobs 21 to 48 minutes (runs P10 to P14, mostly beside other runs). A whole `make signoff` from an empty build folder took 2 hours 45 minutes in run P17, 2 hours 34 minutes in run P14 and 3 hours 43 minutes in run P13, all beside other runs.
 
 ## Tools
 
