@@ -1,5 +1,5 @@
 Run C2: the clock tree sized to its loads, judged at the tree stage
-==================================================================
+===================================================================
 
 Release 1.2 spends 53.4 mW of its 91.4 mW in the clock network and another
 21.6 mW in the flops' clock pins (record "Run P14: power by role"). Of the

@@ -107,4 +107,4 @@ Each own check has a `test-` target that shows it failing on a damaged input. `N
 bash .ci/run
 ```
 
-CI passed at 8e80c27, the release 1.1 commit, in about 9 minutes and at 888f7e0, the release 1.2 commit, in about 7 (12 steps, beside other runs).
+CI passed at 8e80c27, the release 1.1 commit, in about 9 minutes, at 888f7e0, the release 1.2 commit, in about 7 (12 steps), and at 6ff7fec, the records of run P17, in about 7 (14 steps, with the SRAM read count and the power grouping's self-test), each beside other runs.
