@@ -446,8 +446,11 @@ Where the note leaves a choice, the model takes the following:
   accepted run, and the filter runs ``FIRST`` for block 0 and ``NEXT`` for the
   rest, with JLAST taken at block K - 1.
 
-The model has no timing, so it predicts no DROP_NO_SIDE or DROP_OVERRUN. The
-cases are built so that, with ``dec_ready`` high, no burst meets either.
+The model has no timing, so it predicts no DROP_NO_SIDE or DROP_OVERRUN. Sent
+at its own gaps with ``dec_ready`` high, no case meets either. A burst that the
+testbench times itself can find no side with ``dec_ready`` high. This happens
+to the third burst of the reopen case at the early offsets of its sweep, and to
+a burst sent after a core reset before the core holds a configuration.
 
 
 The noise registers are relative to the measurement noise of their filter per
@@ -544,6 +547,15 @@ Cases
    * - errors
      - 11,153
      - LEN_MIN 40 and LEN_MAX 400; a missing ``chn_eob``, an overlong and a short burst, a pilot run too long and one moved by a sample, and three stray samples, each followed by a good burst. Twice a 400-symbol and a 40-symbol burst, two idle samples of 80-cycle gaps, a malformed burst (30 symbols, or 40 without ``chn_eob``) and a 128-symbol burst. Four bursts without ``chn_eob`` that end on the sample after the whole pilot run of block 3, each followed by a 128-symbol burst after a write of PILOT_HALF (1, 3, 1, 3)
+   * - reopen
+     - 2,304
+     - a 1,024-symbol burst without pilot runs and two bursts of 64 symbols, the first two back to back. The testbench sends the third at a sweep of cycles around the first one's header
+   * - drops
+     - 15,335
+     - malformed bursts close together: six of 8 symbols under LEN_MIN before a 100-symbol burst; at P = 32, ten bursts of 8 to 15 symbols, each with a whole pilot run and cut by the next ``chn_sob``, before a 200-symbol burst, then six random rounds of such bursts before two of 200 to 500 symbols; at n = 1, bursts of 1 to 7 samples, 40 one-sample bursts back to back and bursts cut or under LEN_MIN around good bursts whose last pilot run ends on their last sample
+   * - strays
+     - 5,720
+     - a 40-symbol burst; bursts of 1,024, 64, 64 and 64 symbols; bursts of 1,024, 64 and 512 symbols. Stray marks follow each group. The model delivers every burst, and the testbench makes the first and fifth find no side and the eighth overrun a held replay
 
 Idle samples are valid samples outside any burst with no marks, which the
 writer ignores, and each carries the largest gap of 255 cycles. Impairments

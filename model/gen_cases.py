@@ -295,7 +295,112 @@ def errors():
     return case
 
 
-CASES = [workload, latency, ready, stall, ringcfg, resets, edges, errors]
+def no_pilot_runs(marks):
+    marks[:] = [0] * len(marks)
+
+
+def reopen():
+    # The testbench sends the third burst at a sweep of cycles around the first one's header, with
+    # a core reset before each.
+    case = Case("reopen", 109)
+    case.burst(1024, pilot_edit=no_pilot_runs)
+    case.burst(64)
+    case.burst(64)
+    return case
+
+
+def drops():
+    case = Case("drops", 110)
+    period = channel.ADDRESSES["pilot_period"]
+    half = channel.ADDRESSES["pilot_half"]
+
+    # under LEN_MIN, back to back
+    for _ in range(6):
+        case.burst(8, pilot_edit=no_pilot_runs)
+    case.burst(100)
+    case.idle(4)
+
+    # cut by the next chn_sob at P = 32, each after a whole pilot run at block 0
+    case.write(period, 32)
+    case.idle(256, gap=0)
+    for symbols in (14, 8, 11, 15, 8, 8, 13, 15, 11, 8):
+        case.burst(symbols, eob=False)
+    case.burst(200)
+    case.idle(8)
+
+    for _ in range(6):
+        for _ in range(int(case.rng.integers(8, 17))):
+            case.burst(int(case.rng.integers(8, 16)), eob=False)
+        case.burst(int(case.rng.integers(200, 501)))
+        case.burst(int(case.rng.integers(200, 501)))
+        case.idle(8)
+
+    # At n = 1 a burst of 6 or 7 samples holds a whole pilot run, which the detector measures at the
+    # close. A good burst whose last run ends on its last sample is measured at its close as well.
+    case.write(half, 1)
+    case.idle(256, gap=0)
+
+    def malformed(count):
+        for _ in range(count):
+            kind = int(case.rng.integers(0, 4))
+            if kind == 0:
+                samples = int(case.rng.integers(1, 8))
+                case.burst(samples // 2, extra_samples=samples % 2, eob=False)
+            elif kind == 1:
+                samples = int(case.rng.integers(1, 8))
+                case.burst(samples // 2, extra_samples=samples % 2)
+            elif kind == 2:
+                case.burst(int(case.rng.integers(1, 16)), eob=False)
+            else:
+                case.burst(int(case.rng.integers(1, 32)))
+
+    for samples in (6, 7, 6, 7, 1, 2, 3, 4, 5):
+        case.burst(samples // 2, extra_samples=samples % 2, eob=samples % 2 == 0)
+    case.burst(pilot_end(3, 32, 1))
+    case.idle(8)
+
+    # chn_sob every second cycle, with a lone pilot mark now and then
+    def lone_mark(marks):
+        marks[0] = 1
+
+    for index in range(40):
+        case.burst(0, extra_samples=1, eob=False, pilot_edit=None if index % 3 else lone_mark)
+    case.burst(120)
+    case.idle(8)
+
+    for _ in range(4):
+        malformed(int(case.rng.integers(10, 21)))
+        case.burst(pilot_end(int(case.rng.integers(2, 8)), 32, 1))
+        malformed(int(case.rng.integers(4, 9)))
+        case.burst(pilot_end(int(case.rng.integers(2, 8)), 32, 1))
+        case.idle(8)
+    return case
+
+
+def strays():
+    # Marks right after bursts that find no side or overrun a held replay. The model delivers every
+    # burst, and the testbench knows which are dropped.
+    case = Case("strays", 111)
+
+    def marks(*kinds):
+        for eob, pilot in kinds:
+            i, q = (int(value) for value in case.rng.integers(-4000, 4000, size=2))
+            case.stream.append((i, q, 0, eob, pilot, 0))
+
+    case.burst(40)
+    marks((1, 0), (0, 1))
+    case.burst(1024)
+    case.burst(64)
+    case.burst(64, last_gap=9)
+    case.burst(64)
+    marks((1, 0), (0, 1), (1, 1))
+    for symbols in (1024, 64, 512):
+        case.burst(symbols)
+    marks((1, 0), (0, 1), (1, 1))
+    return case
+
+
+CASES = [workload, latency, ready, stall, ringcfg, resets, edges, errors, reopen, drops, strays]
 
 
 def main():

@@ -47,6 +47,7 @@ module bdm_burst_ctl
   output logic [5:0]  rep_blocks,
   output logic [3:0]  rep_seq,
   input  logic        rep_done,
+  input  logic        rep_reopenable,
 
   output status_t     status
 );
@@ -108,7 +109,7 @@ module bdm_burst_ctl
   end
 
   assign side_free       = ~replay_claim & ~newer_claim;
-  assign side_reopenable = replay_claim & ~newer_claim;
+  assign side_reopenable = replay_claim & ~newer_claim & {2{rep_reopenable}};
 
   // OPEN DECISION
   logic [1:0] open_tag_now;

@@ -188,6 +188,7 @@ module bdm_channel #(
   logic       rep_done;
   logic       rep_active;
   logic [8:0] rep_low_row;
+  logic       rep_reopenable;
 
   bdm_burst_ctl u_burst_ctl (
     .clk            (core_clk),
@@ -227,6 +228,7 @@ module bdm_channel #(
     .rep_blocks     (rep_blocks),
     .rep_seq        (rep_seq),
     .rep_done       (rep_done),
+    .rep_reopenable (rep_reopenable),
     .status         (core_status)
   );
 
@@ -249,6 +251,8 @@ module bdm_channel #(
   logic        meas_push;
   meas_t       meas;
   logic        meas_full;
+  logic        purge;
+  logic [1:0]  purge_tag;
 
   bdm_writer u_writer (
     .clk           (writer_clk),
@@ -311,7 +315,9 @@ module bdm_channel #(
     .bad_pilot_run (bad_pilot_run),
     .meas_push     (meas_push),
     .meas          (meas),
-    .meas_full     (meas_full)
+    .meas_full     (meas_full),
+    .purge         (purge),
+    .purge_tag     (purge_tag)
   );
 
   // MULTIPLIER UNIT AND RECIPROCAL
@@ -423,6 +429,8 @@ module bdm_channel #(
     .meas_push    (meas_push),
     .meas         (meas),
     .meas_full    (meas_full),
+    .purge        (purge),
+    .purge_tag    (purge_tag),
     .mul_req      (fwd_mul_req),
     .mul_gnt      (fwd_mul_gnt),
     .mul_a        (fwd_mul_a),
@@ -534,6 +542,7 @@ module bdm_channel #(
     .done          (rep_done),
     .active        (rep_active),
     .low_row       (rep_low_row),
+    .reopenable    (rep_reopenable),
     .traj_valid    (traj_valid),
     .traj_ready    (traj_ready),
     .traj_ready_next (traj_ready_next),

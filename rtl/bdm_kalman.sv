@@ -15,6 +15,8 @@ module bdm_kalman
   input  logic                      meas_push,
   input  meas_t                     meas,
   output logic                      meas_full,
+  input  logic                      purge,
+  input  logic [1:0]                purge_tag,
 
   output logic [KAL_MULTS-1:0]      mul_req,
   input  logic [KAL_MULTS-1:0]      mul_gnt,
@@ -82,6 +84,29 @@ module bdm_kalman
 
   assign meas_full = queue_count[3];
 
+  // DROPPED BURSTS
+  // The measurements of a dropped burst are the newest in the queue, so they
+  // leave from the tail, together with one that arrives in the same cycle.
+  logic       push_kept;
+  logic [3:0] purged_entries;
+  logic       head_purged;
+
+  assign push_kept = meas_push && !(purge && meas.tag == purge_tag);
+
+  always_comb begin
+    purged_entries = 4'd0;
+    for (int k = 0; k < 8; k++) begin
+      if (4'(3'(k) - queue_head) < queue_count && queue[k].tag == purge_tag) begin
+        purged_entries = purged_entries + 4'd1;
+      end
+    end
+    if (!purge) begin
+      purged_entries = 4'd0;
+    end
+  end
+
+  assign head_purged = purge && queue_count != '0 && head_entry.tag == purge_tag;
+
   // entries are picked by OR of one-hot terms
   always_comb begin
     logic [2:0] following;
@@ -105,7 +130,7 @@ module bdm_kalman
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         queue[k] <= '0;
-      end else if (meas_push && queue_tail == 3'(k)) begin
+      end else if (push_kept && queue_tail == 3'(k)) begin
         queue[k] <= meas;
       end
     end
@@ -117,15 +142,13 @@ module bdm_kalman
       queue_tail <= '0;
       queue_count <= '0;
     end else begin
-      if (meas_push) begin
-        queue_tail <= queue_tail + 3'd1;
-      end
+      queue_tail <= queue_tail + 3'(push_kept) - 3'(purged_entries);
 
       if (queue_pop) begin
         queue_head <= queue_head + 3'd1;
       end
 
-      queue_count <= queue_count + 4'(meas_push) - 4'(queue_pop);
+      queue_count <= queue_count + 4'(push_kept) - 4'(queue_pop) - purged_entries;
     end
   end
 
@@ -141,6 +164,9 @@ module bdm_kalman
   logic        run_side;
   logic        done_pulse;
   logic [1:0]  done_pulse_tag;
+  logic        run_purged;               // the running block's burst is dropped in this cycle
+  logic        abort_q;                  // issue stopped, waiting for the datapath to empty
+  logic        datapath_busy;
 
   logic        following_known;
   logic        following_is_end;
@@ -162,8 +188,9 @@ module bdm_kalman
     end
   end
 
-  assign tail_abort = running && tail_open && following_known && following_is_end;
-  assign tail_commit = running && tail_open && following_known && !following_is_end;
+  assign run_purged = purge && running && run_tag == purge_tag;
+  assign tail_abort = running && tail_open && following_known && following_is_end && !abort_q && !run_purged;
+  assign tail_commit = running && tail_open && following_known && !following_is_end && !abort_q && !run_purged;
 
   // MICROPROGRAM WINDOW
   logic [WINDOW*7-1:0]   fetch_rows;      // ROM row of each bank
@@ -287,7 +314,7 @@ module bdm_kalman
   logic                 mul_issue;
   logic                 issue_enable;
 
-  assign issue_enable = running && !refill && !tail_abort;
+  assign issue_enable = running && !refill && !tail_abort && !abort_q && !run_purged;
   assign mul_free = |mul_gnt;
 
   always_comb begin
@@ -440,8 +467,8 @@ module bdm_kalman
   logic end_entry_ready;
   logic stores_pending;
 
-  assign start_run = !running && queue_count != '0 && !head_entry.last;
-  assign end_entry_ready = !running && queue_count != '0 && head_entry.last;
+  assign start_run = !running && queue_count != '0 && !head_entry.last && !head_purged;
+  assign end_entry_ready = !running && queue_count != '0 && head_entry.last && !head_purged;
   assign queue_pop = end_reached || (end_entry_ready && (!head_entry.ok || !stores_pending));
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -457,6 +484,7 @@ module bdm_kalman
       run_side <= 1'b0;
       done_pulse <= 1'b0;
       done_pulse_tag <= '0;
+      abort_q <= 1'b0;
       fetch_rows <= '0;
       fetch_offset <= '0;
       for (int j = 0; j < WINDOW; j++) begin
@@ -478,6 +506,16 @@ module bdm_kalman
         run_tag <= head_entry.tag;
         run_block <= head_entry.block;
         run_side <= tag_side[head_entry.tag];
+      end else if (abort_q) begin
+        // The run of a dropped burst ends once its issued operations are out,
+        // so that none of them writes a register under the next run.
+        refill <= 1'b0;
+        if (!datapath_busy) begin
+          running <= 1'b0;
+          abort_q <= 1'b0;
+        end
+      end else if (run_purged) begin
+        abort_q <= 1'b1;
       end else if (refill) begin
         refill <= 1'b0;
         fetch_rows <= rows_ahead[0];
@@ -506,7 +544,7 @@ module bdm_kalman
         end
       end
 
-      if (tail_abort || tail_commit || end_reached) begin
+      if (tail_abort || tail_commit || end_reached || run_purged) begin
         tail_open <= 1'b0;
       end else if (tail_opened) begin
         tail_open <= 1'b1;
@@ -1064,8 +1102,13 @@ module bdm_kalman
   assign ss_addr = store_addr[store_head];
   assign ss_wdata = {{8{store_high[store_head][23]}}, store_high[store_head], {8{store_low[store_head][23]}}, store_low[store_head]};
 
+  // OPERATIONS IN FLIGHT
+  assign datapath_busy = read_alu_valid || read_mul_valid || read_other_valid || execute_valid || alu_valid
+                      || (|product_valid) || product_write || rcp_start_q || rcp_countdown != '0 || rcp_finishing
+                      || store_stage_valid;
+
   // CLOCK ENABLE
-  assign clk_en = meas_push || queue_count != '0 || running || done_pulse || read_alu_valid || read_mul_valid
+  assign clk_en = purge || meas_push || queue_count != '0 || running || done_pulse || read_alu_valid || read_mul_valid
                || read_other_valid || execute_valid || alu_valid || (|product_valid) || product_write
                || rcp_start_q || rcp_countdown != '0
                || rcp_finishing || store_stage_valid || store_count != '0 || following_known || following_is_end;

@@ -22,7 +22,9 @@ module bdm_ped
 
   output logic        meas_push,
   output meas_t       meas,
-  input  logic        meas_full
+  input  logic        meas_full,
+  output logic        purge,
+  output logic [1:0]  purge_tag
 );
 
   localparam int CORDIC_STEPS = 16;
@@ -421,7 +423,32 @@ module bdm_ped
     end
   end
 
-  assign record_write = record_q.valid || record_q.invalid || record_q.last;
+  assign record_write = (record_q.valid || record_q.invalid || record_q.last) && !purge_q;
+
+  // DROPS
+  // A dropped burst leaves no work behind. In the cycle after its close its
+  // records, its held sums and the finisher's work on it are removed here,
+  // and the Kalman unit removes its queued measurements and stops its run.
+  // Every record with the dropped burst's tag then belongs to it, because a
+  // tag is reused only by the burst that replaces a dropped one, whose first
+  // record comes later, or after a delivered burst has left.
+  logic       purge_q;
+  logic [1:0] purge_tag_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      purge_q     <= 1'b0;
+      purge_tag_q <= 2'd0;
+    end else begin
+      purge_q <= tap_close && !tap_close_ok;
+      if (tap_close) begin
+        purge_tag_q <= tag_now;
+      end
+    end
+  end
+
+  assign purge     = purge_q;
+  assign purge_tag = purge_tag_q;
 
   // RECORD QUEUE
   record_t [3:0] queue_q;
@@ -435,6 +462,24 @@ module bdm_ped
   assign head       = queue_q[queue_read_q];
   assign head_ready = queue_count_q != 3'd0;
 
+  // The dropped burst's records are the newest, so they leave from the tail.
+  logic [2:0] purged_records;
+  logic       head_purged;
+
+  always_comb begin
+    purged_records = 3'd0;
+    for (int slot = 0; slot < 4; slot++) begin
+      if (3'(2'(slot) - queue_read_q) < queue_count_q && queue_q[slot].tag == purge_tag_q) begin
+        purged_records = purged_records + 3'd1;
+      end
+    end
+    if (!purge_q) begin
+      purged_records = 3'd0;
+    end
+  end
+
+  assign head_purged = purge_q && head_ready && head.tag == purge_tag_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_q       <= '0;
@@ -444,12 +489,12 @@ module bdm_ped
     end else begin
       if (record_write) begin
         queue_q[queue_write_q] <= record_q;
-        queue_write_q          <= queue_write_q + 2'd1;
       end
+      queue_write_q <= queue_write_q + 2'(record_write) - 2'(purged_records);
       if (queue_pop) begin
         queue_read_q <= queue_read_q + 2'd1;
       end
-      queue_count_q <= queue_count_q + {2'd0, record_write} - {2'd0, queue_pop};
+      queue_count_q <= queue_count_q + {2'd0, record_write} - {2'd0, queue_pop} - purged_records;
     end
   end
 
@@ -459,8 +504,10 @@ module bdm_ped
   // held already turned into the right half plane, which the CORDIC starts
   // from with half a cycle of phase.
   logic               capture_pending_q;
+  logic [1:0]         pending_tag_q;
   logic               capture;
   logic               held_q;
+  logic [1:0]         held_tag_q;
   logic               held_half_turn_q;
   logic signed [20:0] held_start_x_q;
   logic signed [20:0] held_start_y_q;
@@ -489,7 +536,9 @@ module bdm_ped
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_pending_q <= 1'b0;
+      pending_tag_q     <= 2'd0;
       held_q            <= 1'b0;
+      held_tag_q        <= 2'd0;
       held_half_turn_q  <= 1'b0;
       held_start_x_q    <= '0;
       held_start_y_q    <= '0;
@@ -497,16 +546,20 @@ module bdm_ped
       held_power_q      <= '0;
       held_shift_q      <= 4'd0;
     end else begin
-      capture_pending_q <= entry_valid || (capture_pending_q && !capture);
-      if (capture) begin
+      capture_pending_q <= entry_valid || (capture_pending_q && !capture && !(purge_q && pending_tag_q == purge_tag_q));
+      if (entry_valid) begin
+        pending_tag_q <= tag_now;
+      end
+      if (capture && !(purge_q && pending_tag_q == purge_tag_q)) begin
         held_q           <= 1'b1;
+        held_tag_q       <= pending_tag_q;
         held_half_turn_q <= corr_re_q[20];
         held_start_x_q   <= corr_re_q[20] ? -corr_re_q : corr_re_q;
         held_start_y_q   <= corr_re_q[20] ? -corr_im_q : corr_im_q;
         held_gardner_q   <= gardner_q;
         held_power_q     <= power_q;
         held_shift_q     <= scale_shift;
-      end else if (finish_load) begin
+      end else if (finish_load || (purge_q && held_tag_q == purge_tag_q)) begin
         held_q <= 1'b0;
       end
     end
@@ -591,7 +644,7 @@ module bdm_ped
   logic last_step;
 
   assign last_step   = step_q == 4'(CORDIC_STEPS - 1);
-  assign finish_load = finish_q == FINISH_IDLE && head_ready && head.valid && held_q;
+  assign finish_load = finish_q == FINISH_IDLE && head_ready && head.valid && held_q && !head_purged;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -606,6 +659,8 @@ module bdm_ped
       negative_q          <= 1'b0;
       prescaled_gardner_q <= '0;
       prescaled_power_q   <= '0;
+    end else if (head_purged) begin
+      finish_q <= FINISH_IDLE;
     end else begin
       case (finish_q)
         FINISH_IDLE: begin
@@ -648,9 +703,10 @@ module bdm_ped
     end
   end
 
-  assign queue_pop = (finish_q == FINISH_IDLE && head_ready && !head.valid && !(head.invalid && head.last))
-                  || (finish_q == FINISH_ROTATE && last_step && !head.last)
-                  || finish_q == FINISH_END;
+  assign queue_pop = !head_purged
+                  && ((finish_q == FINISH_IDLE && head_ready && !head.valid && !(head.invalid && head.last))
+                   || (finish_q == FINISH_ROTATE && last_step && !head.last)
+                   || finish_q == FINISH_END);
 
   // MEASUREMENT OUTPUT
   always_ff @(posedge clk or negedge rst_n) begin
@@ -662,19 +718,19 @@ module bdm_ped
       meas      <= '0;
       meas.tag   <= head.tag;
       meas.block <= head.block;
-      if (finish_q == FINISH_IDLE && head_ready && !head.valid) begin
+      if (finish_q == FINISH_IDLE && head_ready && !head.valid && !head_purged) begin
         meas_push  <= 1'b1;
         meas.last  <= !head.invalid;
         meas.ok    <= !head.invalid && head.ok;
       end
-      if (finish_q == FINISH_ROTATE && last_step) begin
+      if (finish_q == FINISH_ROTATE && last_step && !head_purged) begin
         meas_push  <= 1'b1;
         meas.valid <= 1'b1;
         meas.phase <= next_z;
         meas.ted   <= rounded_gardner;
         meas.power <= rounded_power;
       end
-      if (finish_q == FINISH_END) begin
+      if (finish_q == FINISH_END && !head_purged) begin
         meas_push <= 1'b1;
         meas.last <= 1'b1;
         meas.ok   <= head.ok;
@@ -685,7 +741,7 @@ module bdm_ped
   // CLOCK ENABLE
   assign clk_en = tap_valid || tap_open || tap_close || multiply_valid_q || product_valid_q || add_valid_q || carry_valid_q
                || capture_pending_q || record_write || head_ready || finish_q != FINISH_IDLE
-               || meas_push || bad_pilot_run;
+               || meas_push || bad_pilot_run || purge_q;
 
   // CHECKS
   assert property (@(posedge clk) disable iff (!rst_n) !(meas_push && meas_full));

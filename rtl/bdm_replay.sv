@@ -15,6 +15,7 @@ module bdm_replay
   output logic         done,
   output logic         active,
   output logic [8:0]   low_row,
+  output logic         reopenable,
   input  logic         traj_valid,
   output logic         traj_ready,
   output logic         traj_ready_next,
@@ -210,6 +211,23 @@ module bdm_replay
         active  <= ~read_last;
         low_row <= (read_symbol >= 10'd2) ? 9'((11'({read_symbol, 1'b0}) - 11'd3) >> 2) : 9'd0;
       end
+    end
+  end
+
+  // REOPEN
+  // The side takes a new burst only from the first trajectory point on. The
+  // new burst's first row write comes at least seven cycles after its open,
+  // and by then the reads have passed symbol 4, which lifts low_row off row 0.
+  // An open between the start and the first point would meet low_row at 0
+  // and be dropped as an overrun with the decoder ready. The flag falls with
+  // done, in the cycle in which the side becomes free.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reopenable <= 1'b0;
+    end else if (start || done) begin
+      reopenable <= 1'b0;
+    end else if (traj_valid && traj_ready) begin
+      reopenable <= 1'b1;
     end
   end
 

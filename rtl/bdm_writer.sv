@@ -58,8 +58,8 @@ module bdm_writer
   localparam logic [1:0] CLOSE_LENGTH     = 2'd2;
   localparam logic [1:0] CLOSE_OVERRUN    = 2'd3;
 
-  // The rest of a refused or overrun burst is discarded, so its marks are not
-  // counted as stray.
+  // The rest of a refused or overrun burst, up to its chn_eob or the next
+  // chn_sob, is discarded, so its marks are not counted as stray.
   typedef enum logic [1:0] {
     IDLE,
     OPENING,
@@ -201,7 +201,7 @@ module bdm_writer
         phase_q  <= 10'd0;
         blocks_q <= 6'd0;
       end else if (overrun) begin
-        mode_q <= DISCARD;
+        mode_q <= ends ? IDLE : DISCARD;
       end else if (store_close) begin
         mode_q <= IDLE;
       end else if (sample_taken) begin
@@ -212,7 +212,9 @@ module bdm_writer
           phase_q <= phase_q == phase_last_q ? 10'd0 : phase_q + 10'd1;
         end
       end else if (mode_q == OPENING) begin
-        mode_q <= DISCARD;
+        mode_q <= stage_eob_q ? IDLE : DISCARD;
+      end else if (mode_q == DISCARD && in_valid && in_eob) begin
+        mode_q <= IDLE;
       end
 
       if (open_accepted) begin

@@ -64,6 +64,7 @@ module bdm_channel_tb;
   // FAILURES
   int failures = 0;
   int failures_by_check [string];
+  int printed_by_check [string];        // in the current sequence, eight at most
   bit checks_armed = 1'b0;
   bit run_done = 1'b0;
 
@@ -74,8 +75,12 @@ module bdm_channel_tb;
     if (!failures_by_check.exists(check))
       failures_by_check[check] = 0;
     failures_by_check[check]++;
-    if (failures_by_check[check] <= 8)
+    if (!printed_by_check.exists(check))
+      printed_by_check[check] = 0;
+    if (printed_by_check[check] < 8) begin
+      printed_by_check[check]++;
       $display("FAIL %0.1f ns %s: %s", $realtime, check, message);
+    end
   endfunction
 
   function automatic void finish_run();
@@ -227,6 +232,7 @@ module bdm_channel_tb;
   class bench_sequences;
     `include "bdm_tb_steps.sv"
     `include "bdm_tb_runs.sv"
+    `include "bdm_tb_drops.sv"
   endclass
 
   // RUN SELECTION

@@ -108,7 +108,9 @@
     int         value;
     string      counter;
     bit         counter_seen [COUNTERS];
+    int         failures_before;        // of earlier sequences in the run
 
+    failures_before = failures;
     case_dir = {"tests/cases/", name};
     stim.delete();
     beats_expected.delete();
@@ -218,7 +220,7 @@
         fail("case", $sformatf("status.txt has no %s", counter_name(n)));
 
     check_case();
-    if (failures != 0) begin
+    if (failures != failures_before) begin
       finish_run();
       return;
     end

@@ -292,6 +292,7 @@
   task run_errors();
     run_plain("errors", 1'b1);
     check_sequences("errors", 1'b0, 1'b0, 1'b0, 1'b1);
+    run_drops();
   endtask
 
   // CORE RESET

@@ -1,10 +1,18 @@
   // WATCHDOG
+  // Arming the watchdog again replaces the limit, so that each sequence of a run keeps its own.
+  int watchdog_epoch = 0;
+
   task arm_watchdog(real limit_us);
+    int epoch;
+    watchdog_epoch++;
+    epoch = watchdog_epoch;
     fork
       begin
         #(limit_us * 1000.0);
-        fail("watchdog", $sformatf("run still going after %0.0f us", limit_us));
-        finish_run();
+        if (epoch == watchdog_epoch) begin
+          fail("watchdog", $sformatf("run still going after %0.0f us", limit_us));
+          finish_run();
+        end
       end
     join_none
   endtask
