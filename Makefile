@@ -57,7 +57,7 @@ $(KEYS)/global: $(KEYS)/grid FORCE
 	$(call key,$< flow/load.tcl flow/global_place.tcl $(FUNC_SDC),NUM_CORES=$(NUM_CORES) GPL_FAST=$(GPL_FAST))
 
 $(KEYS)/placed: $(KEYS)/global FORCE
-	$(call key,$< flow/load.tcl flow/checks.tcl flow/detail_place.tcl $(FUNC_SDC),NUM_CORES=$(NUM_CORES) GPL_FAST=$(GPL_FAST))
+	$(call key,$< flow/load.tcl flow/checks.tcl flow/detail_place.tcl flow/scan_enable.tcl $(FUNC_SDC),NUM_CORES=$(NUM_CORES) GPL_FAST=$(GPL_FAST))
 
 # SYNTHESIS
 $(BUILD)/synth/1_synth.v: $(KEYS)/synth

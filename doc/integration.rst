@@ -372,9 +372,11 @@ ports, and 0.161 ns of hold slack at fast on the scan inputs. The chains are
 independent, and how the chip joins or selects them is the chip's choice.
 
 The chip times shift through the shift views (``bdm_channel_shift_CORNER.lib``),
-which are written from the shift SDC with ``scan_en`` and ``scan_mode`` held
-high. Those two ports therefore have no arcs in the shift views, and the
-chip must hold them high in its own shift constraints. In shift
+which are written from the shift SDC with ``scan_mode`` held high and
+``scan_en`` timed as a port. ``scan_en`` has setup and hold arcs in the shift
+views, which cover its net to every scan enable and clock-gate test enable,
+and the chip budgets it at 20 ns like the other shift ports. ``scan_mode`` has
+no arcs, and the chip must hold it high in its own shift constraints. In shift
 ``core_rst_n`` and ``ring_rst_n`` reach the flops' reset pins directly, so
 their arcs in the shift views are the recovery and removal checks of those
 flops, written as setup and hold.

@@ -7,8 +7,8 @@ source $platform_dir/setRC.tcl
 check_endpoints
 
 # The flow frees scan_en, so that its net is buffered and shift paths get
-# hold repair with the rest. Its setup belongs to the shift mode at 40 ns, so
-# the flow does not time it at the functional period.
+# hold repair with the rest. Sign-off times its setup in the shift mode at
+# 40 ns, so the flow does not time it at the functional period.
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
@@ -17,6 +17,8 @@ set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_
 # repair on its placement, which has no timing-driven passes, runs for over
 # half an hour.
 set fast [expr {[info exists ::env(GPL_FAST)] && $::env(GPL_FAST) eq "1"}]
+
+source flow/scan_enable.tcl
 
 # PORT BUFFERS AND DESIGN RULES
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2

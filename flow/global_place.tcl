@@ -5,8 +5,8 @@ read_constraints constraints/func/bdm_channel.sdc
 source $platform_dir/setRC.tcl
 
 # The flow frees scan_en, so that its net is buffered and shift paths get
-# hold repair with the rest. Its setup belongs to the shift mode at 40 ns, so
-# the flow does not time it at the functional period.
+# hold repair with the rest. Sign-off times its setup in the shift mode at
+# 40 ns, so the flow does not time it at the functional period.
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]

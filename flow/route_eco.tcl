@@ -37,8 +37,8 @@ foreach net $trunk {
 }
 
 # The flow frees scan_en, so that its net is buffered and shift paths get
-# hold repair with the rest. Its setup belongs to the shift mode at 40 ns, so
-# the flow does not time it at the functional period.
+# hold repair with the rest. Sign-off times its setup in the shift mode at
+# 40 ns, so the flow does not time it at the functional period.
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 

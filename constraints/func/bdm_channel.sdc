@@ -22,8 +22,9 @@ set_max_transition -clock_path 0.40 [all_clocks]
 set_max_fanout 8 [current_design]
 
 # TEST CONTROLS
-# Functional operation holds scan_en and scan_mode low. Shift paths, clock-gate
-# test enables and the reset bypass are timed in the shift mode instead.
+# Functional operation holds scan_en and scan_mode low. Shift paths, the scan
+# enable, clock-gate test enables and the reset bypass are timed in the shift
+# mode instead.
 set_case_analysis 0 [get_ports scan_en]
 # Functional operation holds scan_mode low, so resets pass their synchronisers.
 set_case_analysis 0 [get_ports scan_mode]

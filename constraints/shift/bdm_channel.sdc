@@ -23,8 +23,10 @@ set_max_transition -clock_path 0.40 [all_clocks]
 set_max_fanout 8 [current_design]
 
 # TEST CONTROLS
-# Shift selects the scan input of every flop and opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free and timed as a port, so its net to every scan enable
+# and clock-gate test enable is checked at slow and fast for setup and hold.
+# The functional and the shift paths of each scan flop are then timed
+# together at the tester period.
 # Test mode takes the resets from the ports and bypasses their synchronisers.
 set_case_analysis 1 [get_ports scan_mode]
 
@@ -53,6 +55,16 @@ set_input_delay {*}$ring_reference -min 0.00 $ring_inputs
 set ring_outputs [get_ports {ring_out_valid ring_out_data[*] scan_out[7]}]
 set_output_delay {*}$ring_reference -max 20.00 $ring_outputs
 set_output_delay {*}$ring_reference -min 0.00 $ring_outputs
+
+# SCAN ENABLE
+# scan_en reaches the flops and clock gates of both domains, so it carries the
+# 20 ns budget against each clock. Each flop is timed from the reference of
+# its own clock; the other reference does not apply to it, because the tester
+# holds scan_en steady around both clocks' edges.
+set_input_delay {*}$ring_reference -max 20.00 -add_delay [get_ports scan_en]
+set_input_delay {*}$ring_reference -min 0.00 -add_delay [get_ports scan_en]
+set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 
 # CLOCK CROSSINGS
 # The tester clocks are not phase aligned, and no chain mixes the domains. Keep
