@@ -136,9 +136,17 @@ A burst closes at the first of the following:
    * - a row write that would reach the replay on a reopened side
      - dropped, counted as overrun
 
-A burst that finds no side to open is dropped and counted. A dropped burst
-sends no beat. ``chn_eob`` or ``chn_pilot`` outside a burst is ignored and
-counted as a stray mark. A pilot run that does not start on its block's first
+A burst that finds no side to open is dropped and counted. A side can be
+opened when it is free, or when its replaying burst is its only claim and that
+replay has taken its first trajectory point. With ``dec_ready`` high the
+replaying side opens 18 cycles before its burst's first symbol beat is valid,
+which is 2n - 6 cycles after its header beat is first valid, and a
+``chn_sob`` before that finds no side. A dropped burst sends no beat. A burst
+dropped for no side, and one dropped as an overrun after the drop, keeps its
+samples up to its ``chn_eob`` or the next ``chn_sob``: their marks are not
+counted as stray, and its pilot runs are not judged. Sample 2 x LEN_MAX does
+not end such a burst. ``chn_eob`` or ``chn_pilot`` outside a burst is ignored
+and counted as a stray mark. A pilot run that does not start on its block's first
 sample or does not hold exactly 2L samples is ignored and counted. Its block
 then has no measurement and the filter predicts across it.
 
@@ -178,8 +186,9 @@ Register ring
 The ring carries packets of six bytes, sent on consecutive cycles with
 ``ring_in_valid`` high. A cycle with valid low between packets is not
 required. A packet that is cut short by a low valid is forwarded as far as it
-came and has no effect. After a ring reset the node serves no packet until it has
-seen a cycle with ``ring_in_valid`` low, the cycles of the reset included. A
+came, with the same changes to its bytes as a whole packet, and has no effect.
+After a ring reset the node serves no packet until ``ring_in_valid`` has been
+low in a cycle from the last cycle of the reset on. A
 packet that starts in the first cycle after the reset ends is therefore
 served, while a packet that was under way when the reset ended is passed on
 unchanged and not served.
@@ -288,19 +297,19 @@ registers are clamped as shown, and a read returns the clamped value.
      - 23:0
      - RO
      -
-     - round(2^27 / P), computed after a write of PILOT_PERIOD
+     - round(2^27 / P), computed after a write of PILOT_PERIOD; a read returns the new value if its address byte comes 25 ring cycles or more after the write's last byte, and the old value before
    * - 0x11
      - RECIP_PERIOD_SQ
      - 23:0
      - RO
      -
-     - round(2^32 / P^2)
+     - round(2^32 / P^2), the same with 59 ring cycles
    * - 0x12
      - CONFIG_STATE
      - 1:0
      - RO
      - 0
-     - bit 0: a copy to the core is pending or in flight; bit 1: the core has asked for a copy
+     - bit 0: a copy to the core is pending or in flight; bit 1: the core has asked for a copy (from the start of a core reset until a copy has been committed)
    * - 0x20
      - DELIVERED
      - 15:0
@@ -339,8 +348,12 @@ registers are clamped as shown, and a read returns the clamped value.
      - pilot runs ignored for position or length
 
 The counters wrap at 2^16 and are cleared by a core reset. They are kept in
-the core and copied to the ring after each change, so a read returns a value
-that is at most a few ring cycles old.
+the core and copied to the ring after each change. The status crossing sends
+its copies back to back, so a change is in the ring's copy by the 15th ring
+edge after it, and a read whose address byte comes on or after that edge
+returns it. While the core is held in reset a read returns the counts from
+before the reset. Once the core has left reset it sends zeros, which the ring
+holds about 6 ring cycles after ``core_rst_n`` rises.
 
 Configuration transfer
 ----------------------
@@ -349,7 +362,14 @@ The core works from a shadow copy of the configuration registers 0x02 to 0x11.
 Each burst takes a copy of the shadow at its ``chn_sob`` and uses it to the
 end, whatever the ring writes later. The ring sends the whole configuration to
 the core after any write to 0x02 .. 0x0F, and whenever the core asks for a
-copy. A write during a transfer is sent by the next transfer. The core commits
+copy. A write during a transfer is sent by the next transfer. A write to
+0x03 .. 0x0F reaches the core's copy within 4.3 ring cycles of its last byte
+when no transfer is under way, and within 11.3 when one is. After a write of
+PILOT_PERIOD the transfer waits until both reciprocals are computed, and the
+copy is committed about 62 ring cycles after the write's last byte. A further
+PILOT_PERIOD write in that time starts the wait again. CONFIG_STATE bit 0
+stays set until the transfer's handshake has ended, about 9 ring cycles after
+a plain write and 67 after a PILOT_PERIOD write. The core commits
 a transfer only if the ring still holds it three core cycles after capture,
 so a transfer that a ring reset cuts short is either committed whole, with
 the values from before the reset, or has no effect. It is never taken in

@@ -120,8 +120,16 @@ output shift. A ring write never reaches a burst in flight, whatever its stage.
 Each side has two claims: the replaying burst and a newer burst. A side is
 free when it holds neither. At ``chn_sob`` the burst controller opens a free
 side (side 0 first). If no side is free, it reopens a side whose only claim is
-its replaying burst. Otherwise the burst is dropped whole and counted. A drop
-releases only the dropped burst's claim.
+its replaying burst, once that replay has taken its first trajectory point.
+Otherwise the burst is dropped whole and counted. A drop releases only the
+dropped burst's claim.
+
+The replay takes its first point 2n + 10 cycles after it starts, and the
+writer's first row write of the new burst comes at least seven cycles after
+the open. By then the reads have passed symbol 4 and the lowest row still
+needed has left row 0, so the writer stays behind unless ``dec_ready`` holds
+the replay back. A side opened any earlier would drop its burst as an overrun
+with the decoder ready.
 
 Units
 -----
@@ -183,7 +191,10 @@ A burst closes at the first of these:
 - a row that would reach the replay on a reopened side: dropped.
 
 A dropped burst frees its claim and its tag, and no beat of it reaches ``dec_``.
-``chn_eob`` or ``chn_pilot`` outside a burst is ignored and counted.
+A burst that finds no side, or that is dropped as an overrun, keeps its later
+samples up to its ``chn_eob`` or the next ``chn_sob``. The writer discards
+them, so their marks are not counted as stray and their pilot runs are not
+judged. ``chn_eob`` or ``chn_pilot`` outside a burst is ignored and counted.
 
 Pilot block k starts at symbol kP and holds L = 2n + 1 symbols (3 to 15). A
 pilot run is a sequence of valid samples with ``chn_pilot`` high. It is
@@ -207,8 +218,18 @@ The widths, the CORDIC and the scaling of E and W into 24 bits are given by the
 reference model. The detector hands one entry a block to the Kalman unit, in
 block order: ``{tag, k, valid, phase, E24, W24}``. An invalid entry is sent when
 the next period starts, or the burst closes, without an accepted run for
-block k. After block K - 1 it sends ``{tag, end, ok}``, with ok low for a
-dropped burst.
+block k. After block K - 1 of a delivered burst it sends ``{tag, end, ok}``.
+
+A dropped burst leaves no work behind. In the cycle after its close the
+detector removes its records, its held sums and the CORDIC's work on it, and
+the Kalman unit removes its entries from the tail of the queue and stops
+issuing its run. That run ends once the operations already issued are out,
+so none of them writes a register under the next FIRST. Dropped bursts free
+their tag and side at once and can follow each other every second cycle, so
+without this their entries would outrun the queue. Every record or entry
+with the dropped burst's tag belongs to it, because the tag is reused only by
+the burst that a ``chn_sob`` opens in its place, whose first record comes
+later, or once a delivered burst has left.
 
 Kalman unit
 -----------

@@ -152,7 +152,13 @@ bits.
 
 The prior formats bound the registers: P0_THETA and P0_TAU below 2,048,
 P0_OMEGA and P0_DELTA at most 16 and P0_ALPHA at most 0.25, which leave a factor
-of two for the growth in prediction.
+of two for the growth in prediction. The process noise has no such bound. A
+value with bit 23 set is read as negative. With the default priors and every
+pilot valid the covariances stay in their formats for Q_ALPHA below 0x1D0D88
+(about 0.113) and Q_DELTA below 0x0111AB (about 0.267 at 32 blocks, more for
+fewer blocks). Above that the registers saturate, in the RTL exactly as in the
+model, which a scratch case at 0x7FFFFF, 0x800000 and 0xFFFFFF confirmed bit for
+bit at one, two and three multipliers.
 
 Smoother gain
 ~~~~~~~~~~~~~
@@ -372,9 +378,9 @@ one and 216 for the first block (specification, section Forward filter).
 The last block is short in every case. From its last pilot sample to the
 store of word 5 it needs the detector's 16 CORDIC iterations and the head of
 ``NEXT`` (36 cycles at single issue, including the reciprocal of the power),
-about 55 cycles against the 25 that the latency estimate of the plan gives
-these two steps. With the other steps of that estimate the latency is about
-585 of the 640 cycles.
+about 55 cycles. In the RTL the last forward update ends 81 cycles after the
+burst's last sample, and the latency of a 32-block burst at period 32 is 594
+of the 640 cycles (specification, section Latency).
 
 Smoother
 --------

@@ -65,10 +65,11 @@ that it is working on.
    running sums from the smoothed states. The replay reads the four samples
    around each symbol instant in one cycle, the Farrow resampler interpolates
    them, the derotator removes the phase, and the output formatter rounds to
-   10 bits and sends a header beat and then one soft symbol per cycle.
+   10 bits. It sends a header beat, the first soft symbol 2n + 12 cycles
+   later, and then one soft symbol per cycle.
 
-A side is free again once its burst has left. Bursts leave in the order in
-which they were delivered.
+A side is free again once the replay has read the last symbol of its burst.
+Bursts leave in the order in which they were delivered.
 
 Special cases
 ~~~~~~~~~~~~~
@@ -81,7 +82,10 @@ Reopened side
    cycle and the writer writes half a sample a cycle, so the writer stays
    behind unless ``dec_ready`` holds the replay back. A row is written only
    below the lowest row that the replay still needs. A burst whose next row
-   would reach that row is dropped.
+   would reach that row is dropped. The replaying side is open to a new burst
+   only from the cycle in which the replay takes its first trajectory point,
+   2n + 10 cycles after the replay starts, because until then the lowest row
+   still needed is row 0.
 
 Sharing a reopened side
    The two bursts on a reopened side share ports but never a word. A row write
@@ -96,13 +100,21 @@ Sharing a reopened side
 Side claims
    Each side carries at most two claims, the burst that replays from it and
    one newer burst. A side is reopened only while its one claim is a burst in
-   the replaying state. A side that holds a complete burst waiting for its
+   the replaying state whose replay has taken its first trajectory point. A
+   side that holds a complete burst waiting for its
    turn is never reopened, and neither is a side with two claims. A burst that
    finds no side is dropped whole and counted in DROP_NO_SIDE. A drop releases
    only the dropped burst's claim and tag. A malformed burst on a reopened
    side therefore leaves the replay beneath it untouched. A ``chn_sob`` that
    closes an open burst releases that burst's claim in the same cycle, and the
    new burst can take the side that the dropped burst held.
+
+Dropped bursts
+   A dropped burst leaves no work in the pilot error detector or the Kalman
+   unit. In the cycle after its close its measurements are removed from both,
+   and a forward update of it in progress stops issuing and ends once its
+   issued operations are out. Malformed bursts can therefore come at any rate
+   without filling the queue of eight or disturbing the bursts around them.
 
 Closing without ``chn_eob``
    Besides ``chn_eob``, only a new ``chn_sob`` and the length limit close a
@@ -264,41 +276,48 @@ Rates
 - Input is at most one sample every two cycles, 58.8 Msample/s or
   29.4 Msymbol/s. The writer therefore fills a row of four samples every eight
   cycles.
-- The replay sends one soft symbol per cycle. A burst of S symbols leaves in
-  S + 1 cycles with its header.
-- A side is free again L + S + 1 cycles after the last sample of its burst,
-  where L is the latency below. Equal bursts at the full input rate arrive
-  every 4S cycles, and the burst after next needs the same side. They keep up
-  while L + S + 1 <= 4S. For 256-symbol bursts at the largest allowed latency
-  this is 640 + 257 = 897 cycles against 1,024.
+- The header beat comes first and the first symbol beat 2n + 12 cycles after
+  it. The symbols then leave one a cycle, so a burst of S symbols takes
+  S + 2n + 13 cycles with its header.
+- A side is free again once the replay has read the last symbol of its
+  burst, 17 cycles before the last beat, which is L + S - 18 cycles after the
+  burst's last sample, where L is the latency below. Equal bursts at the full
+  input rate arrive every 4S cycles, and the burst after next needs the same
+  side. They keep up while L + S - 18 <= 4S. For 256-symbol bursts at the
+  largest allowed latency this is 878 cycles against 1,024.
 
 Latency
 ~~~~~~~
 
-The latency runs from the last sample of a burst to its first soft symbol. We
-budget it for a burst of 32 pilot blocks on two multipliers with no other
-burst in flight.
+The latency L runs from the last sample of a burst to its first symbol beat.
+The testbench's latency run measures it with no other burst in flight, for
+bursts whose last pilot run ends with the burst. A burst of 32 pilot blocks at
+period 32, n = 3 and two multipliers takes 594 cycles.
 
 .. list-table::
    :header-rows: 1
 
    * - step
      - cycles
-   * - error of the last pilot block
-     - about 10
-   * - last forward update, with the period's reciprocal already known
-     - about 15
-   * - 31 smoother steps of at most 16
-     - 496
-   * - first trajectory point
-     - about 10
-   * - replay pipeline and header
-     - about 25
+   * - last sample to the end of the last forward update
+     - 81
+   * - to the smoother's start
+     - 2
+   * - smoother, 14 cycles a block and 28 more
+     - 476
+   * - to the replay's start
+     - 2
+   * - replay start to the first symbol beat, 2n + 27
+     - 33
    * - total
-     - about 556
+     - 594
 
-This leaves about 84 cycles of the 640 allowed. In general L is about
-60 + (K - 1) T for a burst of K blocks and a smoother step of T cycles.
+For K blocks and a smoother step of T cycles this is
+L = 154 + 2n + (K - 1) T, 160 + (K - 1) T at n = 3. At one multiplier the
+smoother has 52 cycles besides its steps, and L = 183 + 2n + (K - 1) T. A
+burst of 16 blocks takes 370 cycles (474 at one multiplier). A burst whose last
+pilot ends earlier takes less: 1,024 symbols at period 32 take 525 cycles. The
+640-cycle limit leaves 46 cycles at two multipliers.
 
 Smoother step
 ~~~~~~~~~~~~~
@@ -346,31 +365,38 @@ Mixed burst lengths
 ~~~~~~~~~~~~~~~~~~~
 
 Equal bursts keep up with one side each. Mixed lengths need the reopened side,
-as this sequence at L = 556 shows.
+as a 1,024-symbol burst A followed by bursts B, C, D, ... of S symbols shows,
+all at the full input rate.
 
-#. Burst A (1,024 symbols) ends at cycle 0 on side 0 and replays from about
-   556 to 1,581.
-#. Burst B (256 symbols) fills side 1 from 0 to 1,024 and then waits for A.
-#. Burst C starts at 1,024. Side 0 is still replaying and side 1 holds B, so
-   without a reopened side C would be dropped. C reopens side 0, where the
-   replay is then about 936 samples ahead of row 0 and gains 1.5 samples a
-   cycle on the writer.
-#. B replays from 1,581 to 1,838, and side 1 is free when burst D starts at
-   2,048. C closes at 2,048, after A's replay has ended. Its smoother is not
-   held, and C replays after B.
+#. A ends at cycle 0 on side 0 and replays from L_A - 2n - 27.
+#. B fills side 1 for 4S cycles and then waits for A.
+#. C starts 4S cycles after B. Side 0 is replaying and side 1 holds B, so C reopens
+   side 0 behind A's replay. Each of C's row writes holds A's reads for a
+   cycle.
+#. B's replay starts as A's replay reads its last symbol, at cycle R.
+#. D starts at 8S + 2, each burst's ``chn_sob`` coming two cycles after the
+   last sample before it. Side 0 holds C and side 1 is replaying B, so D
+   reopens side 1 once B's replay has taken its first trajectory point, at
+   R + 2n + 12.
 
 A sustained run of a 1,024-symbol burst followed by 256-symbol bursts is
 therefore part of the workload. The sequence also sets the shortest burst that
-can follow the longest one. Burst B of S symbols must have left by D's start,
-so L_A + 1,025 + S + 1 <= 8S, with L_A the latency of A. At the 640-cycle limit
-this gives S >= 238.
+can follow the longest one: 8S >= R + 2n + 10. R is A's replay start plus its
+1,024 reads and the reads that C's rows hold back, one per row, about
+L_A + 1,000 + S / 2. At period 32, n = 3 and two multipliers a simulation of
+the RTL with eight bursts after A gives R = 1,632 at S = 206 (L_A = 525), and
+206 symbols is the shortest burst that keeps up. At S = 205 D starts 8 cycles
+too early and is dropped for no side.
 
 Multiplier count
 ~~~~~~~~~~~~~~~~
 
 ``KAL_MULTS`` sets the number of multipliers, 1 to 3, planned 2. The smoother
 step and the shortest burst behind a 1,024-symbol burst scale with it. The
-640-cycle and 16-cycle limits hold at two multipliers.
+640-cycle and 16-cycle limits hold at two multipliers. The figures below come
+from simulations of the RTL at each count, the latency from the testbench's
+latency run and the shortest burst from the sequence above at period 32
+(176, 176 and 190 symbols at period 64, for two, three and one multipliers).
 
 .. list-table::
    :header-rows: 1
@@ -381,17 +407,17 @@ step and the shortest burst behind a 1,024-symbol burst scale with it. The
      - shortest burst after a 1,024-symbol burst
    * - 1
      - 19 cycles (20 allowed)
-     - about 680 cycles
-     - 244 symbols
+     - 778 cycles
+     - 231 symbols
    * - 2
      - 14 cycles (limit 16)
-     - about 494 cycles, 556 at the 16-cycle limit (limit 640)
-     - 218 symbols
+     - 594 cycles (limit 640)
+     - 206 symbols
    * - 3
      - 14 cycles in the RTL, whose accumulation chain is the same as at two
        multipliers (the state-store port alone would allow 13)
-     - about 463 cycles
-     - 213 symbols
+     - 594 cycles
+     - 206 symbols
 
 Figures measured by the testbench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -459,14 +485,17 @@ The SDC clocks carry the names of their ports in both modes.
      - ``scan_en`` = 0, ``scan_mode`` = 0
    * - ``shift``
      - both 40 ns (25 MHz)
-     - ``scan_en`` = 1, ``scan_mode`` = 1
+     - ``scan_mode`` = 1
 
 Every unit has its own clock gate (``sg13g2_slgcp_1`` behind ``bdm_clk_gate``),
 enabled while the unit has work. The Farrow and derotator stages have one gate
 between them and each of the four burst contexts has one, 15 gates in all
 (Microarchitecture, section Clocks, resets and gating). ``scan_en`` is the test
 enable of every gate, so every gated clock runs during shift. ``scan_mode`` makes the reset
-synchronisers pass the reset ports through.
+synchronisers pass the reset ports through. The shift mode times ``scan_en``
+as a port, so its net to every scan enable and gate test enable is checked for
+setup and hold at slow and fast, and the functional and shift paths of each
+scan flop are both timed at 40 ns.
 
 Full scan replaces every flop with the mux-D ``sg13g2_sdfrbp_1``. Eight chains
 are stitched by location after global placement. Chain 7 holds the ring domain
@@ -501,12 +530,13 @@ passing through a two-flop ``bdm_sync``. No other signal crosses.
   by then and the capture is discarded.
 - A ring reset after the capture can still let the commit happen. The core
   then holds a complete copy of the values from before the reset, never a mix.
-- The core's copy request is a level. It stays high from the end of a core
+- The core's copy request is a level. It stays high from the start of a core
   reset until a copy has been committed, and the ring serves a request that is
   pending when its own reset ends (CONFIG_STATE in Interface, section
   Registers).
 - The core copies its counters to the ring after each change by the same
-  handshake. A ring read returns a value a few ring cycles old.
+  handshake. A change in the core reaches the ring's copy by the 15th ring
+  edge after it (Interface, section Registers).
 
 Sign-off checks the structure of the crossings, but not the stability of the
 held data or a reset in mid-transfer. The reset runs of the testbench cover
@@ -952,10 +982,3 @@ These cover what the sign-off command does not measure:
 Each script is seen to fail once on a bad input, and CI runs that case. Flat
 timing across a hierarchy does not arise, because the block is one level and
 sign-off times it flat.
-
-State
-~~~~~
-
-Nothing in this section has been run yet. Synthesis, the testbench runs, the
-layout and sign-off are all still to come, and every figure above is an
-estimate.
