@@ -221,6 +221,28 @@ one named below.
        burst controller opens nothing in that cycle, since the core opens no
        side before a configuration copy has been committed.
 
+At 5e95c1b, which repairs the reopened side, the drops and the stray marks,
+``signoff run --only mutants`` caught 26 of 30 and 17 of 20. The survivors
+are all 8, all 17, control 90, control 94 and control 99 above, the tail
+target as all 30 (all 29 above), and one new one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - result
+   * - all 28
+     - bit 3 of the count of entries that a drop removes from the forward
+       filter's queue stuck at 0
+     - Not reached. The bit is set only when all eight entries belong to the
+       dropped burst. A burst's entries come at most one per 128 cycles, and
+       the filter falls behind only while an older burst's smoother holds the
+       multipliers (477 cycles at 32 blocks) and in a FIRST (216 cycles), so
+       by this count, which is reasoning and not a proof, the queue holds no
+       more than six entries of one burst. The contention run peaks at 4
+       entries. The mutant was not run by hand on the bench.
+
 Sign-off runs its mutants from random initial values, and the reset runs reset
 the core in mid-burst, mid-smoothing, mid-replay and at each cycle of a
 transfer. The three reset mutants pass all of them.

@@ -58,13 +58,14 @@ set_output_delay {*}$ring_reference -min 0.00 $ring_outputs
 
 # SCAN ENABLE
 # scan_en reaches the flops and clock gates of both domains, so it carries the
-# 20 ns budget against each clock. Each flop is timed from the reference of
-# its own clock; the other reference does not apply to it, because the tester
-# holds scan_en steady around both clocks' edges.
+# 20 ns budget against each clock. The tester holds it for a whole period
+# around both clocks' edges, so its paths to the other clock's flops are
+# bounded at the 40 ns period instead of the one core period of the
+# crossings below.
 set_input_delay {*}$ring_reference -max 20.00 -add_delay [get_ports scan_en]
 set_input_delay {*}$ring_reference -min 0.00 -add_delay [get_ports scan_en]
-set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
-set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+set_max_delay 40.00 -ignore_clock_latency -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+set_max_delay 40.00 -ignore_clock_latency -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 
 # CLOCK CROSSINGS
 # The tester clocks are not phase aligned, and no chain mixes the domains. Keep
