@@ -445,3 +445,41 @@ the result in the release record of run P17.
      - mutant check on each RTL change, before its layout
      - not reached: the release changes no RTL. P17's mutant check, on the
        released RTL, catches 26 of 30 and 17 of 20, as in P14
+
+Review of the channel repairs
+-----------------------------
+
+The repairs of 5e95c1b (reopened side, dropped bursts, stray marks) were
+reviewed after they were written, against the RTL, by working the cases of a
+drop cycle by cycle (tag reuse, a drop beside a push, a pop, a run's end, a
+tail or a refill, a drop during the CORDIC or an abort) and by a differential
+scratch simulation: a good burst, one to three malformed bursts 2 to 7
+cycles behind it, and a good burst, against the same stream without the
+malformed ones, 400 seeds at two multipliers and 200 each at one and three,
+with ``dec_ready`` random in half of them. Every seed gave the same beats, the
+queue peaked at 3 and 447 forward updates were stopped. Overrun drops, drops
+on a reopened side and a core reset during a purge were reasoned only. The
+review showed one fault, which the repairs did not bring in.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - C1
+     - A burst whose pilot run of 2L samples ends at a ``chn_sob`` is judged
+       with the new burst's context. The new burst takes the dropped burst's
+       tag and loads its context at the end of the ``chn_sob`` cycle, and the
+       detector judges the run at the close one cycle later. With
+       PILOT_HALF written from 3 to 2 while the first burst is open,
+       BAD_PILOT_RUNS reads 1 instead of 0.
+     - low (a counter of a dropped burst)
+     - Not made in this layout. The detector would hold each burst's run
+       length from its open.
+     - a scratch bench of the review; no bench sequence
+     - open

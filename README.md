@@ -65,11 +65,13 @@ After release 1.0 a failing test asked for one more RTL change: in the bench tra
 
 The clock plan wants the clock nets above the leaves on Metal4 and Metal5 with the double rule. Three attempts left 32 to 80 of them with pieces of Metal2 or Metal3 wire away from their pins, the detailed router's own pin access. The fourth routes those nets alone through windows in Metal2 and Metal3 over their pins, holds them as fixed wiring through the detailed route of the other nets (with keep-outs at the double spacing) and through the ECO round, and writes back a trunk wire that the ECO round's antenna repair drops (`runs/trunk_trials.rst`). P14, the first clean build with it, is release 1.2.
 
+Run P17 sized the clock tree to its loads (68.2 mW against release 1.2's 91.4 mW) but left one trunk net with 2.6 um of Metal3 just beyond the trunk report's reach, so no release was cut from it. Three faults of the RTL were then shown at the ports and repaired at 5e95c1b. A burst that reopened a side at the start of its replay was dropped as an overrun with `dec_ready` high, because the side was open before the replay held any row; a replaying side now opens from its replay's first trajectory point. Short malformed bursts close together overran the forward filter's queue of eight and disturbed the good bursts after them; a dropped burst's measurements now leave the detector and the queue in the cycle after its close, and its forward update stops. Marks after the end of a burst dropped for no side or as an overrun were not counted as stray; the writer now ends such a burst at its `chn_eob`. The errors run of the bench goes on, after its own checks, with a sequence for each fault, which fails on the old RTL. And `scan_en`, held by case analysis in both modes, was timed nowhere: the shift mode now times it as a port (4e24e5d, 61f9af3), which showed that the global placement had buffered it along its Steiner tree with up to 98 `buf_1` in series, so the detailed placement stage rebuilds it as a tree of four levels. Run P18 is the clean build with all four (`runs/p18_signoff.rst`).
+
 ## Build
 
 | command | result |
 |---|---|
-| `make place` | synthesis, floorplan, scan flops, power grid, scan chains, global and detailed placement under `build/bdm_channel/` |
+| `make place` | synthesis, floorplan, scan flops, power grid, scan chains, global placement, the scan enable tree and detailed placement under `build/bdm_channel/` |
 | `make cts` | the fishbone clock tree, gate clones, and design-rule, setup and hold repair with propagated clocks |
 | `make route finish gds` | global routing with design-rule, setup and hold repair on layer RC fitted to sign-off's extraction (`5_1_global.odb`); the trunk stage, which routes the clock nets above the leaves alone through pin windows and writes them as fixed wiring (`5_1_trunks.odb`, up to five passes for diodes); the detailed route of the other nets with keep-outs over the trunks (`5_2_route.odb`); then the ECO round in a session of its own on that database's extraction (scaled to sign-off's slow and fast RC): repairs, a detailed route of the whole block from the guides, and up to three antenna rounds (`5_3_eco.odb`); then fill, the final database, netlist and DEF, and the GDS |
 | `make layer-rc LAYER_RC_RUN=NAME` | `flow/layer_rc.tcl` fitted again to the typical extraction of a whole sign-off run (`scripts/fit_layer_rc.py`) |
