@@ -373,6 +373,17 @@ From P5 on, each run is made in a clean checkout of the commit named.
        trunk report 1 of 1,591 (fails); 68.22 mW
      - 90,140 logic cells (signoff size)
      - 4,932.96 x 986.58
+   * - P18
+     - 5e95c1b, main at 79b6f4f moved to 61f9af3 in placement (shift SDC only)
+     - ``make signoff`` from a clean clone and an empty build folder, with the
+       channel repairs and ``scan_en`` timed; stopped by the session's end in the ECO round's detailed route
+     - +0.242 after the ECO edits (flow estimate; -0.056 routed)
+     - 0.00
+     - +0.052 fast (flow estimate)
+     - 0
+     - 0 markers after the detailed route; trunk report at the trunk stage 0 of 1,540; no sign-off
+     - not measured
+     - 4,932.96 x 986.58
 
 In P4 the worst setup paths were in the derotator (-2.46 ns, a multiply in one
 stage), the multiplier unit (-1.15 ns) and the forward filter (-1.01 ns, 641
@@ -490,3 +501,6 @@ Records
   trunk report's one net, and the release bars.
   ``p17_worst_paths.txt``, ``p17_final.png`` and ``p17_route_use.png`` go
   with it.
+- ``p18_signoff.rst``: run P18, the clean build of the channel repairs and of
+  ``scan_en`` timed in the shift mode, with the scan enable tree, the stages'
+  timing against P17, and what was not reached.

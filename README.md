@@ -8,6 +8,8 @@ Final layout of run P17, the release 1.3 candidate (RTL e9a0a32, flow, tree stag
 
 ## Sign-off
 
+Main's RTL (5e95c1b, with the repairs of the reopened side, the drops and the stray marks) and its constraints (61f9af3, with `scan_en` timed in the shift mode) are not signed off yet. Their function checks pass: `signoff run --only lock,design,bench,mutants,coverage` at 5e95c1b reads 16 of 16 bench items, coverage passed and 26 of 30 and 17 of 20 mutants caught. Run P18, their clean build, was in its ECO round when this session ended: its route of the other nets left 0 markers and the round's edits brought the flow's setup estimate to +0.242 ns, but it has no sign-off figure (`runs/p18_signoff.rst`). P18's trunk stage left no trunk net beyond the trunk report's reach (0 of 1,540 at the stage), so its flow does not carry the fix for P17's one net. That fix, which routes such a net again alone, is kept outside the build as `eco/trunk_reach.patch`, which applies to 61f9af3 and was tried only on trial t18's global route, where it passed the trunk report. The sign-off figures in this section and the table below are run P17's, whose RTL is e9a0a32 and whose shift mode held `scan_en` by case analysis, so that `scan_en` was timed in no mode.
+
 Run P17 reads `SIGNOFF PASS bdm_channel: 29 passed` (`runs/p17_signoff.rst`). It is main at 29f5ffb built by `make signoff NUM_CORES=8` in a clean clone whose build folder started empty, with nothing copied into it. Sign-off's power check reads 68.22 mW, under the goal of 73.0 mW in `signoff/bdm_channel.toml`. Setup at slow reads +0.225 ns and hold +0.219, +0.122 and +0.050 ns at slow, typical and fast; slew, capacitance, clock-pin slew, antenna, DRC (main rules), LVS, IR and every function check pass. `signoff/pending` is empty.
 
 Every own check passes on P17's build but one: the trunk report finds 1 of the 1,591 clock nets above the leaves, `clknet_leaf_9_clock_tap_5_south`, with 2.6 um of Metal3 whose far end lies 5.04 um from the nearest of its pins, against the report's 5 um reach. It is part of the trunk stage's own route to a clone's clock pin (`u_writer_cg/u_cell_58`). `make signoff` on P17 therefore ended with an error, and release 1.3 is not cut from it. Release 1.2 remains the current release.
@@ -22,7 +24,7 @@ Release 1.2 (run P14, cfbfa39, release commit 888f7e0) signs off at 91.41 mW wit
 
 ## Targets and results
 
-Every figure is from run P17, the release 1.3 candidate (RTL e9a0a32, flow, tree stage, trunk stage, ECO round and sign-off of main at 29f5ffb), unless the source names another run or commit.
+Every figure is from run P17, the release 1.3 candidate (RTL e9a0a32, flow, tree stage, trunk stage, ECO round and sign-off of main at 29f5ffb), unless the source names another run or commit. Main's RTL and constraints have changed since (see Sign-off), and no complete layout of them stands yet.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -109,4 +111,4 @@ Each own check has a `test-` target that shows it failing on a damaged input. `N
 bash .ci/run
 ```
 
-CI passed at 8e80c27, the release 1.1 commit, in about 9 minutes, at 888f7e0, the release 1.2 commit, in about 7 (12 steps), and at 6ff7fec, the records of run P17, in about 7 (14 steps, with the SRAM read count and the power grouping's self-test), each beside other runs.
+CI passed at 8e80c27, the release 1.1 commit, in about 9 minutes, at 888f7e0, the release 1.2 commit, in about 7 (12 steps), at 6ff7fec, the records of run P17, in about 7 (14 steps, with the SRAM read count and the power grouping's self-test), and at 590f079, with the channel repairs and the scan enable tree, in about 21 (14 steps, beside run P18's ECO round), each beside other runs.
