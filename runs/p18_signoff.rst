@@ -119,9 +119,9 @@ buffers, with no trunk cell changed::
   [INFO FLW-0609] 1540 nets keep their fixed wires
   [INFO FLW-0613] 0 trunk cells changed by the edits
 
-The round's detailed route of the whole block had finished its first
-iteration (35,534 markers, as in the route before it) when the session
-ended. These figures are the flow's own estimates on the round's extraction,
+The round's detailed route of the whole block had finished two iterations
+(35,534 and then 3,308 markers, as in the route before it) when the session
+ended, 83 minutes after the round began. These figures are the flow's own estimates on the round's extraction,
 not sign-off's.
 
 Not run or not checked
