@@ -107,32 +107,39 @@ def main():
         if budget is None:
             faults.append(f"{name}: no {key} budget for mode {args.mode} in {args.limits}")
             continue
-        if len(found) != 1:
+        # An input may be timed against both clocks (scan_en in shift), and
+        # then gets the budget against each.
+        if not found or (len(found) > 1 and direction != "input"):
             faults.append(f"{name}: {len(found)} clocks in {args.sdc}, not one")
             continue
-        clock = found[0]
-        if clock not in references:
-            faults.append(f"{name}: no reference arrival of {clock} in {args.reference}")
+        missing = [clock for clock in found if clock not in references]
+        if missing:
+            faults.append(f"{name}: no reference arrival of {missing[0]} in {args.reference}")
             continue
         least, most = budget
-        _, early, late = references[clock]
         if direction == "input":
             driver = first(port_entries, name, args.mode, "driver")
             if driver is None:
                 faults.append(f"{name}: no driver for mode {args.mode} in {args.limits}")
                 continue
             sdc.append(f"set_driving_cell -lib_cell {driver} [get_ports {{{name}}}]")
-            sdc.append(f"set_input_delay -clock {clock} -max {most + late:.4f} [get_ports {{{name}}}]")
-            sdc.append(f"set_input_delay -clock {clock} -min {least + early:.4f} [get_ports {{{name}}}]")
+            for number, clock in enumerate(found):
+                _, early, late = references[clock]
+                add = " -add_delay" if number else ""
+                sdc.append(f"set_input_delay -clock {clock} -max{add} {most + late:.4f} [get_ports {{{name}}}]")
+                sdc.append(f"set_input_delay -clock {clock} -min{add} {least + early:.4f} [get_ports {{{name}}}]")
+                rows.append((name, direction, clock, least, most))
         else:
             load = first(port_entries, name, args.mode, "load_ff")
             if load is None:
                 faults.append(f"{name}: no load for mode {args.mode} in {args.limits}")
                 continue
+            clock = found[0]
+            _, early, late = references[clock]
             sdc.append(f"set_load {load / 1000:.4f} [get_ports {{{name}}}]")
             sdc.append(f"set_output_delay -clock {clock} -max {most - early:.4f} [get_ports {{{name}}}]")
             sdc.append(f"set_output_delay -clock {clock} -min {least - late:.4f} [get_ports {{{name}}}]")
-        rows.append((name, direction, clock, least, most))
+            rows.append((name, direction, clock, least, most))
 
     for fault in faults:
         print(f"FAIL  budget  {fault}")
@@ -144,7 +151,7 @@ def main():
         out.write("port\tdirection\tclock\tleast\tmost\n")
         for row in rows:
             out.write("{}\t{}\t{}\t{:.3f}\t{:.3f}\n".format(*row))
-    print(f"{args.out_sdc}: {len(rows)} ports with budgets, {len(held)} held, {len(clocks)} clocks")
+    print(f"{args.out_sdc}: {len({row[0] for row in rows})} ports with budgets, {len(held)} held, {len(clocks)} clocks")
     return 0
 
 

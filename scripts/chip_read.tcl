@@ -210,11 +210,13 @@ lappend report "pins on the edge that faces their neighbour: [join [lmap {side c
 read_sdc $::env(CHIP_SDC)
 set_propagated_clock [all_clocks]
 set budgets {}
+set clock_count {}
 set file [open $::env(CHIP_BUDGETS)]
 gets $file
 while {[gets $file line] >= 0} {
   lassign [split $line \t] port direction clock least most
-  dict set budgets $port [list $direction $clock $least $most]
+  dict set budgets [list $port $clock] [list $direction $least $most]
+  dict incr clock_count $port
 }
 close $file
 
@@ -258,11 +260,20 @@ puts $table "port\tdirection\tclock\tbudget\tsetup\thold\tblock setup\tblock hol
 set groups {}
 set unpathed {}
 set gaps {}
-dict for {port budget} $budgets {
-  lassign $budget direction clock least most
+dict for {pair budget} $budgets {
+  lassign $pair port clock
+  lassign $budget direction least most
+
+  # An input timed against both clocks is judged at each clock's registers
   set where [expr {$direction eq "input" ? "-from" : "-to"}]
-  set setup [worst [find_timing_paths $where [get_ports $port] -path_delay max -group_path_count 1 -endpoint_path_count 1]]
-  set hold [worst [find_timing_paths $where [get_ports $port] -path_delay min -group_path_count 1 -endpoint_path_count 1]]
+  set name $port
+  set capture {}
+  if {[dict get $clock_count $port] > 1} {
+    set name "$port ($clock)"
+    set capture [list -to [get_clocks $clock]]
+  }
+  set setup [worst [find_timing_paths $where [get_ports $port] {*}$capture -path_delay max -group_path_count 1 -endpoint_path_count 1]]
+  set hold [worst [find_timing_paths $where [get_ports $port] {*}$capture -path_delay min -group_path_count 1 -endpoint_path_count 1]]
   set clock_to_output -
   if {$direction eq "output"} {
     foreach end [find_timing_paths -to [get_ports $port] -path_delay max -group_path_count 1 -endpoint_path_count 1] {
@@ -275,11 +286,11 @@ dict for {port budget} $budgets {
 
   if {$setup eq "-" && $hold eq "-"} {
     if {$own_setup ne "-" || $own_hold ne "-"} {
-      lappend faults "$port has a budget and a path in the block, but no arc in the model"
+      lappend faults "$name has a budget and a path in the block, but no arc in the model"
     }
-    lappend unpathed $port
+    lappend unpathed $name
   } elseif {$setup eq "-" || $hold eq "-"} {
-    lappend faults "$port has only one of its setup and hold paths through the model"
+    lappend faults "$name has only one of its setup and hold paths through the model"
   }
 
   # The views carry only the latest clock to output, which the timer also
@@ -289,19 +300,19 @@ dict for {port budget} $budgets {
   if {$direction eq "output" && $hold ne "-"} {
     set hold_margin $own_hold
     if {$own_hold eq "-"} {
-      lappend faults "$port has no hold slack in the block's boundary report"
+      lappend faults "$name has no hold slack in the block's boundary report"
     }
   }
   foreach {check value} [list setup $setup hold $hold_margin] {
     if {$value ne "-" && $value < 0} {
-      lappend faults "$port misses its $most ns budget on $check by [format %.3f [expr {-$value}]] ns"
+      lappend faults "$name misses its $most ns budget on $check by [format %.3f [expr {-$value}]] ns"
     }
   }
   foreach {check value own} [list setup $setup $own_setup hold $hold $own_hold] {
     set key "$direction $check"
     if {$value ne "-" && $own ne "-" &&
         (![dict exists $gaps $key] || abs($value - $own) > abs([lindex [dict get $gaps $key] 0]))} {
-      dict set gaps $key [list [format %.3f [expr {$value - $own}]] $port]
+      dict set gaps $key [list [format %.3f [expr {$value - $own}]] $name]
     }
   }
 
@@ -358,7 +369,7 @@ foreach fault $faults {
   lappend report "FAIL  $fault"
 }
 lappend report [format "%s: %d %s, %d ports timed" [expr {[llength $faults] ? {FAIL} : {PASS}}] [llength $faults] \
-  [expr {[llength $faults] == 1 ? {fault} : {faults}}] [dict size $budgets]]
+  [expr {[llength $faults] == 1 ? {fault} : {faults}}] [dict size $clock_count]]
 set out [open $::env(CHIP_REPORT).txt w]
 puts $out [join $report \n]
 close $out

@@ -183,12 +183,14 @@ $(CHIP_READ)/%.txt: $(VIEWS)/bdm_channel_%.lib $(VIEWS)/reports/reference_%.tsv 
 
 # The chip read must fail on a block moved 50 um south into the channelizer,
 # on a block flipped to MX, which puts the channelizer and decoder pins on the
-# wrong edges, and on a slow functional view whose dec_ready setup arc reads
-# 8 ns, which breaks its budget.
+# wrong edges, on a slow functional view whose dec_ready setup arc reads 8 ns,
+# which breaks its budget, and on a slow shift view whose scan_en setup arcs
+# read 30 ns, which breaks its budget against each clock.
 CHIP_CASE := $(REPORTS)/chip_read_cases
 CHIP_SLOW := func_slow_1p08V_125C
+CHIP_SHIFT := shift_slow_1p08V_125C
 
-test-chip-read: $(CHIP_READ)/$(CHIP_SLOW).txt
+test-chip-read: $(CHIP_READ)/$(CHIP_SLOW).txt $(CHIP_READ)/$(CHIP_SHIFT).txt
 	@mkdir -p $(CHIP_CASE)
 	@$(call chip_budgets,$(CHIP_SLOW),$(CHIP_CASE)/moved) > /dev/null
 	@! $(call chip_env,$(CHIP_SLOW),$(CHIP_CASE)/moved) CHIP_BLOCK_Y=970 \
@@ -206,6 +208,14 @@ test-chip-read: $(CHIP_READ)/$(CHIP_SLOW).txt
 	  $(OPENROAD) scripts/chip_read.tcl > $(CHIP_CASE)/late_ready.log 2>&1
 	@grep "^FAIL  dec_ready misses its 3.400 ns budget on setup" $(CHIP_CASE)/late_ready.txt
 	@test "$$(grep -c '^FAIL  ' $(CHIP_CASE)/late_ready.txt)" = 1
-	@echo "chip_read.tcl fails on a block in the channelizer, on a flipped block and on a broken port budget, as it must"
+	@awk -v pin=scan_en -v check=setup_rising -v to=30 -f $(VIEWS_CASES)/scale_arc.awk \
+	  $(VIEWS)/bdm_channel_$(CHIP_SHIFT).lib > $(CHIP_CASE)/late_scan_en.lib
+	@$(call chip_budgets,$(CHIP_SHIFT),$(CHIP_CASE)/late_scan_en) > /dev/null
+	@! $(call chip_env,$(CHIP_SHIFT),$(CHIP_CASE)/late_scan_en) CHIP_LIBERTY=$(CHIP_CASE)/late_scan_en.lib \
+	  $(OPENROAD) scripts/chip_read.tcl > $(CHIP_CASE)/late_scan_en.log 2>&1
+	@grep "^FAIL  scan_en (core_clk) misses its 20.000 ns budget on setup" $(CHIP_CASE)/late_scan_en.txt
+	@grep "^FAIL  scan_en (ring_clk) misses its 20.000 ns budget on setup" $(CHIP_CASE)/late_scan_en.txt
+	@test "$$(grep -c '^FAIL  ' $(CHIP_CASE)/late_scan_en.txt)" = 2
+	@echo "chip_read.tcl fails on a block in the channelizer, on a flipped block and on a broken port budget in each mode, as it must"
 
 OWN_CHECKS += chip-read test-chip-read
