@@ -9,10 +9,11 @@ the north edge, and the register ring and scan connect on the west edge.
 
 Port meanings are in Interface, section Ports, and the timing budgets in
 Specification, section Timing budgets. The figures below come from the
-hand-off views of run P14 (RTL e9a0a32), the layout of release 1.2. It passes
-sign-off and the project's own checks, the trunk report among them. The
-full tables, with every pin, are in Integration tables, which is generated
-from the same views.
+hand-off views of run P18 (RTL 5e95c1b, with the flow and constraints of
+61f9af3). It passes sign-off and the project's own checks, the trunk report
+among them, as Open items describes, but no release has been cut from it.
+Release 1.2 is the layout of run P14. The full tables, with every pin, are in
+Integration tables, which is generated from the same views.
 
 Outline
 -------
@@ -51,7 +52,7 @@ Every signal pin is a 0.26 x 1.00 um rectangle that touches the block's edge.
 The south and north pins are on Metal4 at a pitch of 4.80 um, and the west
 pins on Metal3 at 4.62 to 5.04 um. Integration tables, section Pins, lists every
 pin with its edge, layer and centre, written by
-``scripts/integration_tables.py`` from the LEF of run P14.
+``scripts/integration_tables.py`` from the LEF of run P18.
 
 .. list-table::
    :header-rows: 1
@@ -110,9 +111,9 @@ load.
 
 The port budgets of the specification count from the mean clock arrival at
 the block's registers. The boundary slack below is the worst slack of each
-port group against its budget with the sign-off SDC, run P14.
+port group against its budget with the sign-off SDC, run P18.
 
-.. list-table:: Boundary slack of run P14 (ns, ``func``)
+.. list-table:: Boundary slack of run P18 (ns, ``func``)
    :header-rows: 1
 
    * - ports
@@ -123,45 +124,45 @@ port group against its budget with the sign-off SDC, run P14.
      - hold, fast
    * - ``chn_*``
      - in 3.8 of 8.50
-     - 2.973
-     - 0.478
-     - 0.270
-     - 0.161
+     - 2.909
+     - 0.543
+     - 0.321
+     - 0.202
    * - ``dec_ready``
      - in 3.4 of 8.50
-     - 2.037
-     - 0.333
-     - 0.179
-     - 0.084
+     - 1.686
+     - 0.324
+     - 0.177
+     - 0.087
    * - ``dec_*`` outputs
      - out 3.4 of 8.50
-     - 3.915
-     - 0.492
-     - 0.283
-     - 0.167
+     - 3.892
+     - 0.451
+     - 0.257
+     - 0.149
    * - ``ring_in_*``
      - in 20 of 40
-     - 16.001
-     - 0.932
-     - 0.542
-     - 0.327
+     - 15.707
+     - 1.185
+     - 0.682
+     - 0.407
    * - ``ring_out_*``
      - out 20 of 40
-     - 17.508
-     - 1.200
-     - 0.726
-     - 0.467
+     - 17.571
+     - 1.449
+     - 0.860
+     - 0.532
    * - ``core_rst_n``, ``scan_in[6:0]``
      - in 3.8 of 8.50
-     - 2.934
-     - 0.530
-     - 0.309
-     - 0.179
+     - 2.866
+     - 0.367
+     - 0.196
+     - 0.099
 
-The same ports seen from the chip, as the timing views of run P14 give them
+The same ports seen from the chip, as the timing views of run P18 give them
 at the block's pins (worst of each group):
 
-.. list-table:: Port arcs of run P14 (ns, ``func``)
+.. list-table:: Port arcs of run P18 (ns, ``func``)
    :header-rows: 1
 
    * - ports
@@ -171,33 +172,33 @@ at the block's pins (worst of each group):
      - fast
    * - ``chn_*``
      - setup / hold
-     - -0.571 / 1.229
-     - -0.410 / 0.834
-     - -0.325 / 0.604
+     - -0.605 / 1.251
+     - -0.415 / 0.821
+     - -0.309 / 0.570
    * - ``dec_ready``
      - setup / hold
-     - 0.766 / 1.375
-     - 0.386 / 0.926
-     - 0.152 / 0.682
+     - 1.017 / 1.469
+     - 0.558 / 0.963
+     - 0.274 / 0.684
    * - ``dec_*`` outputs
      - clock to output, 20 fF
-     - 2.933
-     - 1.878
-     - 1.277
+     - 3.055
+     - 1.932
+     - 1.288
    * - ``ring_in_*``
      - setup / hold
-     - 2.181 / 0.377
-     - 1.217 / 0.318
-     - 0.692 / 0.281
+     - 2.488 / 0.105
+     - 1.401 / 0.150
+     - 0.808 / 0.160
    * - ``ring_out_*``
      - clock to output, 20 fF
-     - 3.756
-     - 2.374
-     - 1.582
+     - 3.656
+     - 2.300
+     - 1.509
 
 The setup arcs of the registered inputs are negative because the block's clock
 tree delays the capturing flop by about 2 ns at slow. The hold arcs are
-large for the same reason, so a chip driver must hold ``chn_*`` for 1.23 ns
+large for the same reason, so a chip driver must hold ``chn_*`` for 1.25 ns
 after the edge at the block's ``core_clk`` pin at slow. Note that the views
 carry only the latest clock to output. The earliest change of an output
 follows from the hold slack above, which counts from a minimum output delay
@@ -207,12 +208,12 @@ Clocks
 ------
 
 ``core_clk`` enters at the middle of the south edge and runs at 117.6 MHz
-(8.50 ns) in functional operation. A fishbone tree carries it to 16,452 sinks
+(8.50 ns) in functional operation. A fishbone tree carries it to 16,427 sinks
 (flops, clock-gate clones and SRAM clock pins). ``ring_clk`` enters on the west
-edge, runs at 25 MHz and is asynchronous to the core. Its tree has 1,169
+edge, runs at 25 MHz and is asynchronous to the core. Its tree has 1,158
 sinks. In scan shift both clocks run at 25 MHz.
 
-.. list-table:: Clock insertion of run P14 (ns)
+.. list-table:: Clock insertion of run P18 (ns)
    :header-rows: 1
 
    * - clock
@@ -223,46 +224,47 @@ sinks. In scan shift both clocks run at 25 MHz.
      - timing views, earliest to latest
    * - ``core_clk``
      - slow
-     - 2.137
-     - 0.502
-     - 0.224
-     - 1.400 to 2.134
+     - 2.237
+     - 0.519
+     - 0.238
+     - 1.403 to 2.226
    * - ``core_clk``
      - typical
-     - 1.395
-     - 0.337
-     - 0.172
-     - 0.920 to 1.418
+     - 1.432
+     - 0.333
+     - 0.181
+     - 0.920 to 1.438
    * - ``core_clk``
      - fast
-     - 0.970
-     - 0.237
-     - 0.140
-     - 0.654 to 0.997
+     - 0.969
+     - 0.225
+     - 0.146
+     - 0.636 to 0.987
    * - ``ring_clk``
      - slow
-     - 1.512
-     - 0.383
-     - 0.304
-     - 1.161 to 1.585
+     - 1.497
+     - 0.332
+     - 0.338
+     - 1.148 to 1.566
    * - ``ring_clk``
      - typical
-     - 1.009
-     - 0.245
-     - 0.257
-     - 0.782 to 1.067
+     - 0.985
+     - 0.210
+     - 0.286
+     - 0.768 to 1.032
    * - ``ring_clk``
      - fast
-     - 0.723
-     - 0.165
-     - 0.222
-     - 0.567 to 0.761
+     - 0.685
+     - 0.136
+     - 0.246
+     - 0.541 to 0.720
 
 The first three columns are taken without derates from a clock port driven by
 ``sg13g2_buf_4``, as the block's clock checks take them. That driver adds
-0.118 ns at slow in the functional timing report, with the late derates. The last column is the clock tree path of the timing views,
-from the pin itself and with the derates. The chip balances its clock to each
-copy's pin with that insertion in mind.
+0.129 ns at slow in the functional timing report, with the late derates. The
+last column is the clock tree path of the timing views, from the pin itself
+and with the derates. The chip balances its clock to each copy's pin with
+that insertion in mind.
 
 Supplies
 --------
@@ -285,8 +287,8 @@ supply joins ``VDD`` inside the block.
   crossings needs a new IR run of the block.
 - The specification gives the block 3% of 1.20 V (36 mV) on each rail,
   measured from the feed points. The chip's drop from its bumps to the feed
-  points adds to it and must be budgeted by the chip. Run P14 measured
-  0.086% (1.03 mV) on ``VSS``, the worse rail, at 91.4 mW (sign-off, typical
+  points adds to it and must be budgeted by the chip. Run P18 measured
+  0.067% (0.80 mV) on ``VDD``, the worse rail, at 68.0 mW (sign-off, typical
   corner, workload activity).
 - The block draws nothing on TopMetal2. The chip's straps over the block run
   side by side for its whole length of 4,956 um, so the kit's rule TM2.bR
@@ -334,8 +336,8 @@ count h is served by the h-th node after the sender, counting from 0, and
 each node adds two ring cycles.
 
 - Each budget is 20 ns of the 40 ns ring period on either side of the link.
-  In run P14 a ring output changes at most 3.76 ns after the edge at the
-  block's ``ring_clk`` pin at slow, and a ring input needs at most 2.18 ns of
+  In run P18 a ring output changes at most 3.66 ns after the edge at the
+  block's ``ring_clk`` pin at slow, and a ring input needs at most 2.49 ns of
   setup before it. The link between two copies therefore has about 34 ns for
   wire and for the skew between the copies' ``ring_clk`` pins.
 - While a node's ring reset is asserted, its ``ring_out_valid`` is low, so
@@ -350,7 +352,7 @@ location. ``scan_en`` selects shift and opens every clock gate, and
 in functional operation. For shift both are high and both clocks run at
 25 MHz (40 ns).
 
-.. list-table:: Chains of run P14
+.. list-table:: Chains of run P18
    :header-rows: 1
 
    * - chain
@@ -360,24 +362,29 @@ in functional operation. For shift both are high and both clocks run at
    * - 0 to 6
      - ``scan_in[k]`` to ``scan_out[k]``
      - ``core_clk``
-     - 1,865 each
+     - 1,866 (chains 0, 1, 3 and 5) or 1,867 (chains 2, 4 and 6)
    * - 7
      - ``scan_in[7]`` to ``scan_out[7]``
      - ``ring_clk``
      - 965
 
-In shift every port has 20 ns of the 40 ns period. Run P14 has at least
-13.355 ns of setup slack at slow and 0.084 ns of hold slack at fast on the
-ports, and 0.161 ns of hold slack at fast on the scan inputs. The chains are
-independent, and how the chip joins or selects them is the chip's choice.
+In shift every port has 20 ns of the 40 ns period. Run P18 has at least
+11.951 ns of setup slack at slow (at ``scan_en``) and 0.087 ns of hold slack
+at fast on the ports, and 0.099 ns of hold slack at fast on the scan inputs.
+The chains are independent, and how the chip joins or selects them is the
+chip's choice.
 
 The chip times shift through the shift views (``bdm_channel_shift_CORNER.lib``),
 which are written from the shift SDC with ``scan_mode`` held high and
 ``scan_en`` timed as a port. ``scan_en`` has setup and hold arcs in the shift
-views, which cover its net to every scan enable and clock-gate test enable,
-and the chip budgets it at 20 ns like the other shift ports. ``scan_mode`` has
-no arcs, and the chip must hold it high in its own shift constraints. In shift
-``core_rst_n`` and ``ring_rst_n`` reach the flops' reset pins directly, so
+views against both clocks, which cover its net to every scan enable and
+clock-gate test enable, and the chip budgets it at 20 ns like the other shift
+ports. In run P18 its setup arcs are 4.150 ns (``core_clk``) and 4.412 ns
+(``ring_clk``) at slow, and its hold arcs 0.768 ns and -0.234 ns at slow and
+0.392 ns and 0.005 ns at fast. Its boundary slack is 11.951 ns for setup at
+slow and 0.393 ns for hold at fast. ``scan_mode`` has no arcs, and the chip
+must hold it high in its own shift constraints. In shift ``core_rst_n`` and
+``ring_rst_n`` reach the flops' reset pins directly, so
 their arcs in the shift views are the recovery and removal checks of those
 flops, written as setup and hold.
 
@@ -448,10 +455,10 @@ The session therefore writes the derated delays of the layout as SDF and
 annotates them before the model is built, so that each arc carries the same
 derates as sign-off. Each mode's SDC is read without its port drivers,
 since the model would count the driver of the clock port into every arc.
-The views of run P14 agree with the block's own port timing within 9.4 ps
-at slow, 5.9 ps at typical and 3.8 ps at fast on every arc, in 1,592
+The views of run P18 agree with the block's own port timing within 13.7 ps
+at slow, 8.4 ps at typical and 5.3 ps at fast on every arc, in 1,604
 comparisons of ``make check-views`` without a fault. The widest gap in each
-view is the clock-to-output arc of ``ring_out_data[2]`` at 20 fF.
+view is the clock-to-output arc of ``dec_data[13]`` at 20 fF.
 
 Reading the views in the strip
 ------------------------------
@@ -487,8 +494,11 @@ margin of each port group and the block's own slack from its boundary report
 beside it, and a table of every port. It fails on a placement fault, on a
 port without a budget and on a margin below zero. ``make test-chip-read``
 shows it failing on a block moved 50 um south into the channelizer, on a
-block flipped to MX and on a slow functional view whose ``dec_ready`` setup
-arc reads 8 ns.
+block flipped to MX, on a slow functional view whose ``dec_ready`` setup
+arc reads 8 ns and on a slow shift view whose ``scan_en`` setup arcs read
+30 ns. An input that the mode's SDC times against both clocks (``scan_en``
+in shift) gets its budget against each, and each is judged at that clock's
+registers.
 
 Note that ``check_placement`` does not report two blocks that overlap, so the
 session compares the outlines itself. The timing views carry only the latest
@@ -497,9 +507,14 @@ hold through the model is therefore optimistic, and the session holds an
 output's hold to the block's own slack instead. The report gives the widest
 gap between each kind of margin and the block's own slack.
 
-On the views of run P14 all six sessions pass, with 96 ports timed in each.
-An input's margin through the model is within 0.049 ns of the block's own
-slack, and an output's setup margin within 0.247 ns, both at slow.
+On the views of run P18 the three functional sessions pass, with 96 ports
+timed in each. An input's margin through the model is within 0.097 ns of the
+block's own slack, and an output's setup margin within 0.259 ns, both at slow.
+The three shift sessions pass with 97 ports timed in each (``scan_en``
+against both clocks), run with the chip read of bda0077 on the same views.
+At slow, ``scan_en`` has 13.450 ns of setup margin against ``core_clk`` and
+13.188 ns against ``ring_clk``, 1.499 ns more than the block's own boundary
+slack of 11.951 ns, the widest gap of any port, whose cause was not traced.
 
 Four channels
 -------------
@@ -515,17 +530,25 @@ Four channels
 Open items
 ----------
 
-Run P14 is the layout of release 1.2. ``signoff`` passes on it with 29
-checks, at 0.088 ns of setup slack at slow and 0.052 ns of hold slack at
-fast. The project's own checks pass on it too, so no sign-off item is open.
+Release 1.2 is the layout of run P14. Run P18 passes ``signoff`` with 29
+checks, at 0.192 ns of setup slack at slow and 0.049 ns of hold slack at
+fast, but no release has been cut from it. Of the project's own checks on
+its build, every one passes. The chip read's shift sessions passed once its
+budget step gave ``scan_en`` a budget against each clock (bda0077); they
+were run by hand, since the ``make signoff`` at bda0077 had not finished
+its own checks when these notes were written.
 
-- The trunk report passes. All 1,460 clock nets above the leaves run on
+- ``scan_en``'s setup margin through the model is 1.5 ns wider than the
+  block's own slack at slow. Both are over 11.9 ns against a 20 ns budget,
+  and the cause of the gap was not traced.
+- The trunk report passes. All 1,540 clock nets above the leaves run on
   Metal4 and Metal5 at the double rule from their drivers to within 5 um of
   their pins, and each holds the fixed wires of the trunk stage.
 
-Release 1.0's setup miss is closed on this layout, and the forward filter of
-this RTL keeps up with back-to-back 1,024-symbol bursts at the 32-symbol pilot
-period (Releases, section Changes since 1.0).
+Release 1.0's setup miss stays closed on this layout. The forward filter was
+shown to keep up with back-to-back 1,024-symbol bursts at the 32-symbol pilot
+period on RTL e9a0a32 (Releases, section Changes since 1.0). That run was not
+repeated on the RTL of run P18.
 
 The outline, the pins and the supply straps are not expected to move. A
 later layout will change the timing arcs, insertion and IR figures, and the

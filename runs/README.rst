@@ -376,13 +376,17 @@ From P5 on, each run is made in a clean checkout of the commit named.
    * - P18
      - 5e95c1b, main at 79b6f4f moved to 61f9af3 in placement (shift SDC only)
      - ``make signoff`` from a clean clone and an empty build folder, with the
-       channel repairs and ``scan_en`` timed; stopped by the session's end in the ECO round's detailed route
-     - +0.242 after the ECO edits (flow estimate; -0.056 routed)
+       channel repairs and ``scan_en`` timed; stopped by a session's end in
+       the ECO round, then the same command at d476768 (no stage input
+       changed) on the same build folder, and again at bda0077 for the chip
+       read's fix
+     - +0.192
      - 0.00
-     - +0.052 fast (flow estimate)
+     - +0.049 fast
      - 0
-     - 0 markers after the detailed route; trunk report at the trunk stage 0 of 1,540; no sign-off
-     - not measured
+     - 0 markers; antenna passes; DRC main rules pass; ``SIGNOFF PASS``;
+       trunk report 0 of 1,540; 68.02 mW
+     - 90,108 logic cells (signoff size)
      - 4,932.96 x 986.58
 
 In P4 the worst setup paths were in the derotator (-2.46 ns, a multiply in one
@@ -502,5 +506,9 @@ Records
   ``p17_worst_paths.txt``, ``p17_final.png`` and ``p17_route_use.png`` go
   with it.
 - ``p18_signoff.rst``: run P18, the clean build of the channel repairs and of
-  ``scan_en`` timed in the shift mode, with the scan enable tree, the stages'
-  timing against P17, and what was not reached.
+  ``scan_en`` timed in the shift mode, with the scan enable tree, the ECO
+  round run again after a session's end, sign-off and the own checks, the
+  chip read's fix for an input with two clocks, figures against P17, and a
+  second clean build of the same inputs. ``p18_worst_paths.txt`` (from
+  ``scripts/worst_paths.sh``), ``p18_final.png`` and ``p18_route_use.png``
+  go with it.

@@ -2,60 +2,60 @@
 
 Brambling-BDM is one channel of the burst demodulator in an MF-TDMA gateway ASIC for a LEO constellation, hardened as the flat block `bdm_channel` on IHP SG13G2 at 117.6 MHz for a 15-year ground-station grade. It stores each burst from the channelizer, estimates phase, frequency, Doppler rate and timing with a forward Kalman filter and a backward smoother over the pilot blocks, and replays the burst through a cubic Farrow resampler and a derotator to the LDPC decoder as 10-bit soft symbols.
 
-![Final layout, run P17](runs/p17_final.png)
+![Final layout, run P18](runs/p18_final.png)
 
-Final layout of run P17, the release 1.3 candidate (RTL e9a0a32, flow, tree stage, trunk stage and ECO round of main at 29f5ffb; `make final-picture`'s boxes drawn at 1,600 pixels): macros grey, halos and the hold-cell reserve tan, the Kalman group red, other flops green, other cells blue, pins dark red. Fill cells are left out.
+Final layout of run P18 (RTL 5e95c1b; flow, constraints and ECO round of main at 61f9af3, which d476768 and bda0077 leave unchanged; `make final-picture`'s boxes drawn at 1,600 pixels): macros grey, halos and the hold-cell reserve tan, the Kalman group red, other flops green, other cells blue, pins dark red. Fill cells are left out.
 
 ## Sign-off
 
-Main's RTL (5e95c1b, with the repairs of the reopened side, the drops and the stray marks) and its constraints (61f9af3, with `scan_en` timed in the shift mode) are not signed off yet. Their function checks pass: `signoff run --only lock,design,bench,mutants,coverage` at 5e95c1b reads 16 of 16 bench items, coverage passed and 26 of 30 and 17 of 20 mutants caught. Run P18, their clean build, was in its ECO round when this session ended: its route of the other nets left 0 markers and the round's edits brought the flow's setup estimate to +0.242 ns, but it has no sign-off figure (`runs/p18_signoff.rst`). P18's trunk stage left no trunk net beyond the trunk report's reach (0 of 1,540 at the stage), so its flow does not carry the fix for P17's one net. That fix, which routes such a net again alone, is kept outside the build as `eco/trunk_reach.patch`, which applies to 61f9af3 and was tried only on trial t18's global route, where it passed the trunk report. The sign-off figures in this section and the table below are run P17's, whose RTL is e9a0a32 and whose shift mode held `scan_en` by case analysis, so that `scan_en` was timed in no mode.
+Run P18 is the layout of main's RTL (5e95c1b, with the repairs of the reopened side, the drops and the stray marks) and constraints (61f9af3, with `scan_en` timed in the shift mode and its net rebuilt as a tree). It reads `SIGNOFF PASS bdm_channel: 29 passed` (`runs/p18_signoff.rst`). It was built by `make signoff NUM_CORES=8` in a clean clone whose build folder started empty, with nothing copied into it. A session's end stopped it in its ECO round, and the same command at d476768, which changes no stage input, went on from the finished stages on the same build folder. Sign-off's power check reads 68.02 mW, under the goal of 73.0 mW in `signoff/bdm_channel.toml`. Setup at slow reads +0.192 ns in `func` and +7.155 ns in `shift`, and hold +0.206, +0.114 and +0.049 ns at slow, typical and fast in both modes; slew, capacitance, clock-pin slew, antenna, DRC (main rules), LVS, IR and every function check pass. `signoff/pending` is empty.
 
-Run P17 reads `SIGNOFF PASS bdm_channel: 29 passed` (`runs/p17_signoff.rst`). It is main at 29f5ffb built by `make signoff NUM_CORES=8` in a clean clone whose build folder started empty, with nothing copied into it. Sign-off's power check reads 68.22 mW, under the goal of 73.0 mW in `signoff/bdm_channel.toml`. Setup at slow reads +0.225 ns and hold +0.219, +0.122 and +0.050 ns at slow, typical and fast; slew, capacitance, clock-pin slew, antenna, DRC (main rules), LVS, IR and every function check pass. `signoff/pending` is empty.
+The own checks of that run at d476768 passed but one: the trunk report (all 1,540 clock nets above the leaves on Metal4 and Metal5 at the double rule, 0 off the trunk stage's wires), the clock checks (`core_clk` skew 0.519 ns of 0.6 at slow), the views, the floorplan, TopMetal2, scan flush and reset X checks, each with its self-test. The chip read failed in its shift sessions, because its budget step took one clock for each port and the shift SDC now times `scan_en` against both. bda0077 gives such an input a budget against each clock; no stage of the flow changed. `make signoff` at bda0077 on the same build read `SIGNOFF PASS` again with the same figures, but its own checks were still rebuilding the views when this session ended, so no single `make signoff` stands yet with every own check passing. The chip read with bda0077's scripts passes in all three shift sessions when run by hand on P18's views, and the functional sessions passed in the first run.
 
-Every own check passes on P17's build but one: the trunk report finds 1 of the 1,591 clock nets above the leaves, `clknet_leaf_9_clock_tap_5_south`, with 2.6 um of Metal3 whose far end lies 5.04 um from the nearest of its pins, against the report's 5 um reach. It is part of the trunk stage's own route to a clone's clock pin (`u_writer_cg/u_cell_58`). `make signoff` on P17 therefore ended with an error, and release 1.3 is not cut from it. Release 1.2 remains the current release.
+No release has been cut from P18, and release 1.2 remains the current release. `eco/trunk_reach.patch`, the trunk stage's fix for run P17's one trunk net beyond the trunk report's reach, applies to 61f9af3 and is kept outside the build and CI: P18's trunk stage left no such net (0 of 1,540), so its layout does not need it.
 
-## Release 1.3 candidate
+## Releases
 
-Run P17 is the candidate for release 1.3. Against release 1.2 the block's power falls from 91.41 to 68.22 mW (25%), 22.6 mW of it in the clock tree below the taps: the tree builder now takes `buf_4` leaf drivers and `buf_8` upper buffers every 200 um without dummy loads, where it had taken `buf_16` throughout, and the taps are balanced by `buf_4` pads and tap-driver sizes (`runs/c2_clock_power_trials.rst`, `runs/p14_power.rst`). The RTL, the outline and the function are release 1.2's. Setup at slow rose from +0.088 to +0.225 ns, and `core_clk` skew at slow from 0.502 to 0.581 ns of 0.6. `signoff run --release` on P17's build reads `SIGNOFF PASS bdm_channel: 30 passed`, with the note that the kit's extra DRC rules were not run for a design of over 10,000 cells. What stands between P17 and the release is the trunk report's one net, and the notes in `doc/release.rst` list what was not run.
+Run P17 (main at 29f5ffb, RTL e9a0a32) sized the clock tree to its loads and was the candidate for release 1.3: 68.22 mW against release 1.2's 91.41 mW, 22.6 mW of it in the clock tree below the taps, with `SIGNOFF PASS` and the release bars met (`runs/p17_signoff.rst`, `runs/c2_clock_power_trials.rst`, `runs/p14_power.rst`). Its trunk report found one net beyond its reach, so no release was cut from it. P18 keeps its tree and trunk stages.
 
-Release 1.2 (run P14, cfbfa39, release commit 888f7e0) signs off at 91.41 mW with every own check passing, the trunk report among them; its records are `runs/p14_release.rst` and `runs/p14_worst_paths.txt`, and its integration notes are `doc/integration.rst`. Release 1.1 (run P13, 5d5f3c3) signs off with the trunk report open (80 of 1,460). Since release 1.0 (run P11) the RTL has the forward filter's ROM schedule of e9a0a32, which keeps up with back-to-back 1,024-symbol bursts at the 32-symbol pilot period (`runs/ff_sustained.rst`), and the ECO round repairs the SRAM read paths with the macros derated 1.13 and buffers SRAM outputs above 51.2 fF at their pins (`runs/p12_closure.rst`). Release 1.0 (run P11, release commit 12097fd) is not signed off: setup at slow missed by 0.042 ns on a read path behind a macro pin, and its forward filter fell behind in the sustained stream.
+Release 1.2 (run P14, cfbfa39, release commit 888f7e0) signs off at 91.41 mW with every own check passing, the trunk report among them; its records are `runs/p14_release.rst` and `runs/p14_worst_paths.txt`. Release 1.1 (run P13, 5d5f3c3) signs off with the trunk report open (80 of 1,460). Since release 1.0 (run P11) the RTL has the forward filter's ROM schedule of e9a0a32, which keeps up with back-to-back 1,024-symbol bursts at the 32-symbol pilot period (`runs/ff_sustained.rst`), and the ECO round repairs the SRAM read paths with the macros derated 1.13 and buffers SRAM outputs above 51.2 fF at their pins (`runs/p12_closure.rst`). Release 1.0 (run P11, release commit 12097fd) is not signed off: setup at slow missed by 0.042 ns on a read path behind a macro pin, and its forward filter fell behind in the sustained stream.
 
-`make views` writes the hand-off views from the final database of a build (`make signoff` builds them among its own checks): GDS, LEF abstract, netlists, SPEF at each corner, Liberty for each mode (functional and scan shift) at each corner, each mode's SDC, the derated timing reports, the clock report and the trunk report, under `build/bdm_channel/views`. They are built, not committed. `make chip-read` reads them as the chip does, with the block placed in an outline of its strip, and times its ports through each view against the port budgets. The integration notes for the chip team are in `doc/integration.rst`, written from P14's views (release 1.2).
+`make views` writes the hand-off views from the final database of a build (`make signoff` builds them among its own checks): GDS, LEF abstract, netlists, SPEF at each corner, Liberty for each mode (functional and scan shift) at each corner, each mode's SDC, the derated timing reports, the clock report and the trunk report, under `build/bdm_channel/views`. They are built, not committed. `make chip-read` reads them as the chip does, with the block placed in an outline of its strip, and times its ports through each view against the port budgets. The integration notes for the chip team are in `doc/integration.rst`, written from P18's views.
 
 ## Targets and results
 
-Every figure is from run P17, the release 1.3 candidate (RTL e9a0a32, flow, tree stage, trunk stage, ECO round and sign-off of main at 29f5ffb), unless the source names another run or commit. Main's RTL and constraints have changed since (see Sign-off), and no complete layout of them stands yet.
+Every figure is from run P18 (RTL 5e95c1b; flow, constraints and ECO round of main at 61f9af3; sign-off at d476768 and bda0077, which change no stage input), unless the source names another run or commit.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at slow with 5% OCV and 4% aging | 8.50 ns | +0.225 ns (the trajectory unit's `symbol[1]` to its `current[66]`); shift mode +7.081 ns (passes) | signoff slack |
-| hold at slow, typical and fast | no negative slack | +0.219, +0.122 and +0.050 ns in both modes (passes); 327 delay cells at SRAM inputs and 52 hold buffers after the tree, 272 delay cells and 6 hold buffers at global route, 5 hold buffers in the ECO round | signoff slack; flow logs |
-| slew, capacitance and fanout | 0.8 ns (less at SRAM inputs), Liberty's capacitance, fanout 8 | 0 pins over; worst slew at slow 0.542 ns against its 0.595 ns (bank 6's `A_MEN`), worst SRAM output 51.48 fF against 64 (bank 1's `A_DOUT[11]`; five outputs buffered at their pins by the ECO round) (passes) | signoff electrical |
+| core clock, setup at slow with 5% OCV and 4% aging | 8.50 ns | +0.192 ns (the smoother's `mul_next[0]` to the forward filter's `fetch_rows[11]`); shift mode +7.155 ns, with `scan_en` timed (passes) | signoff slack |
+| hold at slow, typical and fast | no negative slack | +0.206, +0.114 and +0.049 ns in both modes (passes); 304 delay cells at SRAM inputs and 51 hold buffers after the tree, 284 delay cells and 12 hold buffers at global route, 5 hold buffers in the ECO round | signoff slack; flow logs |
+| slew, capacitance and fanout | 0.8 ns (less at SRAM inputs), Liberty's capacitance, fanout 8 | 0 pins over; worst slew at slow 0.724 ns against 0.8 (`u_kalman/_21970_/A`), worst SRAM output 49.54 fF against 64 (bank 5's `A_DOUT[20]`; three outputs buffered at their pins by the ECO round) (passes) | signoff electrical |
 | input rate | at least 58.8 Msample/s | 58.8 Msample/s in the workload (a 1,024-symbol burst, then 256-symbol bursts); 24 back-to-back 1,024-symbol bursts at the 32-symbol pilot period keep up, the forward filter's queue at most 4 of 8 (passes) | signoff bench; `scripts/bench_trace.py --sustained 24` at e9a0a32 |
 | last sample to first soft symbol, 2 multipliers | at most 640 cycles | 594 cycles | signoff bench and goals |
 | smoother step | at most 16 cycles | 14.0 cycles (32-block less 16-block latency over 16; every step 14 cycles in the bench trace) | signoff bench and goals |
-| clocks: clock-pin slew at typical, port-register arrivals | 150 ps; sign-off's port rule | 116.8 ps, 0 of 14,020 pins over; port-register skew 0.128 ns at slow (passes) | signoff clocks |
-| clock insertion, skew and transition at slow and fast, both modes | 3.0 ns, 0.6 ns, 0.4 ns | `core_clk` insertion 2.231 ns, skew 0.581 ns, transition 0.224 ns at slow, skew 0.249 ns at fast; `ring_clk` insertion 1.508 ns, skew 0.329 ns, transition 0.362 ns at slow (pass) | own clock checks on sign-off's extraction |
-| clock nets above the leaves on Metal4 and Metal5 with the double rule | no exception | all 1,591 on the double rule; 1,590 on Metal4 and Metal5 beyond 5 um of their pins, and `clknet_leaf_9_clock_tap_5_south` with 2.6 um of Metal3 at 5.04 um (fails); 0 of 1,591 off the trunk stage's fixed wires; nearest other metal 0.435 um to rule-width wire (release 1.2: 0 of 1,460) | own trunk report |
-| power, typical corner, `func` mode, the workload | at most 73.0 mW (goal) | 68.22 mW: clock network 30.25, flops 28.61, other logic 7.69, SRAMs 1.67 mW (passes; 91.41 mW in release 1.2) | signoff power and goals; `make power-groups` |
-| static IR drop per rail | at most 3% | 0.057% on `VSS`, 0.058% on `VDD`, at 68.2 mW, with feed points where the chip's TopMetal2 straps cross | signoff ir and power |
+| clocks: clock-pin slew at typical, port-register arrivals | 150 ps; sign-off's port rule | 125.3 ps, 0 of 14,030 pins over; port-register skew 0.115 ns at slow (passes) | signoff clocks |
+| clock insertion, skew and transition at slow and fast, both modes | 3.0 ns, 0.6 ns, 0.4 ns | `core_clk` insertion 2.237 ns, skew 0.519 ns, transition 0.238 ns at slow, skew 0.225 ns at fast; `ring_clk` insertion 1.497 ns, skew 0.332 ns, transition 0.338 ns at slow (pass) | own clock checks on sign-off's extraction |
+| clock nets above the leaves on Metal4 and Metal5 with the double rule | no exception | all 1,540 on the double rule and on Metal4 and Metal5 beyond 5 um of their pins; 0 of 1,540 off the trunk stage's fixed wires; nearest other metal 0.435 um to rule-width wire (passes; run P17: 1 of 1,591 over) | own trunk report |
+| power, typical corner, `func` mode, the workload | at most 73.0 mW (goal) | 68.02 mW: clock network 29.80, flops 28.61, other logic 7.95, SRAMs 1.67 mW (passes; 91.41 mW in release 1.2) | signoff power and goals |
+| static IR drop per rail | at most 3% | 0.059% on `VSS`, 0.067% on `VDD`, at 68.0 mW, with feed points where the chip's TopMetal2 straps cross | signoff ir and power |
 | nothing drawn on TopMetal2 | none | passes | `scripts/check_topmetal2.py` on the GDS |
-| antenna | no violation | passes (9 trunk buffers resized in the trunk stage, two antenna rounds in the ECO round: 132 diodes) | signoff antenna |
-| DRC | kit deck clean | main rules pass (590 rules); the kit's extra rules (its maximal deck) find 0 errors on release 1.1's GDS (run P13) and on release 1.2's (run P14), both run after their release, and were still running on release 1.3's at its release (see the release notes) | signoff drc |
+| antenna | no violation | passes (4 trunk buffers resized in the trunk stage, three antenna rounds in the ECO round: 131 diodes) | signoff antenna |
+| DRC | kit deck clean | main rules pass (590 rules); the kit's extra rules (its maximal deck) were not run on P18's GDS; they find 0 errors on release 1.1's GDS (run P13) and on release 1.2's (run P14), both run after their release | signoff drc |
 | LVS, routing, parasitics | clean | pass: 0 opens, 0 shorts, 0 rule violations, every loaded net extracted (SRAMs as black boxes) | signoff lvs, routing and parasitics |
-| cells | about 32,000 (estimate); at most 96,000 logic cells by the specification's limit | 90,140 logic cells (passes) | signoff size |
+| cells | about 32,000 (estimate); at most 96,000 logic cells by the specification's limit | 90,108 logic cells (passes) | signoff size |
 | core, 5:1 at 53% utilisation | about 3,860 x 772 um in the plan | 4,932.96 x 986.58 um, frozen at a650069; die 4,956.00 x 1,009.26 um (5,001,893 um2 against the 5,002,000 goal) | `flow/floorplan.tcl`, signoff goals |
 | scan chains | 8, ring domain on chain 7 | 7 x 1,865 core flops, 965 ring flops | flow report `scan_chains.txt` |
 | scan flush | every chain returns its pattern | passes; its self-test fails the damaged copies | `make scan-flush` |
 | no control output unknown after reset | none | passes (Icarus, four-state); its self-test fails the damaged netlist | `scripts/xcheck.sh` |
 | gate-level simulation, equivalence | bench passes on both netlists; proved equal | pass | signoff gatesim, equiv and rtl |
-| line and branch coverage | at least 90% | 100% and 100% (five listed exclusions) | signoff coverage |
+| line and branch coverage | at least 90% | 100% and 99.87% (five listed exclusions; the writer's two ends of a refused or overrunning burst on its last sample are not reached) | signoff coverage |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 26 of 30, 17 of 20; each survivor has a written reason (`runs/bench_review_cases.rst`, `runs/ff_sustained.rst`) | signoff mutants |
-| hand-off views | LEF against the DEF, timing views of both modes against the block's port timing; the views read in the strip | 0 view faults in 1,592 comparisons over both modes, widest arc gap 9.6 ps; the chip read passes in all six sessions, 96 ports each; the self-tests fail a moved pin, a scaled arc in each mode, crossed modes, a moved block, a flipped block and a broken budget (pass; P17's own checks) | `make check-views`, `make test-check-views`, `make chip-read`, `make test-chip-read` |
+| hand-off views | LEF against the DEF, timing views of both modes against the block's port timing; the views read in the strip | 0 view faults in 1,604 comparisons over both modes, widest arc gap 13.7 ps (`dec_data[13]` clock to output at slow); the chip read passes in the three functional sessions with 96 ports each (at d476768) and in the three shift sessions with 97 ports each (bda0077's scripts, run by hand); the self-tests fail a moved pin, a scaled arc in each mode, crossed modes, a moved block, a flipped block and a broken budget in each mode (pass; P18's own checks, the chip read's shift sessions by hand) | `make check-views`, `make test-check-views`, `make chip-read`, `make test-chip-read` |
 
 The smoother-step figure comes from bursts of 16 and 32 blocks, whose forward filters start their last update as its measurement arrives, and the bench trace (`scripts/bench_trace.py`, the testbench with a probe bound into the block) shows every step at 14 cycles. With the ROM schedule of e9a0a32 the same trace puts the forward filter's queue at 4 of its 8 entries in the contention run at period 32 (7 with release 1.0's RTL), and a sustained stream of 24 such bursts keeps up with no growth from burst to burst (`runs/ff_sustained.rst`).
 
-The worst paths are in `runs/p17_worst_paths.txt`, the run's record in `runs/p17_signoff.rst`, and `runs/signoff.csv` holds the figures that `signoff run --record` wrote in run P17's whole run. Earlier runs and their records are listed in `runs/README.rst`.
+The worst paths are in `runs/p18_worst_paths.txt` (written by `scripts/worst_paths.sh` from sign-off's reports), the run's record in `runs/p18_signoff.rst`, and `runs/signoff.csv` holds the figures that `signoff run --record` wrote in run P18's whole run at bda0077. Earlier runs and their records are listed in `runs/README.rst`.
 
 ## Design history
 
@@ -67,7 +67,7 @@ After release 1.0 a failing test asked for one more RTL change: in the bench tra
 
 The clock plan wants the clock nets above the leaves on Metal4 and Metal5 with the double rule. Three attempts left 32 to 80 of them with pieces of Metal2 or Metal3 wire away from their pins, the detailed router's own pin access. The fourth routes those nets alone through windows in Metal2 and Metal3 over their pins, holds them as fixed wiring through the detailed route of the other nets (with keep-outs at the double spacing) and through the ECO round, and writes back a trunk wire that the ECO round's antenna repair drops (`runs/trunk_trials.rst`). P14, the first clean build with it, is release 1.2.
 
-Run P17 sized the clock tree to its loads (68.2 mW against release 1.2's 91.4 mW) but left one trunk net with 2.6 um of Metal3 just beyond the trunk report's reach, so no release was cut from it. Three faults of the RTL were then shown at the ports and repaired at 5e95c1b. A burst that reopened a side at the start of its replay was dropped as an overrun with `dec_ready` high, because the side was open before the replay held any row; a replaying side now opens from its replay's first trajectory point. Short malformed bursts close together overran the forward filter's queue of eight and disturbed the good bursts after them; a dropped burst's measurements now leave the detector and the queue in the cycle after its close, and its forward update stops. Marks after the end of a burst dropped for no side or as an overrun were not counted as stray; the writer now ends such a burst at its `chn_eob`. The errors run of the bench goes on, after its own checks, with a sequence for each fault, which fails on the old RTL. And `scan_en`, held by case analysis in both modes, was timed nowhere: the shift mode now times it as a port (4e24e5d, 61f9af3), which showed that the global placement had buffered it along its Steiner tree with up to 98 `buf_1` in series, so the detailed placement stage rebuilds it as a tree of four levels. Run P18 is the clean build with all four (`runs/p18_signoff.rst`).
+Run P17 sized the clock tree to its loads (68.2 mW against release 1.2's 91.4 mW) but left one trunk net with 2.6 um of Metal3 just beyond the trunk report's reach, so no release was cut from it. Three faults of the RTL were then shown at the ports and repaired at 5e95c1b. A burst that reopened a side at the start of its replay was dropped as an overrun with `dec_ready` high, because the side was open before the replay held any row; a replaying side now opens from its replay's first trajectory point. Short malformed bursts close together overran the forward filter's queue of eight and disturbed the good bursts after them; a dropped burst's measurements now leave the detector and the queue in the cycle after its close, and its forward update stops. Marks after the end of a burst dropped for no side or as an overrun were not counted as stray; the writer now ends such a burst at its `chn_eob`. The errors run of the bench goes on, after its own checks, with a sequence for each fault, which fails on the old RTL. And `scan_en`, held by case analysis in both modes, was timed nowhere: the shift mode now times it as a port (4e24e5d, 61f9af3), which showed that the global placement had buffered it along its Steiner tree with up to 98 `buf_1` in series, so the detailed placement stage rebuilds it as a tree of four levels. Run P18, the clean build with all four, signs off at 68.02 mW with the trunk report passing; the chip read's budget step now gives `scan_en` a budget against each clock (bda0077) (`runs/p18_signoff.rst`).
 
 ## Build
 
@@ -92,7 +92,7 @@ Run P17 sized the clock tree to its loads (68.2 mW against release 1.2's 91.4 mW
 | `scripts/unit_timing.sh MODULE` | one unit through the block's synthesis settings and its setup paths |
 | `signoff run signoff/bdm_channel.toml` | sign-off; open items are in `signoff/pending` |
 
-Each own check has a `test-` target that shows it failing on a damaged input. `NUM_CORES` (default 8) is part of each placement and routing stage's key, so a run keeps one thread count from start to end. A detailed route of this block takes 26 to 79 minutes at 8 threads and up to 10.4 GB, the trunk stage 3 to 5 minutes a pass, the ECO round's route of the whole block with its antenna rounds 48 to 85 minutes, and a whole `signoff run` at 8 jobs 21 to 48 minutes (runs P10 to P14, mostly beside other runs). A whole `make signoff` from an empty build folder took 2 hours 45 minutes in run P17, 2 hours 34 minutes in run P14 and 3 hours 43 minutes in run P13, all beside other runs.
+Each own check has a `test-` target that shows it failing on a damaged input. `NUM_CORES` (default 8) is part of each placement and routing stage's key, so a run keeps one thread count from start to end. A detailed route of this block takes 26 to 79 minutes at 8 threads and up to 10.4 GB, the trunk stage 3 to 5 minutes a pass, the ECO round's route of the whole block with its antenna rounds 48 to 111 minutes, and a whole `signoff run` at 8 jobs 21 to 58 minutes (runs P10 to P18, mostly beside other runs). A whole `make signoff` from an empty build folder took 2 hours 45 minutes in run P17, 2 hours 34 minutes in run P14 and 3 hours 43 minutes in run P13, all beside other runs.
 
 ## Tools
 
@@ -111,4 +111,4 @@ Each own check has a `test-` target that shows it failing on a damaged input. `N
 bash .ci/run
 ```
 
-CI passed at 8e80c27, the release 1.1 commit, in about 9 minutes, at 888f7e0, the release 1.2 commit, in about 7 (12 steps), at 6ff7fec, the records of run P17, in about 7 (14 steps, with the SRAM read count and the power grouping's self-test), and at 590f079, with the channel repairs and the scan enable tree, in about 21 (14 steps, beside run P18's ECO round), each beside other runs.
+CI passed at 8e80c27, the release 1.1 commit, in about 9 minutes, at 888f7e0, the release 1.2 commit, in about 7 (12 steps), at 6ff7fec, the records of run P17, in about 7 (14 steps, with the SRAM read count and the power grouping's self-test), at 590f079, with the channel repairs and the scan enable tree, in about 21 (14 steps, beside run P18's ECO round), and at bda0077, the chip read's fix, in about 17 (14 steps, beside P18's sign-off), each beside other runs.
