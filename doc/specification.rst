@@ -314,7 +314,14 @@ period 32, n = 3 and two multipliers takes 594 cycles.
 
 For K blocks and a smoother step of T cycles this is
 L = 154 + 2n + (K - 1) T, 160 + (K - 1) T at n = 3. At one multiplier the
-smoother has 52 cycles besides its steps, and L = 183 + 2n + (K - 1) T. A
+smoother has 52 cycles besides its steps, and L = 183 + 2n + (K - 1) T.
+This holds once the forward filter has caught up with the pilots by the
+burst's last block, at period 32 from six blocks on and at period 54 and above
+from two blocks, for any n. In a shorter burst the last update waits for the
+updates before it, because the first block's update takes 216 cycles against
+4P cycles between pilots. With every pilot run valid such a burst takes
+115 - (4P - 101)(K - 1) cycles more than the formula gives, so a burst of two
+blocks at period 32 and n = 3 takes 262 cycles (296 at one multiplier). A
 burst of 16 blocks takes 370 cycles (474 at one multiplier). A burst whose last
 pilot ends earlier takes less: 1,024 symbols at period 32 take 525 cycles. The
 640-cycle limit leaves 46 cycles at two multipliers.
