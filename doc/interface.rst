@@ -133,7 +133,8 @@ A burst closes at the first of the following:
      - dropped, counted as malformed; later samples are outside a burst
    * - ``chn_sob`` inside a burst
      - dropped, counted as malformed; the new burst opens with this sample
-   * - a row write that would reach the replay on a reopened side
+   * - a row write, other than the burst's last row, that would reach the
+       replay on a reopened side
      - dropped, counted as overrun
 
 A burst that finds no side to open is dropped and counted. A side can be
@@ -141,7 +142,10 @@ opened when it is free, or when its replaying burst is its only claim and that
 replay has taken its first trajectory point. With ``dec_ready`` high the
 replaying side opens 18 cycles before its burst's first symbol beat is valid,
 which is 2n - 6 cycles after its header beat is first valid, and a
-``chn_sob`` before that finds no side. A dropped burst sends no beat. A burst
+``chn_sob`` before that finds no side. A burst's last row, written at its
+close, waits in the block until the replay has passed it, so a burst that
+ends within its first four samples on a reopened side is delivered. With
+``dec_ready`` high no burst is dropped as an overrun. A dropped burst sends no beat. A burst
 dropped for no side, and one dropped as an overrun after the drop, keeps its
 samples up to its ``chn_eob`` or the next ``chn_sob``: their marks are not
 counted as stray, and its pilot runs are not judged. Sample 2 x LEN_MAX does

@@ -125,11 +125,19 @@ Otherwise the burst is dropped whole and counted. A drop releases only the
 dropped burst's claim.
 
 The replay takes its first point 2n + 10 cycles after it starts, and the
-writer's first row write of the new burst comes at least seven cycles after
+writer's first full row of the new burst comes at least seven cycles after
 the open. By then the reads have passed symbol 4 and the lowest row still
 needed has left row 0, so the writer stays behind unless ``dec_ready`` holds
 the replay back. A side opened any earlier would drop its burst as an overrun
 with the decoder ready.
+
+A burst of two or three samples writes its only row at its close, three or
+five cycles after the open, while the replay may still need row 0. The
+writer parks a last row that meets the replay, with its side and address,
+and writes it in the first cycle without a row write of its own once the
+replay's lowest row has passed it or the replay has left the side. The parked
+burst's own replay starts only after that, so it always finds its row. Only a
+row before a burst's last drops the burst as an overrun.
 
 Units
 -----
@@ -188,7 +196,7 @@ A burst closes at the first of these:
 - a sample with ``chn_eob``: delivered if LEN_MIN <= S <= LEN_MAX, else dropped;
 - a new ``chn_sob``: dropped, and the new burst opens in the same cycle;
 - sample index 2 x LEN_MAX - 1 without ``chn_eob``: dropped (LEN_MAX is at most 1,024);
-- a row that would reach the replay on a reopened side: dropped.
+- a row before the last that would reach the replay on a reopened side: dropped.
 
 A dropped burst frees its claim and its tag, and no beat of it reaches ``dec_``.
 A burst that finds no side, or that is dropped as an overrun, keeps its later
@@ -219,6 +227,11 @@ reference model. The detector hands one entry a block to the Kalman unit, in
 block order: ``{tag, k, valid, phase, E24, W24}``. An invalid entry is sent when
 the next period starts, or the burst closes, without an accepted run for
 block k. After block K - 1 of a delivered burst it sends ``{tag, end, ok}``.
+
+The detector copies P, n and the pattern from the burst's context at its
+open and judges the burst's runs with that copy. A ``chn_sob`` that closes a
+burst hands its tag to the new burst, whose context replaces the tag's slot
+before the closed burst's last run is judged one cycle later.
 
 A dropped burst leaves no work behind. In the cycle after its close the
 detector removes its records, its held sums and the CORDIC's work on it, and

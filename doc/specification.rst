@@ -82,10 +82,11 @@ Reopened side
    cycle and the writer writes half a sample a cycle, so the writer stays
    behind unless ``dec_ready`` holds the replay back. A row is written only
    below the lowest row that the replay still needs. A burst whose next row
-   would reach that row is dropped. The replaying side is open to a new burst
-   only from the cycle in which the replay takes its first trajectory point,
-   2n + 10 cycles after the replay starts, because until then the lowest row
-   still needed is row 0.
+   would reach that row is dropped, except at its last row, which waits in
+   the writer until the replay has passed it. The replaying side is open to
+   a new burst only from the cycle in which the replay takes its first
+   trajectory point, 2n + 10 cycles after the replay starts, because until
+   then the lowest row still needed is row 0.
 
 Sharing a reopened side
    The two bursts on a reopened side share ports but never a word. A row write

@@ -68,6 +68,7 @@ module bdm_ped
   logic       run_after;
   logic       ended_by_sample;
   logic       ended_by_close;
+  logic [4:0] close_run_samples;
   logic       good_before;
   logic       good_after;
 
@@ -80,7 +81,7 @@ module bdm_ped
   assign ended_by_sample = tap_valid && !tap_pilot && run_q;
   assign ended_by_close  = tap_close && run_after;
   assign good_before     = aligned_q && run_length_q == run_samples;
-  assign good_after      = aligned_after && length_after == run_samples;
+  assign good_after      = aligned_after && length_after == close_run_samples;
 
   // BLOCK ENTRIES
   logic valid_by_sample;
@@ -96,6 +97,23 @@ module bdm_ped
   assign close_block     = tap_close && counted_after && !sent_after;
   assign entry_valid     = valid_by_sample || (close_block && ended_by_close && good_after);
   assign entry_invalid   = (new_block && !sent_q) || (close_block && !(ended_by_close && good_after));
+
+  // CLOSING RUN
+  // A close reaches the detector a cycle after the chn_sob that may hand the
+  // burst's tag to the next burst, whose context then already holds the tag's
+  // slot. The run that the close ends is judged with the run length of the
+  // cycle before.
+  logic [4:0] run_samples_q;
+
+  assign close_run_samples = tap_open ? run_samples : run_samples_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_samples_q <= 5'd0;
+    end else begin
+      run_samples_q <= run_samples;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -215,11 +215,11 @@ module bdm_replay
   end
 
   // REOPEN
-  // The side takes a new burst only from the first trajectory point on. The
-  // new burst's first row write comes at least seven cycles after its open,
-  // and by then the reads have passed symbol 4, which lifts low_row off row 0.
-  // An open between the start and the first point would meet low_row at 0
-  // and be dropped as an overrun with the decoder ready. The flag falls with
+  // The side takes a new burst only from the first trajectory point on. A
+  // full first row of the new burst comes at least seven cycles after its
+  // open, and by then the reads have passed symbol 4, which lifts low_row off
+  // row 0. A shorter burst writes its only row at its close, earlier, and the
+  // writer parks that row until low_row has passed it. The flag falls with
   // done, in the cycle in which the side becomes free.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -123,7 +123,9 @@ module bdm_writer
   logic        end_ok;
   logic        ends;
   logic        row_due;
+  logic        meets_replay;
   logic        overrun;
+  logic        late_park;
   logic        store_close;
 
   assign open_accepted = mode_q == OPENING && open_ok;
@@ -140,10 +142,14 @@ module bdm_writer
   assign end_ok = stage_eob_q && stage_length_ok_q;
   assign ends   = sample_taken && (stage_eob_q || stage_length_end_q);
 
-  // The last, partial row is written only for a burst that is delivered.
-  assign row_due     = sample_taken && (ends ? end_ok : lane == 2'd3);
-  assign overrun     = row_due && reopened_q && rep_active && rep_side == side_q && row >= rep_low_row;
-  assign store_close = ends || overrun;
+  // The last, partial row is written only for a burst that is delivered. A
+  // last row that meets the replay is parked until the replay has passed it,
+  // so only an earlier row can overrun.
+  assign row_due      = sample_taken && (ends ? end_ok : lane == 2'd3);
+  assign meets_replay = row_due && reopened_q && rep_active && rep_side == side_q && row >= rep_low_row;
+  assign overrun      = meets_replay && !ends;
+  assign late_park    = meets_replay && ends;
+  assign store_close  = ends || overrun;
 
   // CLOSE
   assign close_req     = start_close || store_close;
@@ -201,7 +207,7 @@ module bdm_writer
         phase_q  <= 10'd0;
         blocks_q <= 6'd0;
       end else if (overrun) begin
-        mode_q <= ends ? IDLE : DISCARD;
+        mode_q <= DISCARD;
       end else if (store_close) begin
         mode_q <= IDLE;
       end else if (sample_taken) begin
@@ -228,16 +234,73 @@ module bdm_writer
     end
   end
 
-  // ROW ASSEMBLY
-  assign row_wr_next   = row_due && !overrun;
-  assign row_side_next = sample_taken ? side_now : row_side;
+  // LATE LAST ROW
+  // The parked row is copied out of the assembly in the cycle after the park,
+  // before the next sample can reach it. It waits while the replay that it met
+  // still reads at or below its row. Once that replay has left the side the
+  // row goes at the next cycle without a row write of the assembly, well
+  // before the parked burst's own replay reads it.
+  logic         live_wr_next;
+  logic         late_q;
+  logic         late_load_q;
+  logic         late_wait_q;
+  logic         late_side_q;
+  logic         late_write_q;
+  logic [8:0]   late_addr_q;
+  logic [127:0] late_data_q;
+  logic         late_replay_here;
+  logic         late_go;
+  logic [8:0]   assembly_addr_q;
+  logic [127:0] assembly_data_q;
+
+  assign live_wr_next     = row_due && !meets_replay;
+  assign late_replay_here = rep_active && rep_side == late_side_q;
+  assign late_go          = late_q && !late_load_q && !live_wr_next
+                            && !(late_wait_q && late_replay_here && late_addr_q >= rep_low_row);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      row_data <= '0;
-      row_wr   <= 1'b0;
-      row_side <= 1'b0;
-      row_addr <= 9'd0;
+      late_q       <= 1'b0;
+      late_load_q  <= 1'b0;
+      late_wait_q  <= 1'b0;
+      late_side_q  <= 1'b0;
+      late_write_q <= 1'b0;
+      late_addr_q  <= 9'd0;
+      late_data_q  <= '0;
+    end else begin
+      late_load_q  <= late_park;
+      late_write_q <= late_go;
+      if (late_park) begin
+        late_q      <= 1'b1;
+        late_wait_q <= 1'b1;
+        late_side_q <= side_q;
+      end else begin
+        if (late_go) begin
+          late_q <= 1'b0;
+        end
+        if (!late_replay_here) begin
+          late_wait_q <= 1'b0;
+        end
+      end
+      if (late_load_q) begin
+        late_addr_q <= assembly_addr_q;
+        late_data_q <= assembly_data_q;
+      end
+    end
+  end
+
+  // ROW ASSEMBLY
+  assign row_wr_next   = live_wr_next || late_go;
+  assign row_side_next = late_go ? late_side_q : sample_taken ? side_now : row_side;
+  assign row_addr      = late_write_q ? late_addr_q : assembly_addr_q;
+  assign row_data      = late_write_q ? late_data_q : assembly_data_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      assembly_data_q <= '0;
+      assembly_addr_q <= 9'd0;
+      row_wr          <= 1'b0;
+      row_side        <= 1'b0;
     end else begin
       row_wr   <= row_wr_next;
       row_side <= row_side_next;
@@ -246,12 +309,12 @@ module bdm_writer
         // offset in the Yosys netlist, which Verilator reads as zero for every lane but the first.
         for (int word = 0; word < 4; word++) begin
           if (lane == 2'(word)) begin
-            row_data[32*word +: 32] <= {stage_q_q, stage_i_q};
+            assembly_data_q[32*word +: 32] <= {stage_q_q, stage_i_q};
           end else if (lane == 2'd0) begin
-            row_data[32*word +: 32] <= '0;
+            assembly_data_q[32*word +: 32] <= '0;
           end
         end
-        row_addr <= row;
+        assembly_addr_q <= row;
       end
     end
   end
@@ -288,11 +351,15 @@ module bdm_writer
   end
 
   // CLOCK ENABLE
-  assign clk_en = in_valid || stage_valid_q || row_wr || tap_valid || tap_open || tap_close || stray_mark;
+  assign clk_en = in_valid || stage_valid_q || row_wr || late_q || late_load_q || tap_valid || tap_open || tap_close
+                  || stray_mark;
 
   // CHECKS
   assert property (@(posedge clk) disable iff (!rst_n) !(start_close && store_close));
   assert property (@(posedge clk) disable iff (!rst_n) !(stage_valid_q && mode_q == OPENING) || open_ack);
   assert property (@(posedge clk) disable iff (!rst_n) !(in_valid && stage_valid_q));
+  assert property (@(posedge clk) disable iff (!rst_n) !(late_park && late_q));
+  assert property (@(posedge clk) disable iff (!rst_n) !(late_q && live_wr_next && side_q == late_side_q));
+  assert property (@(posedge clk) disable iff (!rst_n) !(late_load_q && sample_taken));
 
 endmodule
