@@ -459,7 +459,9 @@ malformed ones, 400 seeds at two multipliers and 200 each at one and three,
 with ``dec_ready`` random in half of them. Every seed gave the same beats, the
 queue peaked at 3 and 447 forward updates were stopped. Overrun drops, drops
 on a reopened side and a core reset during a purge were reasoned only. The
-review showed one fault, which the repairs did not bring in.
+review showed one fault, which the repairs did not bring in (C1). A case at
+the ports showed a second one later (C2), a burst shorter than a row on a
+reopened side, which the review had not worked.
 
 .. list-table::
    :header-rows: 1
@@ -479,7 +481,27 @@ review showed one fault, which the repairs did not bring in.
        PILOT_HALF written from 3 to 2 while the first burst is open,
        BAD_PILOT_RUNS reads 1 instead of 0.
      - low (a counter of a dropped burst)
-     - Not made in this layout. The detector would hold each burst's run
-       length from its open.
-     - a scratch bench of the review; no bench sequence
-     - open
+     - The detector judges a run that a close ends with the run length of
+       the cycle before the close, when the context still held the closed
+       burst's.
+     - the errors run's close-context sequence: runs of 2L samples for the
+       cut burst's n and for the cutting burst's, at n = (3, 1), (1, 3),
+       (7, 2) and (2, 7)
+     - passes on the RTL of 1eba167 (BAD_PILOT_RUNS +0 and +1 as the
+       run's length gives, every cutting burst whole); before it the
+       sequence read +1 and +0
+   * - C2
+     - A one-symbol burst that reopens a replaying side in its first two
+       open cycles writes its only row, row 0, at its close, three cycles
+       after ``chn_sob``, before the replay's reads have passed symbol 4.
+       It is dropped as an overrun with ``dec_ready`` high.
+     - high
+     - The writer parks a burst's last row that meets the replay and writes
+       it once the replay's lowest row has passed it or the replay has left
+       the side. Only a row before the last drops a burst as an overrun.
+     - the errors run's short-reopen sequence: Z of 2 samples from
+       h + 2n - 8 to h + 2n + 4 and of 3, 4, 5 and 8 samples from
+       h + 2n - 7 to h + 2n - 4, at n = 1, 3 and 7
+     - passes on the RTL of 1eba167 (no side before h + 2n - 6, delivered
+       whole from it on, DROP_OVERRUN 0); before it Z of 2 samples was an
+       overrun at h + 2n - 6 and h + 2n - 5

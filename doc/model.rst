@@ -455,8 +455,9 @@ Where the note leaves a choice, the model takes the following:
 The model has no timing, so it predicts no DROP_NO_SIDE or DROP_OVERRUN. Sent
 at its own gaps with ``dec_ready`` high, no case meets either. A burst that the
 testbench times itself can find no side with ``dec_ready`` high. This happens
-to the third burst of the reopen case at the early offsets of its sweep, and to
-a burst sent after a core reset before the core holds a configuration.
+to the third burst of the reopen case and to the short bursts of the
+reopen_short case at the early offsets of their sweeps, and to a burst sent
+after a core reset before the core holds a configuration.
 
 
 The noise registers are relative to the measurement noise of their filter per
@@ -562,6 +563,12 @@ Cases
    * - strays
      - 5,720
      - a 40-symbol burst; bursts of 1,024, 64, 64 and 64 symbols; bursts of 1,024, 64 and 512 symbols. Stray marks follow each group. The model delivers every burst, and the testbench makes the first and fifth find no side and the eighth overrun a held replay
+   * - reopen_short
+     - 7,362
+     - LEN_MIN 1 and, at n = 1, 3 and 7 in turn, a 1,024-symbol burst without pilot runs, a 64-symbol burst right behind it and bursts of 2, 3, 4, 5 and 8 samples without pilot runs. The testbench sends one short burst at a sweep of cycles around the first one's header
+   * - close_context
+     - 3,448
+     - P = 32 and LEN_MIN 8; eight pairs of a burst without ``chn_eob``, whose only pilot run starts on block 1 and ends on its last sample, and a 48-symbol burst that cuts it. The run holds 2L samples for the cut burst's n or for the cutting burst's, and the pairs take n = (3, 1), (1, 3), (7, 2) and (2, 7). The ring writes sit before each pair, and the testbench sends the second of them while the cut burst is written
 
 Idle samples are valid samples outside any burst with no marks, which the
 writer ignores, and each carries the largest gap of 255 cycles. Impairments

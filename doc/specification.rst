@@ -946,7 +946,13 @@ not reached.
        ``chn_sob``, after each of which the next burst reopens the side; both
        must be reached. Bursts cut by ``chn_sob`` on the sample after a whole
        pilot run, where the cutting burst takes the same tag with another
-       pilot length, once for each tag.
+       pilot length, once for each tag. Short bursts of 2 to 8 samples at
+       LEN_MIN 1 sent around the opening cycle of a replaying side,
+       h + 2n - 6 after its header h, at n = 1, 3 and 7, which must find no
+       side before that cycle and be delivered from it on, never dropped as an
+       overrun. Bursts cut by ``chn_sob`` right after a pilot run on their last
+       sample, once a write of another PILOT_HALF has reached the core's copy,
+       whose run must be judged with their own pilot length.
    * - ``+test=contention``
      - bursts of 2 and 32 blocks at period 32, each sent once the burst two
        ahead has started to leave, so that forward filters queue behind the

@@ -400,7 +400,52 @@ def strays():
     return case
 
 
-CASES = [workload, latency, ready, stall, ringcfg, resets, edges, errors, reopen, drops, strays]
+def reopen_short():
+    # One group for each pilot length, each a 1,024-symbol burst without pilot runs, a 64-symbol
+    # burst and short bursts of 2, 3, 4, 5 and 8 samples. The testbench sends the first two and then
+    # one short burst at a sweep of cycles around the first one's header, with a core reset before each.
+    case = Case("reopen_short", 112)
+    half = channel.ADDRESSES["pilot_half"]
+    case.write(channel.ADDRESSES["len_min"], 1, index=0)
+    for pilot_half in (1, 3, 7):
+        case.write(half, pilot_half)
+        case.idle(256)
+        case.burst(1024, pilot_edit=no_pilot_runs)
+        case.burst(64)
+        for samples in (2, 3, 4, 5, 8):
+            case.burst(samples // 2, extra_samples=samples % 2, pilot_edit=no_pilot_runs)
+    return case
+
+
+def close_context():
+    # Each group is a burst A without chn_eob, whose only pilot run starts on block 1 and ends on
+    # its last sample, and a 48-symbol burst B that closes it. The run holds 2L samples for A's
+    # own pilot length or for B's. The testbench writes B's length while A is written, so both
+    # writes sit before A here, and the model's 256-sample rule gives each burst its own value.
+    case = Case("close_context", 113)
+    half = channel.ADDRESSES["pilot_half"]
+    period = 32
+    case.write(channel.ADDRESSES["pilot_period"], period, index=0)
+    case.write(channel.ADDRESSES["len_min"], 8, index=0)
+
+    def run_to_end(marks):
+        for index in range(len(marks)):
+            marks[index] = int(index >= 2 * period)
+
+    for first_half, second_half in ((3, 1), (1, 3), (7, 2), (2, 7)):
+        for run_half in (first_half, second_half):
+            symbols = period + 2 * run_half + 1
+            start = len(case.stream)
+            case.write(half, first_half, index=start)
+            case.write(half, second_half, index=start + 2 * symbols)
+            case.idle(256)
+            case.burst(symbols, eob=False, pilot_edit=run_to_end)
+            case.burst(48)
+    return case
+
+
+CASES = [workload, latency, ready, stall, ringcfg, resets, edges, errors, reopen, drops, strays, reopen_short,
+         close_context]
 
 
 def main():
