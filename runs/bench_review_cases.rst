@@ -243,6 +243,19 @@ target as all 30 (all 29 above), and one new one.
        more than six entries of one burst. The contention run peaks at 4
        entries. The mutant was not run by hand on the bench.
 
+At b4f5fb1, whose RTL (1eba167) parks a burst's last row that meets the
+replay and judges a run ended by a closing ``chn_sob`` with the closed
+burst's run length, ``signoff run --only mutants`` caught 26 of 30 and 17 of
+20. The survivors are the same changes as at 5e95c1b under new numbers: all
+9 (all 8 above), all 17, all 28, all 31 (the tail target, all 29 above) and
+control 90, 94 and 100 (control 99 above). The context gate's inverted clock
+(all 16) is still caught by the errors run, where the early load reaches the
+run length that the detector keeps for the close. With the bench of 1eba167
+the new ``late_park`` condition with ``ends`` inverted (control 95) survived;
+the short-reopen sequence of b4f5fb1 catches it. A first version of the
+detector's repair copied P, n and the pattern at each open. Its mutant check
+caught 25 of 30, because all 16's early load then reaches no reader.
+
 Sign-off runs its mutants from random initial values, and the reset runs reset
 the core in mid-burst, mid-smoothing, mid-replay and at each cycle of a
 transfer. The three reset mutants pass all of them.

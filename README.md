@@ -69,6 +69,8 @@ The clock plan wants the clock nets above the leaves on Metal4 and Metal5 with t
 
 Run P17 sized the clock tree to its loads (68.2 mW against release 1.2's 91.4 mW) but left one trunk net with 2.6 um of Metal3 just beyond the trunk report's reach, so no release was cut from it. Three faults of the RTL were then shown at the ports and repaired at 5e95c1b. A burst that reopened a side at the start of its replay was dropped as an overrun with `dec_ready` high, because the side was open before the replay held any row; a replaying side now opens from its replay's first trajectory point. Short malformed bursts close together overran the forward filter's queue of eight and disturbed the good bursts after them; a dropped burst's measurements now leave the detector and the queue in the cycle after its close, and its forward update stops. Marks after the end of a burst dropped for no side or as an overrun were not counted as stray; the writer now ends such a burst at its `chn_eob`. The errors run of the bench goes on, after its own checks, with a sequence for each fault, which fails on the old RTL. And `scan_en`, held by case analysis in both modes, was timed nowhere: the shift mode now times it as a port (4e24e5d, 61f9af3), which showed that the global placement had buffered it along its Steiner tree with up to 98 `buf_1` in series, so the detailed placement stage rebuilds it as a tree of four levels. Run P18, the clean build with all four, signs off at 68.02 mW with the trunk report passing; the chip read's budget step now gives `scan_en` a budget against each clock (bda0077) (`runs/p18_signoff.rst`).
 
+Two more faults were then shown at the ports and repaired at 1eba167. A one-symbol burst that reopened a replaying side in its first two open cycles wrote its only row at its close, before the replay's reads had left row 0, and was dropped as an overrun with `dec_ready` high; the writer now parks a burst's last row that meets the replay until the replay has passed it, so only an earlier row can overrun. A pilot run ended by the `chn_sob` that closed its burst was judged with the new burst's pilot length, because the new burst takes the freed tag and loads its context in that cycle; the detector now judges it with the run length of the cycle before. The errors run checks both with a sequence that fails on the old RTL (b4f5fb1).
+
 ## Build
 
 | command | result |
