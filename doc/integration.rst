@@ -78,9 +78,12 @@ pin with its edge, layer and centre, written by
        ``scan_in[7:0]``, ``scan_out[7:0]``
      - 38
 
-Every input except ``dec_ready`` goes to a flop behind its port buffer, and
-every output leaves from a flop. ``dec_ready`` drives internal enables without
-a flop, and the decoder must deliver it within its budget. The channelizer
+Every data input except ``dec_ready`` goes to a flop behind its port buffer,
+and every output leaves from a flop. ``dec_ready`` drives internal enables
+without a flop, and the decoder must deliver it within its budget.
+``scan_en`` drives a buffer tree of four levels to the scan enable of every
+scan flop and the test enable of every clock gate, and is timed in the shift
+mode against its budget. ``scan_mode`` is a static test setting. The channelizer
 sends at most one sample every two core cycles and gets no back-pressure.
 
 Keep-outs

@@ -228,10 +228,11 @@ block order: ``{tag, k, valid, phase, E24, W24}``. An invalid entry is sent when
 the next period starts, or the burst closes, without an accepted run for
 block k. After block K - 1 of a delivered burst it sends ``{tag, end, ok}``.
 
-The detector copies P, n and the pattern from the burst's context at its
-open and judges the burst's runs with that copy. A ``chn_sob`` that closes a
-burst hands its tag to the new burst, whose context replaces the tag's slot
-before the closed burst's last run is judged one cycle later.
+The detector reads P, n and the pattern from the context slot of the burst's
+tag. It judges a run ended by a close with the run length of the cycle before
+(or with the current one where the open and the close share a cycle), because
+a ``chn_sob`` that closes a burst hands its tag to the new burst, whose context
+replaces the tag's slot at the end of that cycle.
 
 A dropped burst leaves no work behind. In the cycle after its close the
 detector removes its records, its held sums and the CORDIC's work on it, and

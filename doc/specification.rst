@@ -452,7 +452,7 @@ sign-off holds them to the limits of this specification.
      - latency
      - at most 640
    * - ``smoother_step_cycles``
-     - (latency of the 32-block burst - latency of the 2-block burst) / 30
+     - (latency of the 32-block burst - latency of the 16-block burst) / 16
      - latency
      - at most 16
 

@@ -8,7 +8,7 @@ Final layout of run P18 (RTL 5e95c1b; flow, constraints and ECO round of main at
 
 ## Sign-off
 
-Run P18 is the layout of main's RTL (5e95c1b, with the repairs of the reopened side, the drops and the stray marks) and constraints (61f9af3, with `scan_en` timed in the shift mode and its net rebuilt as a tree). It reads `SIGNOFF PASS bdm_channel: 29 passed` (`runs/p18_signoff.rst`). It was built by `make signoff NUM_CORES=8` in a clean clone whose build folder started empty, with nothing copied into it. A session's end stopped it in its ECO round, and the same command at d476768, which changes no stage input, went on from the finished stages on the same build folder. Sign-off's power check reads 68.02 mW, under the goal of 73.0 mW in `signoff/bdm_channel.toml`. Setup at slow reads +0.192 ns in `func` and +7.155 ns in `shift`, and hold +0.206, +0.114 and +0.049 ns at slow, typical and fast in both modes; slew, capacitance, clock-pin slew, antenna, DRC (main rules), LVS, IR and every function check pass. `signoff/pending` is empty.
+Run P18 carries RTL 5e95c1b (with the repairs of the reopened side, the drops and the stray marks) and the constraints of 61f9af3 (with `scan_en` timed in the shift mode and its net rebuilt as a tree). Main's RTL, 1eba167 (the writer parks a burst's last row that meets the replay, and the detector judges a run ended by a closing `chn_sob` with the closed burst's pilot length), has not been laid out. It reads `SIGNOFF PASS bdm_channel: 29 passed` (`runs/p18_signoff.rst`). It was built by `make signoff NUM_CORES=8` in a clean clone whose build folder started empty, with nothing copied into it. A session's end stopped it in its ECO round, and the same command at d476768, which changes no stage input, went on from the finished stages on the same build folder. Sign-off's power check reads 68.02 mW, under the goal of 73.0 mW in `signoff/bdm_channel.toml`. Setup at slow reads +0.192 ns in `func` and +7.155 ns in `shift`, and hold +0.206, +0.114 and +0.049 ns at slow, typical and fast in both modes; slew, capacitance, clock-pin slew, antenna, DRC (main rules), LVS, IR and every function check pass. `signoff/pending` is empty.
 
 The own checks of that run at d476768 passed but one: the trunk report (all 1,540 clock nets above the leaves on Metal4 and Metal5 at the double rule, 0 off the trunk stage's wires), the clock checks (`core_clk` skew 0.519 ns of 0.6 at slow), the views, the floorplan, TopMetal2, scan flush and reset X checks, each with its self-test. The chip read failed in its shift sessions, because its budget step took one clock for each port and the shift SDC now times `scan_en` against both. bda0077 gives such an input a budget against each clock; no stage of the flow changed. `make signoff` at bda0077 on the same build read `SIGNOFF PASS` again with the same figures, but its own checks were still rebuilding the views when this session ended, so no single `make signoff` stands yet with every own check passing. The chip read with bda0077's scripts passes in all three shift sessions when run by hand on P18's views, and the functional sessions passed in the first run.
 
