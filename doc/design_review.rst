@@ -334,7 +334,10 @@ row (``runs/p14_release.rst``).
        pieces to the kit's 0.21 um and rule-width wire to 0.42 um, and
        fails on a signal 0.12 um from a trunk. P14: 1,460 nets selected,
        0 off Metal4 and Metal5, nearest metal 0.530 and 0.443 um on the
-       final layout
+       final layout. Not met on P17 (1 of 1,591 nets) and P19 (2 of 1,550):
+       a net took Metal3 through another net's window beyond 5 um of its own
+       pins. The stage's fix that routes such nets again alone
+       (``eco/trunk_reach.patch``) is not in the flow; P18 read 0 of 1,540
 
 Review of the power recovery plan
 ---------------------------------

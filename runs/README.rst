@@ -388,6 +388,20 @@ From P5 on, each run is made in a clean checkout of the commit named.
        trunk report 0 of 1,540; 68.02 mW
      - 90,108 logic cells (signoff size)
      - 4,932.96 x 986.58
+   * - P19
+     - 1eba167, main at 1eba167 (flow and constraints of 61f9af3)
+     - ``make signoff`` from a clean clone and an empty build folder, with
+       every repair since P17; stopped by a session's end in the ECO round,
+       then the same command in a clean clone of bdbb784 moved to cf5dba4
+       (no stage input changed) on the same build folder
+     - +0.170
+     - 0.00
+     - +0.055 fast
+     - 0
+     - 0 markers; antenna passes; DRC main rules pass; ``SIGNOFF PASS``;
+       trunk report 2 of 1,550 (fails); 68.56 mW
+     - 90,821 logic cells (signoff size)
+     - 4,932.96 x 986.58
 
 In P4 the worst setup paths were in the derotator (-2.46 ns, a multiply in one
 stage), the multiplier unit (-1.15 ns) and the forward filter (-1.01 ns, 641
@@ -512,3 +526,8 @@ Records
   second clean build of the same inputs. ``p18_worst_paths.txt`` (from
   ``scripts/worst_paths.sh``), ``p18_final.png`` and ``p18_route_use.png``
   go with it.
+- ``p19_signoff.rst``: run P19, the clean build of every repair since P17,
+  the ECO round run again after a session's end, sign-off and the own
+  checks, the trunk report's two nets beyond reach, and figures against
+  P18. ``p19_worst_paths.txt`` (from ``scripts/worst_paths.sh``),
+  ``p19_final.png`` and ``p19_route_use.png`` go with it.

@@ -4,16 +4,16 @@ bdm_channel,bench_activity_start_ns,1777
 bdm_channel,bench_latency_cycles,594
 bdm_channel,bench_sample_rate_msps,58.8
 bdm_channel,bench_smoother_step_cycles,14
-bdm_channel,cell_area_um2,1.95301e+06
+bdm_channel,cell_area_um2,1.97052e+06
 bdm_channel,core_area_um2,4.86676e+06
 bdm_channel,die_area_um2,5.00189e+06
-bdm_channel,excepted_endpoints,54301
+bdm_channel,excepted_endpoints,54847
 bdm_channel,exceptions,13
-bdm_channel,hold_slack_ns,0.048615
+bdm_channel,hold_slack_ns,0.055075
 bdm_channel,max_delays_ns,48.5
 bdm_channel,period_ns,8.5
-bdm_channel,power_mw,68.0229
-bdm_channel,setup_slack_ns,0.192476
-bdm_channel,synth_cells,98593
-bdm_channel,timed_endpoints,109927
-bdm_channel,wire_length_um,6.65403e+06
+bdm_channel,power_mw,68.5608
+bdm_channel,setup_slack_ns,0.170393
+bdm_channel,synth_cells,99294
+bdm_channel,timed_endpoints,111055
+bdm_channel,wire_length_um,6.79739e+06
