@@ -9,9 +9,9 @@ the north edge, and the register ring and scan connect on the west edge.
 
 Port meanings are in Interface, section Ports, and the timing budgets in
 Specification, section Timing budgets. The figures below come from the
-hand-off views of run P18 (RTL 5e95c1b, with the flow and constraints of
-61f9af3). It passes sign-off and the project's own checks, the trunk report
-among them, as Open items describes, but no release has been cut from it.
+hand-off views of run P19 (RTL 1eba167, with the flow and constraints of
+61f9af3). It passes sign-off and every own check but the trunk report, as
+Open items describes, and no release has been cut from it.
 Release 1.2 is the layout of run P14. The full tables, with every pin, are in
 Integration tables, which is generated from the same views.
 
@@ -52,7 +52,7 @@ Every signal pin is a 0.26 x 1.00 um rectangle that touches the block's edge.
 The south and north pins are on Metal4 at a pitch of 4.80 um, and the west
 pins on Metal3 at 4.62 to 5.04 um. Integration tables, section Pins, lists every
 pin with its edge, layer and centre, written by
-``scripts/integration_tables.py`` from the LEF of run P18.
+``scripts/integration_tables.py`` from the LEF of run P19.
 
 .. list-table::
    :header-rows: 1
@@ -114,9 +114,9 @@ load.
 
 The port budgets of the specification count from the mean clock arrival at
 the block's registers. The boundary slack below is the worst slack of each
-port group against its budget with the sign-off SDC, run P18.
+port group against its budget with the sign-off SDC, run P19.
 
-.. list-table:: Boundary slack of run P18 (ns, ``func``)
+.. list-table:: Boundary slack of run P19 (ns, ``func``)
    :header-rows: 1
 
    * - ports
@@ -127,45 +127,45 @@ port group against its budget with the sign-off SDC, run P18.
      - hold, fast
    * - ``chn_*``
      - in 3.8 of 8.50
-     - 2.909
-     - 0.543
-     - 0.321
-     - 0.202
+     - 2.645
+     - 0.236
+     - 0.122
+     - 0.055
    * - ``dec_ready``
      - in 3.4 of 8.50
-     - 1.686
-     - 0.324
-     - 0.177
-     - 0.087
+     - 1.700
+     - 0.592
+     - 0.334
+     - 0.180
    * - ``dec_*`` outputs
      - out 3.4 of 8.50
-     - 3.892
-     - 0.451
-     - 0.257
-     - 0.149
+     - 3.635
+     - 0.579
+     - 0.323
+     - 0.188
    * - ``ring_in_*``
      - in 20 of 40
-     - 15.707
-     - 1.185
-     - 0.682
-     - 0.407
+     - 15.947
+     - 0.917
+     - 0.549
+     - 0.339
    * - ``ring_out_*``
      - out 20 of 40
-     - 17.571
-     - 1.449
-     - 0.860
-     - 0.532
+     - 17.644
+     - 1.340
+     - 0.803
+     - 0.506
    * - ``core_rst_n``, ``scan_in[6:0]``
      - in 3.8 of 8.50
-     - 2.866
-     - 0.367
-     - 0.196
-     - 0.099
+     - 2.815
+     - 0.571
+     - 0.339
+     - 0.202
 
-The same ports seen from the chip, as the timing views of run P18 give them
+The same ports seen from the chip, as the timing views of run P19 give them
 at the block's pins (worst of each group):
 
-.. list-table:: Port arcs of run P18 (ns, ``func``)
+.. list-table:: Port arcs of run P19 (ns, ``func``)
    :header-rows: 1
 
    * - ports
@@ -175,33 +175,33 @@ at the block's pins (worst of each group):
      - fast
    * - ``chn_*``
      - setup / hold
-     - -0.605 / 1.251
-     - -0.415 / 0.821
-     - -0.309 / 0.570
+     - -0.341 / 1.553
+     - -0.275 / 1.014
+     - -0.225 / 0.711
    * - ``dec_ready``
      - setup / hold
-     - 1.017 / 1.469
-     - 0.558 / 0.963
-     - 0.274 / 0.684
+     - 1.007 / 1.201
+     - 0.542 / 0.803
+     - 0.264 / 0.588
    * - ``dec_*`` outputs
      - clock to output, 20 fF
-     - 3.055
-     - 1.932
-     - 1.288
+     - 3.309
+     - 2.077
+     - 1.371
    * - ``ring_in_*``
      - setup / hold
-     - 2.488 / 0.105
-     - 1.401 / 0.150
-     - 0.808 / 0.160
+     - 2.259 / 0.336
+     - 1.284 / 0.254
+     - 0.745 / 0.205
    * - ``ring_out_*``
      - clock to output, 20 fF
-     - 3.656
-     - 2.300
-     - 1.509
+     - 3.561
+     - 2.240
+     - 1.473
 
 The setup arcs of the registered inputs are negative because the block's clock
 tree delays the capturing flop by about 2 ns at slow. The hold arcs are
-large for the same reason, so a chip driver must hold ``chn_*`` for 1.25 ns
+large for the same reason, so a chip driver must hold ``chn_*`` for 1.55 ns
 after the edge at the block's ``core_clk`` pin at slow. Note that the views
 carry only the latest clock to output. The earliest change of an output
 follows from the hold slack above, which counts from a minimum output delay
@@ -211,12 +211,12 @@ Clocks
 ------
 
 ``core_clk`` enters at the middle of the south edge and runs at 117.6 MHz
-(8.50 ns) in functional operation. A fishbone tree carries it to 16,427 sinks
+(8.50 ns) in functional operation. A fishbone tree carries it to 16,600 sinks
 (flops, clock-gate clones and SRAM clock pins). ``ring_clk`` enters on the west
-edge, runs at 25 MHz and is asynchronous to the core. Its tree has 1,158
+edge, runs at 25 MHz and is asynchronous to the core. Its tree has 1,167
 sinks. In scan shift both clocks run at 25 MHz.
 
-.. list-table:: Clock insertion of run P18 (ns)
+.. list-table:: Clock insertion of run P19 (ns)
    :header-rows: 1
 
    * - clock
@@ -227,44 +227,44 @@ sinks. In scan shift both clocks run at 25 MHz.
      - timing views, earliest to latest
    * - ``core_clk``
      - slow
-     - 2.237
-     - 0.519
-     - 0.238
-     - 1.403 to 2.226
+     - 2.260
+     - 0.571
+     - 0.216
+     - 1.428 to 2.275
    * - ``core_clk``
      - typical
-     - 1.432
-     - 0.333
-     - 0.181
-     - 0.920 to 1.438
+     - 1.442
+     - 0.364
+     - 0.166
+     - 0.935 to 1.462
    * - ``core_clk``
      - fast
-     - 0.969
-     - 0.225
-     - 0.146
-     - 0.636 to 0.987
+     - 0.976
+     - 0.244
+     - 0.135
+     - 0.648 to 1.003
    * - ``ring_clk``
      - slow
      - 1.497
-     - 0.332
-     - 0.338
-     - 1.148 to 1.566
+     - 0.371
+     - 0.285
+     - 1.125 to 1.567
    * - ``ring_clk``
      - typical
-     - 0.985
-     - 0.210
-     - 0.286
-     - 0.768 to 1.032
+     - 0.978
+     - 0.235
+     - 0.241
+     - 0.751 to 1.025
    * - ``ring_clk``
      - fast
-     - 0.685
-     - 0.136
-     - 0.246
-     - 0.541 to 0.720
+     - 0.675
+     - 0.151
+     - 0.208
+     - 0.527 to 0.710
 
 The first three columns are taken without derates from a clock port driven by
 ``sg13g2_buf_4``, as the block's clock checks take them. That driver adds
-0.129 ns at slow in the functional timing report, with the late derates. The
+0.114 ns at slow in the functional timing report, with the late derates. The
 last column is the clock tree path of the timing views, from the pin itself
 and with the derates. The chip balances its clock to each copy's pin with
 that insertion in mind.
@@ -290,8 +290,8 @@ supply joins ``VDD`` inside the block.
   crossings needs a new IR run of the block.
 - The specification gives the block 3% of 1.20 V (36 mV) on each rail,
   measured from the feed points. The chip's drop from its bumps to the feed
-  points adds to it and must be budgeted by the chip. Run P18 measured
-  0.067% (0.80 mV) on ``VDD``, the worse rail, at 68.0 mW (sign-off, typical
+  points adds to it and must be budgeted by the chip. Run P19 measured
+  0.062% (0.74 mV) on ``VSS``, the worse rail, at 68.6 mW (sign-off, typical
   corner, workload activity).
 - The block draws nothing on TopMetal2. The chip's straps over the block run
   side by side for its whole length of 4,956 um, so the kit's rule TM2.bR
@@ -339,8 +339,8 @@ count h is served by the h-th node after the sender, counting from 0, and
 each node adds two ring cycles.
 
 - Each budget is 20 ns of the 40 ns ring period on either side of the link.
-  In run P18 a ring output changes at most 3.66 ns after the edge at the
-  block's ``ring_clk`` pin at slow, and a ring input needs at most 2.49 ns of
+  In run P19 a ring output changes at most 3.56 ns after the edge at the
+  block's ``ring_clk`` pin at slow, and a ring input needs at most 2.26 ns of
   setup before it. The link between two copies therefore has about 34 ns for
   wire and for the skew between the copies' ``ring_clk`` pins.
 - While a node's ring reset is asserted, its ``ring_out_valid`` is low, so
@@ -355,7 +355,7 @@ location. ``scan_en`` selects shift and opens every clock gate, and
 in functional operation. For shift both are high and both clocks run at
 25 MHz (40 ns).
 
-.. list-table:: Chains of run P18
+.. list-table:: Chains of run P19
    :header-rows: 1
 
    * - chain
@@ -365,15 +365,15 @@ in functional operation. For shift both are high and both clocks run at
    * - 0 to 6
      - ``scan_in[k]`` to ``scan_out[k]``
      - ``core_clk``
-     - 1,866 (chains 0, 1, 3 and 5) or 1,867 (chains 2, 4 and 6)
+     - 1,887 (chains 0, 1, 2, 4 and 5) or 1,888 (chains 3 and 6)
    * - 7
      - ``scan_in[7]`` to ``scan_out[7]``
      - ``ring_clk``
      - 965
 
-In shift every port has 20 ns of the 40 ns period. Run P18 has at least
-11.951 ns of setup slack at slow (at ``scan_en``) and 0.087 ns of hold slack
-at fast on the ports, and 0.099 ns of hold slack at fast on the scan inputs.
+In shift every port has 20 ns of the 40 ns period. Run P19 has at least
+12.057 ns of setup slack at slow (at ``scan_en``) and 0.055 ns of hold slack
+at fast on the ports, and 0.202 ns of hold slack at fast on the scan inputs.
 The chains are independent, and how the chip joins or selects them is the
 chip's choice.
 
@@ -382,10 +382,10 @@ which are written from the shift SDC with ``scan_mode`` held high and
 ``scan_en`` timed as a port. ``scan_en`` has setup and hold arcs in the shift
 views against both clocks, which cover its net to every scan enable and
 clock-gate test enable, and the chip budgets it at 20 ns like the other shift
-ports. In run P18 its setup arcs are 4.150 ns (``core_clk``) and 4.412 ns
-(``ring_clk``) at slow, and its hold arcs 0.768 ns and -0.234 ns at slow and
-0.392 ns and 0.005 ns at fast. Its boundary slack is 11.951 ns for setup at
-slow and 0.393 ns for hold at fast. ``scan_mode`` has no arcs, and the chip
+ports. In run P19 its setup arcs are 4.666 ns (``core_clk``) and 3.348 ns
+(``ring_clk``) at slow, and its hold arcs 0.713 ns and -0.107 ns at slow and
+0.385 ns and 0.037 ns at fast. Its boundary slack is 12.057 ns for setup at
+slow and 0.394 ns for hold at fast. ``scan_mode`` has no arcs, and the chip
 must hold it high in its own shift constraints. In shift ``core_rst_n`` and
 ``ring_rst_n`` reach the flops' reset pins directly, so
 their arcs in the shift views are the recovery and removal checks of those
@@ -458,10 +458,11 @@ The session therefore writes the derated delays of the layout as SDF and
 annotates them before the model is built, so that each arc carries the same
 derates as sign-off. Each mode's SDC is read without its port drivers,
 since the model would count the driver of the clock port into every arc.
-The views of run P18 agree with the block's own port timing within 13.7 ps
-at slow, 8.4 ps at typical and 5.3 ps at fast on every arc, in 1,604
+The views of run P19 agree with the block's own port timing within 9.5 ps
+at slow, 5.9 ps at typical and 3.9 ps at fast on every arc, in 1,604
 comparisons of ``make check-views`` without a fault. The widest gap in each
-view is the clock-to-output arc of ``dec_data[13]`` at 20 fF.
+view is the clock-to-output arc of ``dec_data[10]`` at 20 fF, or of
+``dec_data[18]`` at typical.
 
 Reading the views in the strip
 ------------------------------
@@ -510,14 +511,14 @@ hold through the model is therefore optimistic, and the session holds an
 output's hold to the block's own slack instead. The report gives the widest
 gap between each kind of margin and the block's own slack.
 
-On the views of run P18 the three functional sessions pass, with 96 ports
-timed in each. An input's margin through the model is within 0.097 ns of the
-block's own slack, and an output's setup margin within 0.259 ns, both at slow.
-The three shift sessions pass with 97 ports timed in each (``scan_en``
-against both clocks), run with the chip read of bda0077 on the same views.
-At slow, ``scan_en`` has 13.450 ns of setup margin against ``core_clk`` and
-13.188 ns against ``ring_clk``, 1.499 ns more than the block's own boundary
-slack of 11.951 ns, the widest gap of any port, whose cause was not traced.
+On the views of run P19 all six sessions pass. The three functional
+sessions time 96 ports each. An input's margin through the model is within
+0.097 ns of the block's own slack, and an output's setup margin within
+0.259 ns, both at slow. The three shift sessions time 97 ports each
+(``scan_en`` against both clocks). At slow, ``scan_en`` has 12.944 ns of
+setup margin against ``core_clk`` and 14.262 ns against ``ring_clk``, up to
+2.205 ns more than the block's own boundary slack of 12.057 ns, the widest
+gap of any port, whose cause was not traced.
 
 Four channels
 -------------
@@ -533,25 +534,24 @@ Four channels
 Open items
 ----------
 
-Release 1.2 is the layout of run P14. Run P18 passes ``signoff`` with 29
-checks, at 0.192 ns of setup slack at slow and 0.049 ns of hold slack at
-fast, but no release has been cut from it. Of the project's own checks on
-its build, every one passes. The chip read's shift sessions passed once its
-budget step gave ``scan_en`` a budget against each clock (bda0077); they
-were run by hand, since the ``make signoff`` at bda0077 had not finished
-its own checks when these notes were written.
+Release 1.2 is the layout of run P14. Run P19 passes ``signoff`` with 29
+checks, at 0.170 ns of setup slack at slow and 0.055 ns of hold slack at
+fast, but no release has been cut from it. Every one of the project's own
+checks on its build passes except the trunk report.
 
-- ``scan_en``'s setup margin through the model is 1.5 ns wider than the
-  block's own slack at slow. Both are over 11.9 ns against a 20 ns budget,
-  and the cause of the gap was not traced.
-- The trunk report passes. All 1,540 clock nets above the leaves run on
-  Metal4 and Metal5 at the double rule from their drivers to within 5 um of
-  their pins, and each holds the fixed wires of the trunk stage.
+- ``scan_en``'s setup margin through the model is up to 2.2 ns wider than
+  the block's own slack at slow. Both are over 12.0 ns against a 20 ns
+  budget, and the cause of the gap was not traced.
+- The trunk report fails. All 1,550 clock nets above the leaves are on the
+  double rule and hold the fixed wires of the trunk stage, but two of them
+  (``clknet_leaf_98_clock_tap_4_south`` and ``clock_leaf_0``) keep a short
+  piece of Metal3 5.04 and 6.50 um from their nearest own pin, beyond the
+  report's 5 um reach.
 
 Release 1.0's setup miss stays closed on this layout. The forward filter was
 shown to keep up with back-to-back 1,024-symbol bursts at the 32-symbol pilot
 period on RTL e9a0a32 (Releases, section Changes since 1.0). That run was not
-repeated on the RTL of run P18.
+repeated on the RTL of run P19.
 
 The outline, the pins and the supply straps are not expected to move. A
 later layout will change the timing arcs, insertion and IR figures, and the
