@@ -1,6 +1,6 @@
 source flow/load.tcl
 
-read_db $build_dir/route/5_3_eco.odb
+read_db $build_dir/route/5_4_trunk_reach.odb
 file mkdir $build_dir/final
 
 # FILL

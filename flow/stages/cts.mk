@@ -25,7 +25,9 @@ $(BUILD)/cts/4_cts.odb: $(KEYS)/repair $(BUILD)/cts/4_1_cts.odb
 # routed database.
 CLOCK_DB ?= $(BUILD)/cts/4_cts.odb
 CLOCK_ROUTED_DB ?= $(BUILD)/final/6_final.odb
-TRUNK_SHAPES ?= $(BUILD)/route/trunk_shapes.txt
+# The trunk reach ECO routes some trunk nets again after the trunk stage, so
+# the routed database is compared with the shapes file that the ECO wrote.
+TRUNK_SHAPES ?= $(BUILD)/route/trunk_shapes_eco.txt
 
 clock-checks:
 	@mkdir -p $(REPORTS)

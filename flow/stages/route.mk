@@ -1,6 +1,6 @@
 .PHONY: route finish gds eco route-picture check-topmetal2 test-check-topmetal2
 
-route: $(BUILD)/route/5_3_eco.odb
+route: $(BUILD)/route/5_4_trunk_reach.odb
 eco: route
 finish: $(BUILD)/final/6_final.odb
 gds: $(BUILD)/final/6_final.gds
@@ -20,7 +20,10 @@ $(KEYS)/detail: $(KEYS)/trunks FORCE
 $(KEYS)/eco: $(KEYS)/detail FORCE
 	$(call key,$< flow/load.tcl flow/checks.tcl flow/layer_rc.tcl flow/route_eco.tcl flow/sram_outputs.tcl flow/eco_extract.tcl flow/trunk_wires.tcl scripts/clock_tree.tcl flow/clock_routing.tcl $(FUNC_SDC),NUM_CORES=$(NUM_CORES))
 
-$(KEYS)/finish: $(KEYS)/eco FORCE
+$(KEYS)/trunk_reach: $(KEYS)/eco FORCE
+	$(call key,$< flow/load.tcl flow/trunk_reach_eco.tcl flow/trunk_reach_route.tcl flow/pin_reach.tcl flow/trunk_wires.tcl scripts/clock_tree.tcl scripts/clock_trunks.tcl flow/clock_routing.tcl,NUM_CORES=$(NUM_CORES))
+
+$(KEYS)/finish: $(KEYS)/trunk_reach FORCE
 	$(call key,$< flow/load.tcl flow/finish.tcl)
 
 $(KEYS)/gds: $(KEYS)/finish FORCE
@@ -57,8 +60,19 @@ $(BUILD)/route/5_3_eco.odb: $(KEYS)/eco $(BUILD)/route/5_2_route.odb
 	$(call run,BUILD_DIR=$(BUILD) $(OPENROAD) flow/route_eco.tcl,5_3_eco)
 	@grep -E "FLW-0510|FLW-060[2356]|FLW-061[345]" $(LOGS)/5_3_eco.log
 
+# TRUNK REACH ECO
+# Trunk nets of the ECO round's database with Metal2 or Metal3 beyond the
+# trunk report's reach of their own pins are routed again alone, through
+# windows over their own pins, and written as fixed wiring
+# (5_4_trunk_reach.odb). The stage also writes trunk_shapes_eco.txt, the
+# trunk stage's shapes with those nets' lines replaced, which the later
+# checks compare the trunk wires with.
+$(BUILD)/route/5_4_trunk_reach.odb: $(KEYS)/trunk_reach $(BUILD)/route/5_3_eco.odb
+	$(call run,BUILD_DIR=$(BUILD) $(OPENROAD) flow/trunk_reach_eco.tcl,5_4_trunk_reach)
+	@grep -E "FLW-08(3[56]|5[78]|9[0138])" $(LOGS)/5_4_trunk_reach.log
+
 # FILL AND FINAL VIEWS
-$(BUILD)/final/6_final.odb: $(KEYS)/finish $(BUILD)/route/5_3_eco.odb
+$(BUILD)/final/6_final.odb: $(KEYS)/finish $(BUILD)/route/5_4_trunk_reach.odb
 	@mkdir -p $(dir $@)
 	$(call run,BUILD_DIR=$(BUILD) $(OPENROAD) flow/finish.tcl,6_finish)
 

@@ -93,7 +93,7 @@ $(VIEWS)/reports/timing_%.txt: $(VIEW_SPEFS) constraints/%/bdm_channel.sdc $(FIN
 
 $(VIEWS)/reports/clock_trunks.txt: $(FINAL).odb scripts/clock_trunks.tcl scripts/clock_tree.tcl flow/trunk_wires.tcl | $(VIEWS)
 	@mkdir -p $(dir $@)
-	@CLOCK_DB=$(FINAL).odb CLOCK_TRUNK_SHAPES=$(CURDIR)/$(BUILD)/route/trunk_shapes.txt $(OPENROAD) scripts/clock_trunks.tcl > $@.new 2>&1 || true
+	@CLOCK_DB=$(FINAL).odb CLOCK_TRUNK_SHAPES=$(CURDIR)/$(BUILD)/route/trunk_shapes_eco.txt $(OPENROAD) scripts/clock_trunks.tcl > $@.new 2>&1 || true
 	@grep -E "^(PASS|FAIL)" $@.new || { tail -n 20 $@.new; echo "the trunk report did not finish"; exit 1; }
 	@mv $@.new $@
 

@@ -79,7 +79,7 @@ Two more faults were then shown at the ports and repaired at 1eba167. A one-symb
 |---|---|
 | `make place` | synthesis, floorplan, scan flops, power grid, scan chains, global placement, the scan enable tree and detailed placement under `build/bdm_channel/` |
 | `make cts` | the fishbone clock tree, gate clones, and design-rule, setup and hold repair with propagated clocks |
-| `make route finish gds` | global routing with design-rule, setup and hold repair on layer RC fitted to sign-off's extraction (`5_1_global.odb`); the trunk stage, which routes the clock nets above the leaves alone through pin windows and writes them as fixed wiring (`5_1_trunks.odb`, up to five passes for diodes); the detailed route of the other nets with keep-outs over the trunks (`5_2_route.odb`); then the ECO round in a session of its own on that database's extraction (scaled to sign-off's slow and fast RC): repairs, a detailed route of the whole block from the guides, and up to three antenna rounds (`5_3_eco.odb`); then fill, the final database, netlist and DEF, and the GDS |
+| `make route finish gds` | global routing with design-rule, setup and hold repair on layer RC fitted to sign-off's extraction (`5_1_global.odb`); the trunk stage, which routes the clock nets above the leaves alone through pin windows and writes them as fixed wiring (`5_1_trunks.odb`, up to five passes for diodes); the detailed route of the other nets with keep-outs over the trunks (`5_2_route.odb`); then the ECO round in a session of its own on that database's extraction (scaled to sign-off's slow and fast RC): repairs, a detailed route of the whole block from the guides, and up to three antenna rounds (`5_3_eco.odb`); then any trunk net with Metal2 or Metal3 beyond the trunk report's reach of its own pins routed again alone and written as fixed wiring (`5_4_trunk_reach.odb`); then fill, the final database, netlist and DEF, and the GDS |
 | `make layer-rc LAYER_RC_RUN=NAME` | `flow/layer_rc.tcl` fitted again to the typical extraction of a whole sign-off run (`scripts/fit_layer_rc.py`) |
 | `make route-picture` | the routing-use map of the final DEF |
 | `make signoff` | the whole build, `signoff run --record` (which writes `runs/signoff.csv`), then the project's own checks on the final design |
