@@ -336,8 +336,9 @@ row (``runs/p14_release.rst``).
        0 off Metal4 and Metal5, nearest metal 0.530 and 0.443 um on the
        final layout. Not met on P17 (1 of 1,591 nets) and P19 (2 of 1,550):
        a net took Metal3 through another net's window beyond 5 um of its own
-       pins. The stage's fix that routes such nets again alone
-       (``eco/trunk_reach.patch``) is not in the flow; P18 read 0 of 1,540
+       pins. P18 read 0 of 1,540. Since 404de21 a stage after the ECO round
+       routes such nets again alone through their own windows; on a copy
+       of P19's ECO database the trunk report then read 0 of 1,550
 
 Review of the power recovery plan
 ---------------------------------

@@ -402,6 +402,18 @@ From P5 on, each run is made in a clean checkout of the commit named.
        trunk report 2 of 1,550 (fails); 68.56 mW
      - 90,821 logic cells (signoff size)
      - 4,932.96 x 986.58
+   * - P19b
+     - 1eba167, main at 404de21
+     - ``make signoff`` at 404de21 on P19's build folder: the trunk reach
+       stage on P19's ECO database, then fill, GDS, sign-off and own checks
+     - not yet
+     - not yet
+     - not yet
+     - 0
+     - trunk reach stage: 2 nets routed again, 0 markers, 116,367 other
+       wires unchanged; sign-off running at this writing
+     - 90,821 logic cells
+     - 4,932.96 x 986.58
 
 In P4 the worst setup paths were in the derotator (-2.46 ns, a multiply in one
 stage), the multiplier unit (-1.15 ns) and the forward filter (-1.01 ns, 641

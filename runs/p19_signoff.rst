@@ -192,6 +192,44 @@ still lacks the stage's fix, ``eco/trunk_reach.patch`` (which applies to
 61f9af3 and has run only on trial t18's global route). The miss stands in
 ``signoff/pending`` as the row ``clock-trunks``.
 
+Trunk reach stage (P19b)
+------------------------
+
+At 404de21 the flow gains a stage after the ECO round. It selects the trunk
+nets with the report's own rule, drops their wires, and routes them again in
+a session of its own on a copy of the database, with Metal2 and Metal3 open
+only over their own pins, the wiring within 20 um of them fixed and
+keep-outs over the other trunk wires. The new wires are copied back by name
+as fixed wiring. The stage fails on a route marker, on any other wire that
+changed, on a gate over 0.9 of an antenna ratio, on a spacing below the
+rule's and on a net still beyond reach. It writes its own copy of the trunk
+stage's shapes with the rerouted nets' lines replaced, which the clock
+checks and the views' trunk report compare with.
+
+On a copy of P19's ``5_3_eco.odb`` the trunk report then read 0 of 1,550,
+and it failed with 2 of 1,550 on the unchanged database, and with 2 of 1,550
+off the fixed wires when the rerouted database was compared with the trunk
+stage's shapes. ``make signoff NUM_CORES=8`` at 404de21 then went on from
+P19's ECO database on the same build folder (run P19b)::
+
+  [INFO FLW-0891] 2 of 1550 trunk nets beyond 5.0 um of their own pins: clknet_leaf_98_clock_tap_4_south clock_leaf_0
+  [INFO FLW-0842] 772 other wires in the areas held as fixed wiring, 115595 outside them dropped
+  [INFO FLW-0844] 0 route markers
+  [INFO FLW-0857] 116367 other wires unchanged
+  [INFO FLW-0898] clknet_leaf_98_clock_tap_4_south wire: Metal2 1.88 um, Metal3 2.52 um, Metal4 40.88 um, Metal5 62.56 um, 21 vias
+  [INFO FLW-0898] clock_leaf_0 wire: Metal2 1.46 um, Metal3 0.68 um, Metal4 68.94 um, Metal5 9.52 um, 14 vias
+  [INFO FLW-0858] clknet_leaf_98_clock_tap_4_south: 4 gates, worst antenna ratio 0.075 of the limit at u_ped_cg/u_cell_7/CLK
+  [INFO FLW-0858] clock_leaf_0: 3 gates, worst antenna ratio 0.023 of the limit at u_traj_cg/u_cell_28/CLK
+  [INFO FLW-0835] 47 shapes of the rerouted nets, nearest other metal 0.660 um to rule-width wire, 0.755 um to tapered wire and via pads
+  [INFO FLW-0836] 2 trunk nets routed again within 5.0 um of their own pins, stage took 4.0 minutes
+
+Fill and GDS followed. P19b's sign-off and own checks were still running
+when this record was written, so it has no verdict here. The helper route
+sees only the wiring within 20 um of the nets, so a via cut against a wire
+farther away would go unseen there; sign-off's DRC and routing checks on the
+whole GDS are the checks of record. The stage's checks for a marker, an
+antenna ratio and a net still beyond reach have not yet been seen to fail.
+
 P19 against P18
 ---------------
 
@@ -291,8 +329,9 @@ Not run or not checked
 
 - The trunk report on ``5_1_trunks.odb`` before the detailed route, which
   would have shown the two nets an hour and a half earlier.
-- A second detailed route or ECO round. The two nets beyond reach are open
-  (above), and no fix of them has run on P19's databases.
+- A second detailed route or ECO round. The two nets beyond reach are
+  routed again by the trunk reach stage in P19b (above), whose sign-off and
+  own checks had not ended.
 - The power grouping by role (``make power-groups``) and
   ``scripts/tree_figures.tcl`` (neighbouring taps, SRAM clock-pin slew) on
   P19. The power and clock figures above are sign-off's and the own clock
