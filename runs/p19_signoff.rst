@@ -223,7 +223,14 @@ P19's ECO database on the same build folder (run P19b)::
   [INFO FLW-0835] 47 shapes of the rerouted nets, nearest other metal 0.660 um to rule-width wire, 0.755 um to tapered wire and via pads
   [INFO FLW-0836] 2 trunk nets routed again within 5.0 um of their own pins, stage took 4.0 minutes
 
-Fill and GDS followed. P19b's sign-off and own checks were still running
+Fill and GDS followed. The trunk report, run by hand on P19b's
+``6_final.odb`` with the stage's shapes file while sign-off ran, passes::
+
+  PASS  trunks  1550 clock nets above the leaf level, 0 off the clock_double rule, 0 off Metal4 and Metal5 (limit 0)
+  PASS  trunk wires  0 of 1550 trunk nets off the trunk stage's fixed wires (limit 0)
+  PASS  trunk spacing  33962 trunk shapes, 0 below their spacing; nearest other metal 0.435 um to rule-width wire, 0.490 um to tapered wire and via pads
+
+P19b's sign-off and own checks in its ``make signoff`` were still running
 when this record was written, so it has no verdict here. The helper route
 sees only the wiring within 20 um of the nets, so a via cut against a wire
 farther away would go unseen there; sign-off's DRC and routing checks on the
