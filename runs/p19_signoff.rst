@@ -230,8 +230,10 @@ Fill and GDS followed. The trunk report, run by hand on P19b's
   PASS  trunk wires  0 of 1550 trunk nets off the trunk stage's fixed wires (limit 0)
   PASS  trunk spacing  33962 trunk shapes, 0 below their spacing; nearest other metal 0.435 um to rule-width wire, 0.490 um to tapered wire and via pads
 
-P19b's sign-off and own checks in its ``make signoff`` were still running
-when this record was written, so it has no verdict here. The helper route
+P19b's ``signoff run --record`` reads ``SIGNOFF PASS bdm_channel: 29
+passed``, with power 68.561 mW, setup +0.170 ns (``func``) and +6.990 ns
+(``shift``) at slow and hold +0.055 ns at fast, as in P19. Its own checks in
+the same ``make signoff`` were still running when this record was written. The helper route
 sees only the wiring within 20 um of the nets, so a via cut against a wire
 farther away would go unseen there; sign-off's DRC and routing checks on the
 whole GDS are the checks of record. The stage's checks for a marker, an

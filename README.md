@@ -14,7 +14,7 @@ It reads `SIGNOFF PASS bdm_channel: 29 passed`. Sign-off's power check reads 68.
 
 The own checks of the same `make signoff` passed but one: the views, the chip read (three functional sessions with 96 ports each and three shift sessions with 97), the floorplan, TopMetal2, scan flush and reset X checks, and the clock slew, insertion and skew (`core_clk` skew 0.571 ns of 0.6 at slow), each with its self-test. The trunk report fails: 2 of 1,550 clock nets above the leaves keep a short piece of Metal3 5.04 and 6.50 um from their nearest own pin, beyond the report's 5 um reach. Both pieces are the trunk stage's own wires, through the Metal2 and Metal3 window of another trunk net's pin, the cause found on run P17. The miss stands in `signoff/pending` as `clock-trunks`, so `make signoff` ends in a failure.
 
-At 404de21 the flow gains a trunk reach stage after the ECO round (`flow/trunk_reach_eco.tcl`, `5_4_trunk_reach.odb`): a trunk net with Metal2 or Metal3 beyond the report's reach is routed again alone through windows over its own pins, with the wiring around it fixed, and the stage checks its markers, antenna ratios and spacing and that every other wire is unchanged. On P19's ECO database it routed the two nets again in 4.0 minutes with 0 markers and 116,367 other wires unchanged. `make signoff NUM_CORES=8` at 404de21 on P19's build folder (run P19b) went on from that database through the new stage, fill and GDS. The trunk report, run by hand on P19b's final database, passes with 0 of 1,550. Its sign-off and own checks in that `make signoff` were still running when this was written, so P19b has no verdict yet.
+At 404de21 the flow gains a trunk reach stage after the ECO round (`flow/trunk_reach_eco.tcl`, `5_4_trunk_reach.odb`): a trunk net with Metal2 or Metal3 beyond the report's reach is routed again alone through windows over its own pins, with the wiring around it fixed, and the stage checks its markers, antenna ratios and spacing and that every other wire is unchanged. On P19's ECO database it routed the two nets again in 4.0 minutes with 0 markers and 116,367 other wires unchanged. `make signoff NUM_CORES=8` at 404de21 on P19's build folder (run P19b) went on from that database through the new stage, fill and GDS. The trunk report, run by hand on P19b's final database, passes with 0 of 1,550. Its `signoff run` reads `SIGNOFF PASS bdm_channel: 29 passed` with P19's figures (68.56 mW, setup +0.170 ns, hold +0.055 ns); its own checks in that `make signoff` were still running when this was written.
 
 No release has been cut from P18 or P19, and release 1.2 remains the current release. `eco/trunk_reach.patch`, a fix of the same cause in the trunk stage itself, applies to 61f9af3 and is kept outside the build and CI. It has run only on trial t18's global route, and no full build has carried it.
 
