@@ -338,7 +338,9 @@ row (``runs/p14_release.rst``).
        a net took Metal3 through another net's window beyond 5 um of its own
        pins. P18 read 0 of 1,540. Since 404de21 a stage after the ECO round
        routes such nets again alone through their own windows; on a copy
-       of P19's ECO database the trunk report then read 0 of 1,550
+       of P19's ECO database the trunk report then read 0 of 1,550, and on
+       run P19b's final layout (P19 with that stage) it passes with 0 of
+       1,550 in ``make signoff``'s clock checks
 
 Review of the power recovery plan
 ---------------------------------

@@ -9,9 +9,11 @@ the north edge, and the register ring and scan connect on the west edge.
 
 Port meanings are in Interface, section Ports, and the timing budgets in
 Specification, section Timing budgets. The figures below come from the
-hand-off views of run P19 (RTL 1eba167, with the flow and constraints of
-61f9af3). It passes sign-off and every own check but the trunk report, as
-Open items describes, and no release has been cut from it.
+hand-off views of run P19b (RTL 1eba167, with the flow and constraints of
+61f9af3 and the trunk reach stage of 404de21). Run P19b is run P19's layout
+with two clock nets routed again, and the integration tables read the same
+on the views of both runs but for the run's name. It passes sign-off and
+every own check, and no release has been cut from it.
 Release 1.2 is the layout of run P14. The full tables, with every pin, are in
 Integration tables, which is generated from the same views.
 
@@ -52,7 +54,7 @@ Every signal pin is a 0.26 x 1.00 um rectangle that touches the block's edge.
 The south and north pins are on Metal4 at a pitch of 4.80 um, and the west
 pins on Metal3 at 4.62 to 5.04 um. Integration tables, section Pins, lists every
 pin with its edge, layer and centre, written by
-``scripts/integration_tables.py`` from the LEF of run P19.
+``scripts/integration_tables.py`` from the LEF of run P19b.
 
 .. list-table::
    :header-rows: 1
@@ -114,9 +116,9 @@ load.
 
 The port budgets of the specification count from the mean clock arrival at
 the block's registers. The boundary slack below is the worst slack of each
-port group against its budget with the sign-off SDC, run P19.
+port group against its budget with the sign-off SDC, run P19b.
 
-.. list-table:: Boundary slack of run P19 (ns, ``func``)
+.. list-table:: Boundary slack of run P19b (ns, ``func``)
    :header-rows: 1
 
    * - ports
@@ -162,10 +164,10 @@ port group against its budget with the sign-off SDC, run P19.
      - 0.339
      - 0.202
 
-The same ports seen from the chip, as the timing views of run P19 give them
+The same ports seen from the chip, as the timing views of run P19b give them
 at the block's pins (worst of each group):
 
-.. list-table:: Port arcs of run P19 (ns, ``func``)
+.. list-table:: Port arcs of run P19b (ns, ``func``)
    :header-rows: 1
 
    * - ports
@@ -216,7 +218,7 @@ Clocks
 edge, runs at 25 MHz and is asynchronous to the core. Its tree has 1,167
 sinks. In scan shift both clocks run at 25 MHz.
 
-.. list-table:: Clock insertion of run P19 (ns)
+.. list-table:: Clock insertion of run P19b (ns)
    :header-rows: 1
 
    * - clock
@@ -290,7 +292,7 @@ supply joins ``VDD`` inside the block.
   crossings needs a new IR run of the block.
 - The specification gives the block 3% of 1.20 V (36 mV) on each rail,
   measured from the feed points. The chip's drop from its bumps to the feed
-  points adds to it and must be budgeted by the chip. Run P19 measured
+  points adds to it and must be budgeted by the chip. Run P19b measured
   0.062% (0.74 mV) on ``VSS``, the worse rail, at 68.6 mW (sign-off, typical
   corner, workload activity).
 - The block draws nothing on TopMetal2. The chip's straps over the block run
@@ -339,7 +341,7 @@ count h is served by the h-th node after the sender, counting from 0, and
 each node adds two ring cycles.
 
 - Each budget is 20 ns of the 40 ns ring period on either side of the link.
-  In run P19 a ring output changes at most 3.56 ns after the edge at the
+  In run P19b a ring output changes at most 3.56 ns after the edge at the
   block's ``ring_clk`` pin at slow, and a ring input needs at most 2.26 ns of
   setup before it. The link between two copies therefore has about 34 ns for
   wire and for the skew between the copies' ``ring_clk`` pins.
@@ -355,7 +357,7 @@ location. ``scan_en`` selects shift and opens every clock gate, and
 in functional operation. For shift both are high and both clocks run at
 25 MHz (40 ns).
 
-.. list-table:: Chains of run P19
+.. list-table:: Chains of run P19b
    :header-rows: 1
 
    * - chain
@@ -371,7 +373,7 @@ in functional operation. For shift both are high and both clocks run at
      - ``ring_clk``
      - 965
 
-In shift every port has 20 ns of the 40 ns period. Run P19 has at least
+In shift every port has 20 ns of the 40 ns period. Run P19b has at least
 12.057 ns of setup slack at slow (at ``scan_en``) and 0.055 ns of hold slack
 at fast on the ports, and 0.202 ns of hold slack at fast on the scan inputs.
 The chains are independent, and how the chip joins or selects them is the
@@ -382,7 +384,7 @@ which are written from the shift SDC with ``scan_mode`` held high and
 ``scan_en`` timed as a port. ``scan_en`` has setup and hold arcs in the shift
 views against both clocks, which cover its net to every scan enable and
 clock-gate test enable, and the chip budgets it at 20 ns like the other shift
-ports. In run P19 its setup arcs are 4.666 ns (``core_clk``) and 3.348 ns
+ports. In run P19b its setup arcs are 4.666 ns (``core_clk``) and 3.348 ns
 (``ring_clk``) at slow, and its hold arcs 0.713 ns and -0.107 ns at slow and
 0.385 ns and 0.037 ns at fast. Its boundary slack is 12.057 ns for setup at
 slow and 0.394 ns for hold at fast. ``scan_mode`` has no arcs, and the chip
@@ -458,7 +460,7 @@ The session therefore writes the derated delays of the layout as SDF and
 annotates them before the model is built, so that each arc carries the same
 derates as sign-off. Each mode's SDC is read without its port drivers,
 since the model would count the driver of the clock port into every arc.
-The views of run P19 agree with the block's own port timing within 9.5 ps
+The views of run P19b agree with the block's own port timing within 9.5 ps
 at slow, 5.9 ps at typical and 3.9 ps at fast on every arc, in 1,604
 comparisons of ``make check-views`` without a fault. The widest gap in each
 view is the clock-to-output arc of ``dec_data[10]`` at 20 fF, or of
@@ -511,11 +513,11 @@ hold through the model is therefore optimistic, and the session holds an
 output's hold to the block's own slack instead. The report gives the widest
 gap between each kind of margin and the block's own slack.
 
-On the views of run P19 all six sessions pass. The three functional
+On the views of run P19b all six sessions pass. The three functional
 sessions time 96 ports each. An input's margin through the model is within
 0.097 ns of the block's own slack, and an output's setup margin within
 0.259 ns, both at slow. The three shift sessions time 97 ports each
-(``scan_en`` against both clocks). At slow, ``scan_en`` has 12.944 ns of
+(``scan_en`` against both clocks). At slow, ``scan_en`` has 12.945 ns of
 setup margin against ``core_clk`` and 14.262 ns against ``ring_clk``, up to
 2.205 ns more than the block's own boundary slack of 12.057 ns, the widest
 gap of any port, whose cause was not traced.
@@ -534,24 +536,24 @@ Four channels
 Open items
 ----------
 
-Release 1.2 is the layout of run P14. Run P19 passes ``signoff`` with 29
+Release 1.2 is the layout of run P14. Run P19b passes ``signoff`` with 29
 checks, at 0.170 ns of setup slack at slow and 0.055 ns of hold slack at
-fast, but no release has been cut from it. Every one of the project's own
-checks on its build passes except the trunk report.
+fast, and every one of the project's own checks on its build, but no
+release has been cut from it.
 
 - ``scan_en``'s setup margin through the model is up to 2.2 ns wider than
   the block's own slack at slow. Both are over 12.0 ns against a 20 ns
   budget, and the cause of the gap was not traced.
-- The trunk report fails. All 1,550 clock nets above the leaves are on the
-  double rule and hold the fixed wires of the trunk stage, but two of them
-  (``clknet_leaf_98_clock_tap_4_south`` and ``clock_leaf_0``) keep a short
-  piece of Metal3 5.04 and 6.50 um from their nearest own pin, beyond the
-  report's 5 um reach.
+- Two clock nets above the leaves (``clknet_leaf_98_clock_tap_4_south``
+  and ``clock_leaf_0``) were routed again after the ECO round, which left
+  them a short piece of Metal3 beyond 5 um of their own pins. Their new
+  wires were checked in that stage's own route of the wiring within 20 um
+  of them, and by sign-off's DRC and LVS on the whole GDS.
 
 Release 1.0's setup miss stays closed on this layout. The forward filter was
 shown to keep up with back-to-back 1,024-symbol bursts at the 32-symbol pilot
 period on RTL e9a0a32 (Releases, section Changes since 1.0). That run was not
-repeated on the RTL of run P19.
+repeated on the RTL of run P19b.
 
 The outline, the pins and the supply straps are not expected to move. A
 later layout will change the timing arcs, insertion and IR figures, and the

@@ -405,13 +405,16 @@ From P5 on, each run is made in a clean checkout of the commit named.
    * - P19b
      - 1eba167, main at 404de21
      - ``make signoff`` at 404de21 on P19's build folder: the trunk reach
-       stage on P19's ECO database, then fill, GDS, sign-off and own checks
-     - not yet
-     - not yet
-     - not yet
+       stage on P19's ECO database, then fill, GDS, sign-off and six own
+       checks; stopped by a session's end, the other eight own checks then
+       run with the same commands on the same folder
+     - +0.170
+     - 0.00
+     - +0.055 fast
      - 0
      - trunk reach stage: 2 nets routed again, 0 markers, 116,367 other
-       wires unchanged; sign-off running at this writing
+       wires unchanged; ``SIGNOFF PASS``; every own check passes, trunk
+       report 0 of 1,550; 68.56 mW
      - 90,821 logic cells
      - 4,932.96 x 986.58
 

@@ -189,8 +189,8 @@ a pin window and runs on to its pin, the cause found on P17: the stage opens
 Metal2 and Metal3 over every trunk pin, and a window serves any trunk net
 that passes. P18's trunk stage happened to leave no such net, so the flow
 still lacks the stage's fix, ``eco/trunk_reach.patch`` (which applies to
-61f9af3 and has run only on trial t18's global route). The miss stands in
-``signoff/pending`` as the row ``clock-trunks``.
+61f9af3 and has run only on trial t18's global route). The miss was listed
+in ``signoff/pending`` as the row ``clock-trunks`` until P19b (below).
 
 Trunk reach stage (P19b)
 ------------------------
@@ -232,8 +232,52 @@ Fill and GDS followed. The trunk report, run by hand on P19b's
 
 P19b's ``signoff run --record`` reads ``SIGNOFF PASS bdm_channel: 29
 passed``, with power 68.561 mW, setup +0.170 ns (``func``) and +6.990 ns
-(``shift``) at slow and hold +0.055 ns at fast, as in P19. Its own checks in
-the same ``make signoff`` were still running when this record was written. The helper route
+(``shift``) at slow and hold +0.055 ns at fast, as in P19 (power 68.5605
+against P19's 68.5608 mW, wire length 6.79738 against 6.79739 m in
+``runs/signoff.csv``). ``scripts/worst_paths.sh`` on its sign-off output
+gives P19's two worst paths line for line, so ``runs/p19_worst_paths.txt``
+stands for both runs.
+
+That ``make signoff`` passed its first six own checks (floorplan, TopMetal2
+and scan flush, each with its self-test) and was stopped by the session's
+end in the reset X check. The other eight were then run on the same build
+folder at 404de21 with the commands of ``make signoff``'s own-check loop, one
+``make NUM_CORES=8`` target each, in its order, appending to the same
+``own_checks.txt``; sign-off itself was not run again. All fourteen pass::
+
+  PASS  check-floorplan
+  PASS  test-check-floorplan
+  PASS  check-topmetal2
+  PASS  test-check-topmetal2
+  PASS  scan-flush
+  PASS  test-scan-flush
+  PASS  xcheck
+  PASS  views
+  PASS  check-views
+  PASS  test-check-views
+  PASS  chip-read
+  PASS  test-chip-read
+  PASS  clock-checks
+  PASS  test-clock-checks
+
+The views were written again from P19b's final database (34 minutes), and
+``make integration-tables`` on them gives P19's tables but for the run's
+name. The chip read passes in all six sessions (96 ports in each functional
+one, 97 in each shift one). The clock checks give P19's figures: ``core_clk``
+insertion 2.260 ns and skew 0.571 ns of 0.6 at slow, 0.244 ns at fast;
+``ring_clk`` 1.497 and 0.371 ns at slow; clock slew at most 0.285 ns of 0.40.
+Their trunk items, against the trunk reach stage's shapes file::
+
+  PASS  trunks  1550 clock nets above the leaf level, 0 off the clock_double rule, 0 off Metal4 and Metal5 (limit 0)
+  PASS  trunk wires  0 of 1550 trunk nets off the trunk stage's fixed wires (limit 0)
+  PASS  trunk spacing  33962 trunk shapes, 0 below their spacing; nearest other metal 0.435 um to rule-width wire, 0.490 um to tapered wire and via pads
+
+and the clock checks' self-test fails on each of its damaged inputs, the
+signal 0.12 um from a trunk among them. With this the row ``clock-trunks``
+leaves ``signoff/pending``, which is empty.
+
+The trunk reach stage changes only the wires of two nets, so P19's picture
+(cells and macros) and route-use map stand for P19b. The helper route
 sees only the wiring within 20 um of the nets, so a via cut against a wire
 farther away would go unseen there; sign-off's DRC and routing checks on the
 whole GDS are the checks of record. The stage's checks for a marker, an
@@ -319,7 +363,8 @@ P19 against P18
      - 0.216 and 0.285 ns
    * - trunk report
      - 0 of 1,540 nets over (passes)
-     - 2 of 1,550 nets over (fails)
+     - 2 of 1,550 nets over (fails); 0 of 1,550 after P19b's trunk reach
+       stage (passes)
 
 The RTL of 1eba167 adds the writer's parked last row and the detector's
 held run length, 701 more synthesised cells. The worst setup pair at slow
@@ -339,8 +384,7 @@ Not run or not checked
 - The trunk report on ``5_1_trunks.odb`` before the detailed route, which
   would have shown the two nets an hour and a half earlier.
 - A second detailed route or ECO round. The two nets beyond reach are
-  routed again by the trunk reach stage in P19b (above), whose sign-off and
-  own checks had not ended.
+  routed again by the trunk reach stage in P19b (above).
 - The power grouping by role (``make power-groups``) and
   ``scripts/tree_figures.tcl`` (neighbouring taps, SRAM clock-pin slew) on
   P19. The power and clock figures above are sign-off's and the own clock

@@ -12,8 +12,8 @@ bdm_channel,exceptions,13
 bdm_channel,hold_slack_ns,0.055075
 bdm_channel,max_delays_ns,48.5
 bdm_channel,period_ns,8.5
-bdm_channel,power_mw,68.5608
+bdm_channel,power_mw,68.5605
 bdm_channel,setup_slack_ns,0.170393
 bdm_channel,synth_cells,99294
 bdm_channel,timed_endpoints,111055
-bdm_channel,wire_length_um,6.79739e+06
+bdm_channel,wire_length_um,6.79738e+06

@@ -4,19 +4,19 @@ Brambling-BDM is one channel of the burst demodulator in an MF-TDMA gateway ASIC
 
 ![Final layout, run P19](runs/p19_final.png)
 
-Final layout of run P19 (RTL 1eba167; flow, constraints and ECO round of 61f9af3, unchanged at cf5dba4; `make final-picture`'s boxes drawn at 1,600 pixels): macros grey, halos and the hold-cell reserve tan, the Kalman group red, other flops green, other cells blue, pins dark red. Fill cells are left out.
+Final layout of run P19 (RTL 1eba167; flow, constraints and ECO round of 61f9af3, unchanged at cf5dba4; `make final-picture`'s boxes drawn at 1,600 pixels; run P19b changes only the wires of two clock nets, so its cells and macros are these): macros grey, halos and the hold-cell reserve tan, the Kalman group red, other flops green, other cells blue, pins dark red. Fill cells are left out.
 
 ## Sign-off
 
-Run P19 is the layout of main's RTL (1eba167) with the flow and constraints of 61f9af3. It carries every repair made since run P17: the reopened side, the drops and the stray marks (5e95c1b), `scan_en` timed in the shift mode with its net rebuilt as a tree (61f9af3), and the writer's parked last row and the detector's judgement of a run ended by a closing `chn_sob` (1eba167). It was built by `make signoff NUM_CORES=8` in a clean clone whose build folder started empty, with nothing copied into it. A session's end stopped it in its ECO round, and the same command in a new clean clone of bdbb784, then cf5dba4 (neither changes a stage input), went on from the finished stages on the same build folder (`runs/p19_signoff.rst`).
+Run P19b is the signed-off layout of main's RTL (1eba167): `SIGNOFF PASS bdm_channel: 29 passed`, and every own check of `make signoff` passes, the trunk report among them, so `signoff/pending` is empty. It is run P19 with the trunk reach stage of 404de21 added after its ECO round (`runs/p19_signoff.rst`).
 
-It reads `SIGNOFF PASS bdm_channel: 29 passed`. Sign-off's power check reads 68.56 mW, under the goal of 73.0 mW in `signoff/bdm_channel.toml`. Setup at slow reads +0.170 ns in `func` and +6.990 ns in `shift`, and hold +0.210, +0.113 and +0.055 ns at slow, typical and fast in both modes; slew, capacitance, clock-pin slew, antenna, DRC (main rules), LVS, IR and every function check pass.
+Run P19 is the layout of 1eba167 with the flow and constraints of 61f9af3. It carries every repair made since run P17: the reopened side, the drops and the stray marks (5e95c1b), `scan_en` timed in the shift mode with its net rebuilt as a tree (61f9af3), and the writer's parked last row and the detector's judgement of a run ended by a closing `chn_sob` (1eba167). It was built by `make signoff NUM_CORES=8` in a clean clone whose build folder started empty, with nothing copied into it. A session's end stopped it in its ECO round, and the same command in a new clean clone of bdbb784, then cf5dba4 (neither changes a stage input), went on from the finished stages on the same build folder. It read `SIGNOFF PASS`, and every own check passed but the trunk report: 2 of 1,550 clock nets above the leaves kept a short piece of Metal3 5.04 and 6.50 um from their nearest own pin, beyond the report's 5 um reach, the trunk stage's own wires through the Metal2 and Metal3 window of another trunk net's pin, the cause found on run P17.
 
-The own checks of the same `make signoff` passed but one: the views, the chip read (three functional sessions with 96 ports each and three shift sessions with 97), the floorplan, TopMetal2, scan flush and reset X checks, and the clock slew, insertion and skew (`core_clk` skew 0.571 ns of 0.6 at slow), each with its self-test. The trunk report fails: 2 of 1,550 clock nets above the leaves keep a short piece of Metal3 5.04 and 6.50 um from their nearest own pin, beyond the report's 5 um reach. Both pieces are the trunk stage's own wires, through the Metal2 and Metal3 window of another trunk net's pin, the cause found on run P17. The miss stands in `signoff/pending` as `clock-trunks`, so `make signoff` ends in a failure.
+At 404de21 the flow gains a trunk reach stage after the ECO round (`flow/trunk_reach_eco.tcl`, `5_4_trunk_reach.odb`): a trunk net with Metal2 or Metal3 beyond the report's reach is routed again alone through windows over its own pins, with the wiring around it fixed, and the stage checks its markers, antenna ratios and spacing and that every other wire is unchanged. `make signoff NUM_CORES=8` at 404de21 on P19's build folder (run P19b) went on from P19's ECO database: the stage routed the two nets again in 4.0 minutes with 0 markers and 116,367 other wires unchanged, then fill, GDS and sign-off. A session's end stopped that command after six of its fourteen own checks; the other eight were run on the same folder with the loop's own commands, one `make` target each, without running sign-off again. All fourteen pass.
 
-At 404de21 the flow gains a trunk reach stage after the ECO round (`flow/trunk_reach_eco.tcl`, `5_4_trunk_reach.odb`): a trunk net with Metal2 or Metal3 beyond the report's reach is routed again alone through windows over its own pins, with the wiring around it fixed, and the stage checks its markers, antenna ratios and spacing and that every other wire is unchanged. On P19's ECO database it routed the two nets again in 4.0 minutes with 0 markers and 116,367 other wires unchanged. `make signoff NUM_CORES=8` at 404de21 on P19's build folder (run P19b) went on from that database through the new stage, fill and GDS. The trunk report, run by hand on P19b's final database, passes with 0 of 1,550. Its `signoff run` reads `SIGNOFF PASS bdm_channel: 29 passed` with P19's figures (68.56 mW, setup +0.170 ns, hold +0.055 ns); its own checks in that `make signoff` were still running when this was written.
+Sign-off reads 68.56 mW of power, under the goal of 73.0 mW in `signoff/bdm_channel.toml`. Setup at slow reads +0.170 ns in `func` and +6.990 ns in `shift`, and hold +0.210, +0.113 and +0.055 ns at slow, typical and fast in both modes; slew, capacitance, clock-pin slew, antenna, DRC (main rules), LVS, IR and every function check pass. These are P19's figures, and the worst paths are the same line for line. The own checks: the views, the chip read (three functional sessions with 96 ports each and three shift sessions with 97), the floorplan, TopMetal2, scan flush and reset X checks, the clock slew, insertion and skew (`core_clk` skew 0.571 ns of 0.6 at slow) and the trunk report (0 of 1,550), each with its self-test.
 
-No release has been cut from P18 or P19, and release 1.2 remains the current release. `eco/trunk_reach.patch`, a fix of the same cause in the trunk stage itself, applies to 61f9af3 and is kept outside the build and CI. It has run only on trial t18's global route, and no full build has carried it.
+No release has been cut from P18, P19 or P19b, and release 1.2 remains the current release. The trunk stage itself still has the cause: a later layout may again leave nets beyond reach, for the trunk reach stage to route again. `eco/trunk_reach.patch`, a fix of the cause in the trunk stage, applies to 61f9af3 and is kept outside the build and CI. It has run only on trial t18's global route, and no full build has carried it.
 
 ## Releases
 
@@ -28,7 +28,7 @@ Release 1.2 (run P14, cfbfa39, release commit 888f7e0) signs off at 91.41 mW wit
 
 ## Targets and results
 
-Every figure is from run P19 (RTL 1eba167; flow, constraints and ECO round of 61f9af3; sign-off and own checks at cf5dba4, which changes no stage input), unless the source names another run or commit.
+Every figure is from run P19b (RTL 1eba167; flow, constraints and ECO round of 61f9af3, which run P19 built; the trunk reach stage, sign-off and own checks at 404de21), unless the source names another run or commit.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -40,12 +40,12 @@ Every figure is from run P19 (RTL 1eba167; flow, constraints and ECO round of 61
 | smoother step | at most 16 cycles | 14.0 cycles (32-block less 16-block latency over 16; every step 14 cycles in the bench trace) | signoff bench and goals |
 | clocks: clock-pin slew at typical, port-register arrivals | 150 ps; sign-off's port rule | 117.9 ps, 0 of 14,176 pins over; port-register skew 0.171 ns at slow (passes) | signoff clocks |
 | clock insertion, skew and transition at slow and fast, both modes | 3.0 ns, 0.6 ns, 0.4 ns | `core_clk` insertion 2.260 ns, skew 0.571 ns, transition 0.216 ns at slow, skew 0.244 ns at fast; `ring_clk` insertion 1.497 ns, skew 0.371 ns, transition 0.285 ns at slow (pass) | own clock checks on sign-off's extraction |
-| clock nets above the leaves on Metal4 and Metal5 with the double rule | no exception | all 1,550 on the double rule; 2 of 1,550 with Metal3 beyond 5 um of their pins (fails, listed in `signoff/pending`; run P18: 0 of 1,540, run P17: 1 of 1,591); 0 of 1,550 off the trunk stage's fixed wires; nearest other metal 0.435 um to rule-width wire | own trunk report |
+| clock nets above the leaves on Metal4 and Metal5 with the double rule | no exception | all 1,550 on the double rule; 0 of 1,550 with wire off Metal4 and Metal5 beyond 5 um of their pins (passes; 2 in run P19 before the trunk reach stage routed them again; run P18: 0 of 1,540, run P17: 1 of 1,591); 0 of 1,550 off the trunk stages' fixed wires; nearest other metal 0.435 um to rule-width wire | own trunk report |
 | power, typical corner, `func` mode, the workload | at most 73.0 mW (goal) | 68.56 mW: clock network 29.95, flops 29.23, other logic 7.71, SRAMs 1.67 mW (passes; 91.41 mW in release 1.2) | signoff power and goals |
 | static IR drop per rail | at most 3% | 0.062% on `VSS`, 0.058% on `VDD`, at 68.6 mW, with feed points where the chip's TopMetal2 straps cross | signoff ir and power |
 | nothing drawn on TopMetal2 | none | passes | `scripts/check_topmetal2.py` on the GDS |
 | antenna | no violation | passes (8 trunk buffers resized in the trunk stage, two antenna rounds in the ECO round: 203 diodes) | signoff antenna |
-| DRC | kit deck clean | main rules pass (590 rules); the kit's extra rules (its maximal deck) were not run on P19's GDS; they find 0 errors on release 1.1's GDS (run P13) and on release 1.2's (run P14), both run after their release | signoff drc |
+| DRC | kit deck clean | main rules pass (590 rules); the kit's extra rules (its maximal deck) were not run on P19b's GDS; they find 0 errors on release 1.1's GDS (run P13) and on release 1.2's (run P14), both run after their release | signoff drc |
 | LVS, routing, parasitics | clean | pass: 0 opens, 0 shorts, 0 rule violations, every loaded net extracted (SRAMs as black boxes) | signoff lvs, routing and parasitics |
 | cells | about 32,000 (estimate); at most 96,000 logic cells by the specification's limit | 90,821 logic cells (passes) | signoff size |
 | core, 5:1 at 53% utilisation | about 3,860 x 772 um in the plan | 4,932.96 x 986.58 um, frozen at a650069; die 4,956.00 x 1,009.26 um (5,001,893 um2 against the 5,002,000 goal) | `flow/floorplan.tcl`, signoff goals |
@@ -55,11 +55,11 @@ Every figure is from run P19 (RTL 1eba167; flow, constraints and ECO round of 61
 | gate-level simulation, equivalence | bench passes on both netlists; proved equal | pass | signoff gatesim, equiv and rtl |
 | line and branch coverage | at least 90% | 100% and 99.94%, 1,550 of 1,551 branches (five listed exclusions; the writer's end of a refused burst whose first sample is its last is not reached) | signoff coverage |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 26 of 30, 17 of 20; each survivor has a written reason (`runs/bench_review_cases.rst`, `runs/ff_sustained.rst`) | signoff mutants |
-| hand-off views | LEF against the DEF, timing views of both modes against the block's port timing; the views read in the strip | 0 view faults in 1,604 comparisons over both modes, widest arc gap 9.5 ps (`dec_data[10]` clock to output at slow); the chip read passes in the three functional sessions with 96 ports each and in the three shift sessions with 97 ports each; the self-tests fail a moved pin, a scaled arc in each mode, crossed modes, a moved block, a flipped block and a broken budget in each mode (pass; P19's own checks) | `make check-views`, `make test-check-views`, `make chip-read`, `make test-chip-read` |
+| hand-off views | LEF against the DEF, timing views of both modes against the block's port timing; the views read in the strip | 0 view faults in 1,604 comparisons over both modes, widest arc gap 9.5 ps (`dec_data[10]` clock to output at slow); the chip read passes in the three functional sessions with 96 ports each and in the three shift sessions with 97 ports each; the self-tests fail a moved pin, a scaled arc in each mode, crossed modes, a moved block, a flipped block and a broken budget in each mode (pass; P19b's own checks) | `make check-views`, `make test-check-views`, `make chip-read`, `make test-chip-read` |
 
 The smoother-step figure comes from bursts of 16 and 32 blocks, whose forward filters start their last update as its measurement arrives, and the bench trace (`scripts/bench_trace.py`, the testbench with a probe bound into the block) shows every step at 14 cycles. With the ROM schedule of e9a0a32 the same trace puts the forward filter's queue at 4 of its 8 entries in the contention run at period 32 (7 with release 1.0's RTL), and a sustained stream of 24 such bursts keeps up with no growth from burst to burst (`runs/ff_sustained.rst`).
 
-The worst paths are in `runs/p19_worst_paths.txt` (written by `scripts/worst_paths.sh` from sign-off's reports), the run's record in `runs/p19_signoff.rst`, and `runs/signoff.csv` holds the figures that `signoff run --record` wrote in run P19 at cf5dba4. Earlier runs and their records are listed in `runs/README.rst`.
+The worst paths are in `runs/p19_worst_paths.txt` (written by `scripts/worst_paths.sh` from P19's sign-off reports; P19b's give the same lines), the record of P19 and P19b in `runs/p19_signoff.rst`, and `runs/signoff.csv` holds the figures that `signoff run --record` wrote in run P19b at 404de21. Earlier runs and their records are listed in `runs/README.rst`.
 
 ## Design history
 
@@ -73,7 +73,7 @@ The clock plan wants the clock nets above the leaves on Metal4 and Metal5 with t
 
 Run P17 sized the clock tree to its loads (68.2 mW against release 1.2's 91.4 mW) but left one trunk net with 2.6 um of Metal3 just beyond the trunk report's reach, so no release was cut from it. Three faults of the RTL were then shown at the ports and repaired at 5e95c1b. A burst that reopened a side at the start of its replay was dropped as an overrun with `dec_ready` high, because the side was open before the replay held any row; a replaying side now opens from its replay's first trajectory point. Short malformed bursts close together overran the forward filter's queue of eight and disturbed the good bursts after them; a dropped burst's measurements now leave the detector and the queue in the cycle after its close, and its forward update stops. Marks after the end of a burst dropped for no side or as an overrun were not counted as stray; the writer now ends such a burst at its `chn_eob`. The errors run of the bench goes on, after its own checks, with a sequence for each fault, which fails on the old RTL. And `scan_en`, held by case analysis in both modes, was timed nowhere: the shift mode now times it as a port (4e24e5d, 61f9af3), which showed that the global placement had buffered it along its Steiner tree with up to 98 `buf_1` in series, so the detailed placement stage rebuilds it as a tree of four levels. Run P18, the clean build with all four, signs off at 68.02 mW with the trunk report passing; the chip read's budget step now gives `scan_en` a budget against each clock (bda0077) (`runs/p18_signoff.rst`).
 
-Two more faults were then shown at the ports and repaired at 1eba167. A one-symbol burst that reopened a replaying side in its first two open cycles wrote its only row at its close, before the replay's reads had left row 0, and was dropped as an overrun with `dec_ready` high; the writer now parks a burst's last row that meets the replay until the replay has passed it, so only an earlier row can overrun. A pilot run ended by the `chn_sob` that closed its burst was judged with the new burst's pilot length, because the new burst takes the freed tag and loads its context in that cycle; the detector now judges it with the run length of the cycle before. The errors run checks both with a sequence that fails on the old RTL (b4f5fb1). Run P19, the clean build with all six repairs, signs off at 68.56 mW with every own check passing but the trunk report, on which two nets of the trunk stage miss by 0.04 and 1.5 um (`runs/p19_signoff.rst`).
+Two more faults were then shown at the ports and repaired at 1eba167. A one-symbol burst that reopened a replaying side in its first two open cycles wrote its only row at its close, before the replay's reads had left row 0, and was dropped as an overrun with `dec_ready` high; the writer now parks a burst's last row that meets the replay until the replay has passed it, so only an earlier row can overrun. A pilot run ended by the `chn_sob` that closed its burst was judged with the new burst's pilot length, because the new burst takes the freed tag and loads its context in that cycle; the detector now judges it with the run length of the cycle before. The errors run checks both with a sequence that fails on the old RTL (b4f5fb1). Run P19, the clean build with all six repairs, signs off at 68.56 mW with every own check passing but the trunk report, on which two nets of the trunk stage miss by 0.04 and 1.5 um. A trunk reach stage after the ECO round (404de21) routes such nets again alone; run P19b, P19 with that stage, passes sign-off and every own check (`runs/p19_signoff.rst`).
 
 ## Build
 
