@@ -117,4 +117,4 @@ Each own check has a `test-` target that shows it failing on a damaged input. `N
 bash .ci/run
 ```
 
-CI passed at 8e80c27, the release 1.1 commit, in about 9 minutes, at 888f7e0, the release 1.2 commit, in about 7 (12 steps), at 6ff7fec, the records of run P17, in about 7 (14 steps, with the SRAM read count and the power grouping's self-test), at 590f079, with the channel repairs and the scan enable tree, in about 21 (14 steps, beside run P18's ECO round), at bda0077, the chip read's fix, in about 17 (14 steps, beside P18's sign-off), at 41ec6e4, the records of run P19, in about 19 (14 steps, beside two scratch sessions), and at 404de21, with the trunk reach stage, in about 17 (14 steps, beside P19b), each beside other runs.
+CI passed at 8e80c27, the release 1.1 commit, in about 9 minutes, at 888f7e0, the release 1.2 commit, in about 7 (12 steps), at 6ff7fec, the records of run P17, in about 7 (14 steps, with the SRAM read count and the power grouping's self-test), at 590f079, with the channel repairs and the scan enable tree, in about 21 (14 steps, beside run P18's ECO round), at bda0077, the chip read's fix, in about 17 (14 steps, beside P18's sign-off), at 41ec6e4, the records of run P19, in about 19 (14 steps, beside two scratch sessions), at 404de21, with the trunk reach stage, in about 17 (14 steps, beside P19b), and at 0119319, the records of run P19b, in about 19 (14 steps, beside a second make signoff on P19b's build folder), each beside other runs.
