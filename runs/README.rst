@@ -407,7 +407,8 @@ From P5 on, each run is made in a clean checkout of the commit named.
      - ``make signoff`` at 404de21 on P19's build folder: the trunk reach
        stage on P19's ECO database, then fill, GDS, sign-off and six own
        checks; stopped by a session's end, the other eight own checks then
-       run with the same commands on the same folder
+       run with the same commands on the same folder; a second, unbroken
+       ``make signoff`` at 0119319 on the same folder ends without an error
      - +0.170
      - 0.00
      - +0.055 fast

@@ -260,6 +260,14 @@ folder at 404de21 with the commands of ``make signoff``'s own-check loop, one
   PASS  clock-checks
   PASS  test-clock-checks
 
+A second ``make signoff NUM_CORES=8``, at 0119319 (these records; no stage
+input changed) on the same build folder, then ran unbroken from 22:55 to
+00:55 UTC: no stage was rebuilt, ``signoff/power_sources.toml`` came out
+unchanged, sign-off read ``SIGNOFF PASS bdm_channel: 29 passed`` with the
+same figures (``runs/signoff.csv`` unchanged), all fourteen own checks
+passed again, and the command ended without an error
+(``signoff exit 0`` in ``reports/signoff_status.txt``).
+
 The views were written again from P19b's final database (34 minutes), and
 ``make integration-tables`` on them gives P19's tables but for the run's
 name. The chip read passes in all six sessions (96 ports in each functional

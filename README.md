@@ -12,7 +12,7 @@ Run P19b is the signed-off layout of main's RTL (1eba167): `SIGNOFF PASS bdm_cha
 
 Run P19 is the layout of 1eba167 with the flow and constraints of 61f9af3. It carries every repair made since run P17: the reopened side, the drops and the stray marks (5e95c1b), `scan_en` timed in the shift mode with its net rebuilt as a tree (61f9af3), and the writer's parked last row and the detector's judgement of a run ended by a closing `chn_sob` (1eba167). It was built by `make signoff NUM_CORES=8` in a clean clone whose build folder started empty, with nothing copied into it. A session's end stopped it in its ECO round, and the same command in a new clean clone of bdbb784, then cf5dba4 (neither changes a stage input), went on from the finished stages on the same build folder. It read `SIGNOFF PASS`, and every own check passed but the trunk report: 2 of 1,550 clock nets above the leaves kept a short piece of Metal3 5.04 and 6.50 um from their nearest own pin, beyond the report's 5 um reach, the trunk stage's own wires through the Metal2 and Metal3 window of another trunk net's pin, the cause found on run P17.
 
-At 404de21 the flow gains a trunk reach stage after the ECO round (`flow/trunk_reach_eco.tcl`, `5_4_trunk_reach.odb`): a trunk net with Metal2 or Metal3 beyond the report's reach is routed again alone through windows over its own pins, with the wiring around it fixed, and the stage checks its markers, antenna ratios and spacing and that every other wire is unchanged. `make signoff NUM_CORES=8` at 404de21 on P19's build folder (run P19b) went on from P19's ECO database: the stage routed the two nets again in 4.0 minutes with 0 markers and 116,367 other wires unchanged, then fill, GDS and sign-off. A session's end stopped that command after six of its fourteen own checks; the other eight were run on the same folder with the loop's own commands, one `make` target each, without running sign-off again. All fourteen pass.
+At 404de21 the flow gains a trunk reach stage after the ECO round (`flow/trunk_reach_eco.tcl`, `5_4_trunk_reach.odb`): a trunk net with Metal2 or Metal3 beyond the report's reach is routed again alone through windows over its own pins, with the wiring around it fixed, and the stage checks its markers, antenna ratios and spacing and that every other wire is unchanged. `make signoff NUM_CORES=8` at 404de21 on P19's build folder (run P19b) went on from P19's ECO database: the stage routed the two nets again in 4.0 minutes with 0 markers and 116,367 other wires unchanged, then fill, GDS and sign-off. A session's end stopped that command after six of its fourteen own checks; the other eight were run on the same folder with the loop's own commands, one `make` target each, without running sign-off again. All fourteen pass. A second `make signoff NUM_CORES=8` at 0119319 on the same folder then ran unbroken in two hours, rebuilt no stage, and ended without an error, with the same sign-off figures and every own check passing.
 
 Sign-off reads 68.56 mW of power, under the goal of 73.0 mW in `signoff/bdm_channel.toml`. Setup at slow reads +0.170 ns in `func` and +6.990 ns in `shift`, and hold +0.210, +0.113 and +0.055 ns at slow, typical and fast in both modes; slew, capacitance, clock-pin slew, antenna, DRC (main rules), LVS, IR and every function check pass. These are P19's figures, and the worst paths are the same line for line. The own checks: the views, the chip read (three functional sessions with 96 ports each and three shift sessions with 97), the floorplan, TopMetal2, scan flush and reset X checks, the clock slew, insertion and skew (`core_clk` skew 0.571 ns of 0.6 at slow) and the trunk report (0 of 1,550), each with its self-test.
 
